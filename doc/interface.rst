@@ -1,0 +1,354 @@
+Japura-EQ interface specification
+=================================
+
+This document gives what you see at the ports and registers of ``japura_eq``:
+the signals, their timing, the register map, the order of events wherever two
+requests meet on one address or resource, and what a reset of each clock
+domain does. The function behind the ports is in the Japura-EQ specification.
+
+Ports
+-----
+
+All inputs are sampled and all outputs are driven on the rising edge of their
+clock. The RTL carries the scan ports, with the outputs tied low, so that the
+RTL and the layout have the same ports. The scan chains are stitched in the
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - south
+     - Core clock, 943 ps in the functional mode, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - A sample is present in this cycle
+   * - ``in_chan``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - Channel of the sample
+   * - ``in_i``, ``in_q``
+     - in
+     - 8 each
+     - ``clk``
+     - west
+     - Sample, two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - An equalized bit is present in this cycle
+   * - ``out_chan``
+     - out
+     - 2
+     - ``clk``
+     - east
+     - Channel of the bit
+   * - ``out_block_start``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - The bit is bit 0 of a block
+   * - ``out_i``, ``out_q``
+     - out
+     - 12 each
+     - ``clk``
+     - east
+     - Equalized, derotated bit, two's complement
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - north
+     - Register port clock, 8 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - Request, a level held until ``reg_ack`` rises
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - north
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - north
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - north
+     - Acknowledge, high from the end of the access until ``reg_req`` falls
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - north
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - north
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - north
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - north
+     - Scan chain outputs
+
+Sample input
+------------
+
+The channelizer presents a sample by holding ``in_valid`` high for one
+``clk`` cycle with ``in_chan``, ``in_i`` and ``in_q``. There is no
+backpressure, and every sample is taken. Samples of one channel must arrive in
+order, at most one per cycle in all. The input has no upper rate per channel,
+but the pool holds four channels at 40 Mb/s. Above that rate blocks can be
+abandoned, and their samples are counted in ``LOST``.
+
+Sample output
+-------------
+
+Each equalized bit is one ``clk`` cycle with ``out_valid`` high. Within a
+block the bits of one channel leave four cycles apart, and ``out_block_start``
+marks bit 0. Blocks are not interleaved: all 1,024 bits of a block leave
+before the first bit of the next block. The output has no backpressure.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``.
+
+1. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``,
+   and hold all four until ``reg_ack`` rises.
+2. The request is captured, carried into the core domain, and performed there.
+   ``reg_ack`` rises when the access has been performed. For a read,
+   ``reg_rdata`` is valid from that edge.
+3. You lower ``reg_req``. ``reg_ack`` falls after the core has seen the
+   request fall, and ``reg_rdata`` keeps its value until then.
+4. You may raise the next request once ``reg_ack`` is low.
+
+An access takes about 6 ``reg_clk`` cycles when nothing holds it. A write to a
+per-block setting is held without acknowledge while blocks in flight still use
+the bank that it needs (see Per-block settings in the Japura-EQ
+specification), which can take up to about two blocks (60 us at 40 Mb/s).
+Every address acknowledges. An address not in the map reads 0 and ignores
+writes.
+
+Register map
+------------
+
+Settings are read from the current bank. The defaults are the values after a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Default
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x4A510001
+     - Block identity and revision
+   * - 0x01
+     - ``CORR``
+     - RW, per block
+     - 7:0 ``frac``, 31:16 ``thresh``
+     - 0x00100040
+     - Correlator fraction (of 256) and pilot detection threshold (in units of 4,096 of power)
+   * - 0x02
+     - ``SOLVE_REG``
+     - RW, per block
+     - 23:0 ``lambda``
+     - 0x000400
+     - Regularization added to every bin's power
+   * - 0x03
+     - ``SOLVE_CFG``
+     - RW, per block
+     - 4:0 ``offset``, 12:8 ``shift``
+     - 0x00000C10
+     - Tap window offset and solver shift
+   * - 0x04
+     - ``CMA``
+     - RW, per block
+     - 5:0 ``mu``, 13:8 reserved for the bound
+     - 0x00000018
+     - Step-size shift. Bits 13:8 read 0 and ignore writes in this revision
+   * - 0x05
+     - ``MODULUS``
+     - RW, per block
+     - 23:0 ``modulus``
+     - 0x080000
+     - Constant modulus, the target of ``yI^2 + yQ^2``
+   * - 0x06
+     - ``CARRIER``
+     - RW, per block
+     - 4:0 ``kp``, 12:8 ``ki``
+     - 0x0000120A
+     - Proportional and integral shifts of the carrier loop filter
+   * - 0x07
+     - ``TRACK``
+     - RW, per block
+     - 3:0 ``miss_limit``
+     - 0x3
+     - Consecutive missed pilots that return a channel to the search (0 acts as 1)
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 3:0 tracking, 7:4 searching
+     - 0x000000F0
+     - Per-channel state, bit ``c`` for channel ``c``
+   * - 0x11
+     - ``LOST``
+     - RO, clear on write
+     - 31:0
+     - 0
+     - Samples lost to pool exhaustion, saturating
+   * - 0x12
+     - ``SOLVER_MAX``
+     - RO, clear on write
+     - 15:0
+     - 0
+     - Longest solve in core cycles since the last clear
+   * - 0x13
+     - ``POOL``
+     - RO, write sets the low mark
+     - 5:0 free pages, 13:8 low mark
+     - 0x00002828
+     - Free pages now, and the fewest free since the last write
+   * - 0x14
+     - ``BLOCKS``
+     - RO, clear on write
+     - 31:0
+     - 0
+     - Blocks equalized, wrapping
+   * - 0x15
+     - ``MISSED``
+     - RO, clear on write
+     - 31:0
+     - 0
+     - Missed pilots of tracked blocks, wrapping
+   * - 0x16
+     - ``ABANDONED``
+     - RO, clear on write
+     - 31:0
+     - 0
+     - Blocks abandoned for want of a page, wrapping
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A clearing write and a counted event in the same core cycle
+     - The clear takes effect first, and the event is counted after it, so the
+       register reads 1 (or the new low mark or solve time)
+   * - A read and a counted event in the same core cycle
+     - The read returns the value before the event
+   * - A settings write and a block cut in the same core cycle
+     - The block binds the bank that was current before the write
+   * - A settings write while blocks in flight use the other bank
+     - The write is held without acknowledge until those blocks end. Cuts go
+       on meanwhile with the current bank
+   * - Two channels that need a page in the same cycle
+     - The lower channel number is served first. Only a lack of pages abandons
+       a block
+   * - The solver and the filter writing one tap slot
+     - The first granted writer writes all 16 words before the other starts,
+       and the filter skips its write-back if the slot holds taps solved for
+       the channel's next block
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Each is asserted asynchronously at the pin and released through a two-flop
+synchronizer of its own clock, so each clock must run for at least two cycles
+after its reset rises before the domain is out of reset.
+
+Core reset alone
+   While the core is in reset, ``in_valid`` is ignored, ``out_valid`` is low,
+   and no register access is performed. The reset returns every channel to the
+   search, frees the pool, clears the per-channel context flags and the tap
+   store's slot flags, sets every setting to its default and clears every
+   counter. The register port keeps running. The core clears its acknowledge
+   flag and read-data hold in reset only while the request that it sees is
+   low. An access acknowledged before the reset therefore keeps ``reg_ack``
+   and ``reg_rdata`` until ``reg_req`` falls, and every other access is
+   performed once, in the first core cycle after the reset ends. A read that
+   meets a core reset returns either the value before the reset or the reset
+   value. A write that meets it is performed once, before or after the reset
+   (and a write performed before the reset is undone by it).
+
+Register-port reset alone
+   The register-port domain clears ``reg_ack`` and drops any captured request,
+   and the core keeps running. While the domain is in reset its request-edge
+   register follows ``reg_req``, so a request that is high when the reset
+   ends is ignored until it falls, and a request raised in the first
+   ``reg_clk`` cycle after the reset ends is accepted. An access that was
+   under way when the reset began may or may not have been performed. You
+   must lower ``reg_req`` and repeat it.
+
+Scan shift
+----------
+
+With ``scan_en`` high, every clock gate is open and the flops form eight
+chains from ``scan_in[c]`` to ``scan_out[c]``, shifted at 100 MHz by ``clk``
+and ``reg_clk``. A chain never mixes clocks without a lockup latch.

@@ -1,0 +1,27 @@
+// Two-flop synchronizer
+
+module eq_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] sync;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= '0;
+      sync <= '0;
+    end else begin
+      meta <= d;
+      sync <= meta;
+    end
+  end
+
+  assign q = sync;
+
+endmodule
