@@ -208,7 +208,7 @@ core reset.
      - ``CORR``
      - RW, per block
      - 7:0 ``frac``, 31:16 ``thresh``
-     - 0x00100040
+     - 0x00400010
      - Correlator fraction (of 256) and pilot detection threshold (in units of 4,096 of power)
    * - 0x02
      - ``SOLVE_REG``
@@ -226,7 +226,7 @@ core reset.
      - ``CMA``
      - RW, per block
      - 5:0 ``mu``, 13:8 reserved for the bound
-     - 0x00000018
+     - 0x00000014
      - Step-size shift. Bits 13:8 read 0 and ignore writes in this revision
    * - 0x05
      - ``MODULUS``
@@ -238,7 +238,7 @@ core reset.
      - ``CARRIER``
      - RW, per block
      - 4:0 ``kp``, 12:8 ``ki``
-     - 0x0000120A
+     - 0x00001009
      - Proportional and integral shifts of the carrier loop filter
    * - 0x07
      - ``TRACK``

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan of Japura-EQ was reviewed before any design work, from the
+requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. Every finding below was fixed in the plan before the
+specification was written. The last column names the bench run (a ``+test=``
+run of ``tb/japura_eq_tb.sv``), script or layout run that covers it. The
+runs' results are in the runs table and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One channel at 40 Mb/s with a 5 kHz carrier offset and every pilot
+       seen. The saved NCO phase (about 46 degrees after a 25.6 us block) was
+       restored on top of newly solved taps, which already remove the phase
+       at the pilot, so each later block started rotated.
+     - Serious
+     - With solved taps the NCO phase and the phases in flight are cleared
+       and the integrator is kept. With refined taps after a missed pilot the
+       whole state is restored (specification, Carrier loop).
+     - Run ``r1_carrier``: ten blocks, bit-exact, phase error over bits 0 to
+       67 of each block within the tracking bound
+   * - R2
+     - Four aligned channels with a step-size write acknowledged at cycle
+       6,000. Swapping the completion order of two channels by one cycle gave
+       one of them the old value for a whole block.
+     - Serious
+     - Every per-block setting binds at the block cut, with two setting banks
+       and a bank bit in each descriptor. A write applies from each channel's
+       first cut after its acknowledge (specification, Per-block settings).
+     - Runs ``r2_order_a`` and ``r2_order_b``: the same per-channel streams in
+       two interleavings with a mid-traffic write, identical outputs equal to
+       the model
+   * - R3
+     - Channel 3 searching with its first path at offset 1,050 while three
+       tracking correlations fell inside the search. The next block start
+       (sample 3,090) had already been dropped, so output started 1,024 bits
+       late.
+     - Serious
+     - Samples are counted during the search, and the first tracked block
+       starts at the first pilot position at least 1,024 samples after the
+       search block (specification, Frame search).
+     - Runs ``r3_search_a`` and ``r3_search_b``: pilots of other channels
+       inside and outside the search, identical output equal to the model
+   * - R4
+     - A channel's next solve ended within the 16 cycles of the previous
+       block's tap write-back, and both writers wrote one slot word by word.
+     - Serious
+     - A writer is granted the slot for all its words and sets or checks the
+       slot's tag at the grant (specification, Tap store).
+     - Run ``r4_slot``: the solve's end swept across the write-back, the next
+       block loads exactly its solved taps. An assertion in ``eq_tap_store``
+       that two bursts never interleave
+   * - R5
+     - The ECO's bound saturation (6-bit compare, select and mux, about 250
+       ps at SS) did not fit the 100 ps left in its stage, and the tap loop
+       can take no extra cycle.
+     - Serious
+     - A register-only stage after the step-size rounding
+       (``cm_error_reserved``) is reserved for the change and must keep at
+       least 300 ps of SS setup slack in the base revision.
+     - The stage's slack report on every placed and routed database, and the
+       trial of the ECO patch on the first placed database (runs table)
+   * - R6
+     - A read performed at 3.8 ns with ``rst_n`` at 4.0 ns gave a short
+       acknowledge, caught by ``reg_clk`` in some phases. A register-port reset
+       could perform a held request twice.
+     - Serious
+     - The core clears its acknowledge flag and read-data hold in reset only
+       while the synchronized request is low, and performs no access in
+       reset. The request-edge register follows ``reg_req`` during a
+       register-port reset (interface specification, Resets).
+     - Run ``regs``: ``rst_n`` and ``reg_rst_n`` swept across a read and a
+       write in 100 ps steps, and an access in the first cycle after each
+       reset
+   * - R7
+     - A channel tracking with an NCO phase of 0.3 rad and ``rst_n`` pulsed
+       mid-block. The first block after re-acquisition loaded stale gated
+       context.
+     - Serious
+     - Per-channel context flags in reset, ungated flops. While a flag is
+       clear the block starts from zero state and the unit tap.
+     - Run ``r7_core_reset`` against the model's cold start, and
+       ``scripts/sim_four_state.sh`` (Icarus, four-state) with no X on
+       ``out_i`` and ``out_q``
+   * - R8
+     - Two rays, A at offset 1,000 with 0.7 of the power of B at 1,012. The cut
+       at 1,004 left A outside every later estimate.
+     - Serious
+     - One more pass over the 23 offsets before the strongest applies the
+       fraction test, and the block starts 8 samples before the earliest
+       offset that passes (specification, Frame search).
+     - Run ``r8_first_path``: the earlier ray 12 and 23 samples ahead,
+       bit-exact, with the expected block start
+   * - R9
+     - The outline was sized before NUM_TAPS was settled. At 13 taps the
+       utilization would have fallen to 51.4%.
+     - Serious
+     - NUM_TAPS is settled at the first synthesis, the trial floorplan is
+       sized after it, and the outline is sized again at RTL freeze.
+     - ``scripts/check_floorplan.py`` in CI compares the placed utilization
+       with 54%
+   * - R10
+     - The clock was planned from the die centre with the pin on the west
+       edge. The farthest sinks were 271 um from the port, and the stock tree
+       gave up to 480 ps of insertion.
+     - Serious
+     - The clock pin is on the south edge near the sinks' centroid, wires are
+       estimated on M5 with BUFx12f trunk buffers, and the macros' clock pins
+       are hung on register-tree leaves after the tree.
+     - The clock-tree run: insertion at most 320 ps at SS and skew within 80
+       ps with the macro pins, and the hold-buffer count, in the runs table
+   * - R11
+     - A missed pilot. Bits 0 to 4 of the next block differed between a
+       continuous and a drained reading of the loops.
+     - Minor
+     - The loops are defined per block from the loaded state, which includes
+       every update of the previous block (specification, Tap loop).
+     - Run ``r11_lock``: a missed pilot on every channel, compared from bit 0
+       of each following block
+   * - R12
+     - A 12 by 12 bit product, seven adder levels, a final add and 40 um of
+       wire took 940 to 960 ps against 943.
+     - Minor
+     - The derotator is a carry-save product and a final add over two cycles,
+       inside the 8-cycle carrier loop.
+     - Bit-exact comparison in every run, and the derotator's SS slack at the
+       first placement (runs table)
+   * - R13
+     - The buffer macro's signal pins run the whole 42 um of its left edge, so
+       the planned orientation put the clock pins on the die edge.
+     - Minor
+     - The south row is placed R0 and MY and the north row MX and R180, so
+       that address, enable and clock pins face the middle band, with room
+       for hold buffers along each channel.
+     - ``scripts/check_floorplan.py`` in CI holds each macro's orientation and
+       the distance of its clock and address pins from the band

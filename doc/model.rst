@@ -1,0 +1,473 @@
+Reference model and test cases
+==============================
+
+The reference model implements the Japura-EQ specification bit for bit, one
+channel at a time, with Python integers for every datapath value. The
+testbench compares every output sample of the RTL with it, and the RTL unit
+benches call its functions directly. Three files make it up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/japura_model.py``
+     - The bit-exact model of number formats, correlation, frame search, tap
+       solving and the equalizer with its tap and carrier loops, and the
+       ``Channel`` class that runs a channel's whole sample sequence
+   * - ``model/channel.py``
+     - Test signals and the channel simulator, with the quality measurement.
+       It is not part of the bit-exact model
+   * - ``model/gen_cases.py``
+     - The generator of ``tests/cases``, with its timing checks and a replay
+       check of the written files
+
+You need Python 3.11. The model itself imports only the standard library.
+
+.. code-block:: sh
+
+   python3 model/japura_model.py --selftest
+   python3 model/gen_cases.py
+   python3 model/gen_cases.py --check
+
+The self-test checks hand-computed values: the rounding operators, the sine
+table (``Q[256] = 2047``), the twiddles, the pilot's autocorrelation, a
+single path at lag 8 (``h[8] = 1280`` for an amplitude of 40), the transform
+of an impulse (125 in every bin for an input of 1,000), the solve of that path
+(``R = 40329``, ``V = 1575``, a single tap of 1575), the unit tap giving
+``y = 16 x``, and both loop delays. It was seen to fail with rounding half
+down, with a tap loop of four bits and with the NCO phase in use one bit early.
+
+Model functions
+---------------
+
+A complex value is a tuple ``(I, Q)`` of Python integers, and a sequence of
+samples is a list of such tuples. Settings are a ``Settings`` object whose
+fields carry the register fields' names (``frac``, ``thresh``, ``lam``,
+``offset``, ``shift``, ``mu``, ``modulus``, ``kp``, ``ki``, ``miss_limit``).
+``DEFAULT_SETTINGS`` holds the reset values of the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``rnd(v, s)``, ``sat(v, n)``
+     - The two operators of the specification's Number formats section
+   * - ``pilot_reference()``
+     - ``p[0..127]`` from the ``PI`` and ``PQ`` constants (also ``PILOT``)
+   * - ``correlate(samples, base)``
+     - ``(h, P, pmax, lmax)`` for lags 0 to 31 of the window at sample offset
+       ``base``
+   * - ``keep(h, P, frac, pref)``
+     - ``(g, keep_mask)``, with bit ``L`` of the mask set for a kept lag
+   * - ``pilot_seen(pmax, thresh)``
+     - ``pmax >= thresh * 4096``
+   * - ``fft32(g, inverse)``
+     - The 32-point transform with the specified input order, stage shifts,
+       twiddles (``TWIDDLE_COS``, ``TWIDDLE_SIN``) and rounding
+   * - ``solve(g, lam, shift, offset, num_taps)``
+     - ``(taps, H, R, V, w)``, the taps and every intermediate result
+   * - ``unit_taps(num_taps)``
+     - 2048 at index ``num_taps // 2``, zero elsewhere
+   * - ``sine_table()``
+     - ``(Q, SIN, COS)`` (also ``QUARTER_WAVE``, ``SINE``, ``COSINE``)
+   * - ``equalize_block(x_block, state_in, taps_in, solved, has_context, settings, num_taps, trace)``
+     - ``(outputs, state_out, taps_out)`` for one block
+   * - ``search(samples, settings)``
+     - The strongest offset, its power, whether the search failed and the
+       first path, for a stored search block of 2,175 samples
+   * - ``first_block_start(S, f)``
+     - ``B0``, the first tracked block's start
+
+``equalize_block`` applies the block start rules of the Carrier loop and
+Saved channel state sections itself, so you pass the channel's saved
+``ChannelState`` (delay line of 16 samples, oldest first, ``theta0``,
+``theta1`` and ``integ``) and the taps that the block loads. Each output is
+``(block_start, zI, zQ)``, and ``taps_out`` is ``w_1028``. When you pass a
+list as ``trace``, one entry per bit is appended with ``y``, ``e``, the phase
+in use, the phase detector output and the integrator.
+
+``Channel(samples, schedule, num_taps, search_restart).run()`` runs one
+channel from its first sample after a core reset and returns the outputs, a
+log and a summary. The schedule is a list of ``(sample_index, Settings)``. A
+block or search block whose first sample is at or after ``sample_index`` uses
+those settings. The log holds one entry per search (start, strongest offset,
+power, failed, first path, first block start), per equalized block (start,
+pilot seen, ``Pmax``, ``Lmax``, keep mask, taps source ``solved``,
+``refined`` or ``unit``, carrier start ``solved``, ``restored`` or ``cold``,
+miss count) and per block that the stream ends inside after its correlation.
+The summary counts the blocks equalized and the missed pilots, and lists every
+cut.
+
+The start of a new search after a failed one depends on timing. The model
+takes it from ``search_restart``, and by default starts the new search block
+at ``S + 2175``. That is exact when the channel sends no sample between its
+sample ``S + 2174`` and the end of the search.
+
+Test signals
+------------
+
+Each channel transmits two samples per bit. The first 128 samples of every
+2,048 are the pilot ``p[k]``, and every other sample is an independent random
+QPSK symbol (+1 or -1 on each part). Because each symbol is held for one
+sample only, the constant-modulus error and the decision-directed phase
+detector see a real constellation at the filter's bit-rate output, which takes
+the odd samples. The sequence is scaled by an amplitude of 40, passed through
+a few sample-spaced complex paths, rotated by the carrier offset at
+80 Msample/s, given Gaussian noise of 1 LSB on each part, rounded and clipped
+to 8 bits. Every random value comes from a seeded generator, so the cases are
+reproducible with the same Python version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Path gains and delays in samples
+     - Carrier offset
+   * - 0
+     - 1.0 at 0, 0.30+0.20j at 1, -0.15j at 3
+     - 0
+   * - 1
+     - 1.0 at 0, -0.25+0.10j at 2, 0.10+0.10j at 5
+     - 2 kHz
+   * - 2
+     - 0.9+0.2j at 0, 0.20-0.25j at 1, 0.12 at 4
+     - -3 kHz
+   * - 3
+     - 1.0 at 0, 0.30j at 3, -0.10 at 6
+     - 5 kHz
+
+A stream starts at a chosen phase of the block structure, so that the first
+search finds the first path at a chosen offset. With the first path at offset
+1,032 the first tracked block starts at sample 3,072. With the default window
+offset of 16, output bit ``n`` of a block shows the transmitted sample
+``P + 2n - 15``, where ``P`` is the block's pilot start. ``measure_block``
+compares each output with that symbol scaled to ``sqrt(modulus / 2)`` on each
+part, and reports the mean error magnitude relative to the ideal point, the
+phase error over bits 0 to 67 and over the later bits, and the symbol errors.
+
+Settings of the cases
+---------------------
+
+Every case except ``r7_core_reset`` writes all seven setting registers before
+traffic. The register defaults work, but poorly for these signals. A step
+size of 24 rounds almost every update to zero, and a fraction of 64 drops
+echoes below a quarter of the main path's power from the solve. A threshold
+of 16 is also below the largest correlation of random data (up to 33 x 4,096
+at an amplitude of 40), so a search over a block without a pilot would lock to
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Default
+     - Written by the cases
+   * - ``CORR``
+     - 0x00100040 (``thresh`` 16, ``frac`` 64)
+     - 0x00400010 (``thresh`` 64, ``frac`` 16)
+   * - ``SOLVE_REG``, ``SOLVE_CFG``, ``MODULUS``, ``TRACK``
+     - 0x000400, 0x00000C10, 0x080000, 0x3
+     - The defaults
+   * - ``CMA``
+     - 0x00000018 (``mu`` 24)
+     - 0x00000014 (``mu`` 20)
+   * - ``CARRIER``
+     - 0x0000120A (``kp`` 10, ``ki`` 18)
+     - 0x00001009 (``kp`` 9, ``ki`` 16)
+
+A step size of 19 to 22 converges on every channel above, and 18 diverges
+on three of them. On channel 0's paths with a 20 kHz offset, ``kp`` 10 and
+``ki`` 18 give a mean error of 0.13, and ``kp`` 9 and ``ki`` 16 give 0.08.
+
+Stream timing
+-------------
+
+At 943 ps, 40 Mb/s is one sample of a channel every 13.25 core cycles. The
+generator gives each channel a list of arrival times and merges them into one
+stream of at most one sample per cycle, keeping each channel's order. These
+rules keep the expected outputs independent of the RTL's latencies:
+
+- A register write in traffic is placed at least 3,000 cycles from every
+  block cut and search block start of every channel, and 80,000 cycles from
+  the previous write. The write then binds, for each channel, from the first
+  cut after the number of that channel's samples driven before it.
+- A core reset is followed by 400 idle cycles before the next sample. After
+  it every channel starts cold from its sample 0, and every setting is at its
+  default.
+- A failed search is followed by 6,000 cycles without a sample of that
+  channel after its sample ``S + 2175``. The generator also runs the model
+  with the next search starting 1 and 40 samples later and checks that the
+  outputs do not change.
+- A single channel is fed no faster than one sample every 3 cycles, so that
+  its search finishes before sample ``S + 3072``, and the filter, which needs
+  2 cycles per sample, keeps up.
+
+The generator estimates the RTL's timing to check the cases and to count
+their cycles. It assumes a correlation job of 96 cycles with tracking jobs
+first, a solve of 2,000 cycles, 4,156 cycles per equalized block, and that a
+page is freed every 512 cycles of equalization. The estimate is not part of
+the model, and it reports the fewest free pages, the margin of every search
+against sample ``S + 3072`` and, for ``r4_slot``, the solve's end against the
+previous block's write-back.
+
+Case files
+----------
+
+Every case has its own folder in ``tests/cases``. Each file's first line says
+that ``model/gen_cases.py`` generated it. In the ``.memh`` files the first data
+line is the count of the words that follow, and comment lines start with
+``//``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Word width
+     - Fields
+   * - ``stim.memh``
+     - 32
+     - [31:18] idle cycles before this sample, [17:16] channel, [15:8] I,
+       [7:0] Q. The first sample's gap counts from the end of the
+       configuration
+   * - ``regs.memh``
+     - 80
+     - [79:56] sample index (issued once that many samples are driven),
+       [48] write, [47:40] address, [31:0] data. The writes at index 0 are
+       acknowledged before the first sample
+   * - ``events.memh``
+     - 32
+     - [31:28] kind (1 pulses ``rst_n``, 2 pulses ``reg_rst_n``), [23:0]
+       sample index. The pulse lasts 10 core cycles
+   * - ``exp0.memh`` to ``exp3.memh``
+     - 28
+     - [24] block start, [23:12] ``out_i``, [11:0] ``out_q``, in order for
+       one channel. With a core reset these are the outputs before it, and
+       the bench compares what arrived before the reset as a prefix
+   * - ``exp0_after.memh`` to ``exp3_after.memh``
+     - 28
+     - The outputs after a core reset, compared in full
+   * - ``expect.memh``
+     - 32
+     - The figures in the next table
+   * - ``info.txt``
+     - 
+     - ``key value`` lines with the case, the writes and events, per-channel
+       samples, blocks, missed pilots and first block, the timing estimate,
+       and one line per search and per block with its quality figures
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word of ``expect.memh``
+     - Meaning
+   * - 0
+     - ``BLOCKS`` at the end of the run, counted since the last core reset
+       (0xFFFFFFFF when not checked)
+   * - 1
+     - ``MISSED`` at the end, likewise
+   * - 2
+     - 1 if ``LOST`` must be above 0, 0 if it must be 0
+   * - 3
+     - Phase detector bound, or 0 for none. For every block but each
+       channel's first since the reset, the sum over bits 0 to 67 of
+       ``|sgn(zI) zQ - sgn(zQ) zI|`` (``sgn(0) = +1``) must not exceed it
+   * - 4 to 7
+     - First tracked block start of channels 0 to 3, as a channel sample
+       index since the last reset (0xFFFFFFFF for none)
+   * - 8
+     - Estimated cycles from the first sample to the last output
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Finding
+     - What it does
+     - Samples
+     - Cycles
+     - Blocks
+   * - ``workload``
+     - 
+     - Four channels at 40 Mb/s whose blocks all start at sample 3,072 + 2,048 k,
+       three tracked blocks each, then 300 samples of a fourth. The pool holds
+       36 of its 40 pages at the worst
+     - 38,064
+     - 138,835
+     - 12
+   * - ``r1_carrier``
+     - R1
+     - One channel, 5 kHz offset, one sample every 3 cycles, ten tracked
+       blocks, every pilot seen
+     - 23,552
+     - 74,921
+     - 10
+   * - ``r2_order_a``, ``r2_order_b``
+     - R2
+     - The same four streams, round-robin in (a), in bursts of four samples in
+       reverse channel order with channel delays of up to 7,500 cycles in (b).
+       ``CMA`` is written to 0x15 and ``CARRIER`` to 0x110A in traffic, and
+       both bind the same block of every channel in both orders
+     - 59,392
+     - 201,001 and 208,463
+     - 20
+   * - ``r3_search_a``, ``r3_search_b``
+     - R3
+     - Channel 3 starts its search while channels 0 to 2 track, with its first
+       path at offset 1,050, so its first block starts at 3,090. It sends its
+       search block at one sample every 3 cycles, around the other channels'
+       block 1 correlations in (a), and after them, before their block 2
+       correlations, in (b)
+     - 29,590
+     - 109,748 and 113,211
+     - 8
+   * - ``r4_slot``
+     - R4
+     - One channel. Samples 0 to 158 of blocks 1 to 9 arrive over 1,988 to
+       2,068 cycles in steps of 10, so the solve ends from 40 cycles before
+       to 40 cycles after the previous block's write-back
+     - 23,552
+     - 88,907
+     - 10
+   * - ``r7_core_reset``
+     - R7
+     - Four channels at 40 Mb/s. ``rst_n`` pulses after 5,700 samples of each,
+       while the filter is still equalizing block 0. After it the channels
+       start cold with the default settings and are tracked for two blocks
+     - 53,408
+     - 193,504
+     - 4 + 8
+   * - ``r8_first_path``
+     - R8
+     - Two channels at 80 Mb/s each, with an earlier ray of 0.7 of the later
+       ray's power, 12 samples ahead on channel 0 and 23 on channel 1. The
+       first block starts at sample 3,072, 8 before the earlier ray
+     - 14,416
+     - 55,906
+     - 4
+   * - ``r11_lock``
+     - R11
+     - Pilot 2 of every channel is sent as zeros, so block 1 reuses refined
+       taps and block 2 is compared from bit 0. Channel 2 then misses three
+       pilots, returns to the search, fails on a blank pilot and locks again at
+       sample 21,504
+     - 53,848
+     - 183,586
+     - 17 (7 missed)
+   * - ``overload``
+     - 
+     - Four channels at 40 Mb/s until all track, then one sample of each every
+       5 cycles. ``LOST`` must be above 0. Outputs are not compared, and the
+       expected output files are empty
+     - 54,848
+     - 137,471
+     - 
+
+The cases take 1,505,553 cycles in all, about 10 s of simulation at 150,000
+cycles per second. ``--blocks`` changes the number of tracked blocks per case
+(for example ``--blocks workload=4,r1_carrier=6``), ``--cases`` selects
+cases, and ``--num-taps`` sets the tap count. For ``r4_slot``,
+``--r4-solve-cycles`` centres the sweep on another solve time, and
+``--r4-windows`` gives the cycles for samples 0 to 158 of each swept block
+directly.
+
+The generator checks the write placement, the gaps, the reset and search
+pauses, the search margins, and whether the pool runs out. It fails if either
+pair of cases gives different outputs for the channels that must match, or
+if a first block does not start where the case expects. ``--check`` replays
+each case from its files alone and compares the outputs with the expected
+files. It was seen to fail on one changed output word.
+
+Results
+-------
+
+The figures below come from ``python3 model/gen_cases.py`` and are listed per
+block in each case's ``info.txt``. The error is the mean distance to the ideal
+point relative to its magnitude. The first block of a channel starts from a
+zero delay line, so its bits 0 to 7 are not meaningful and it is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Blocks
+     - Error
+     - Phase error, bits 0 to 67 (mean abs)
+     - Phase error, later bits (mean abs)
+     - Symbol errors
+   * - ``workload``
+     - 8
+     - 0.057
+     - 5.2 degrees
+     - 1.9 degrees
+     - 0
+   * - ``r1_carrier``
+     - 9
+     - 0.054
+     - 6.0 degrees
+     - 1.7 degrees
+     - 0
+   * - ``r2_order_a``
+     - 16
+     - 0.071
+     - 5.5 degrees
+     - 2.4 degrees
+     - 0
+   * - ``r11_lock``
+     - 13
+     - 0.052
+     - 3.7 degrees
+     - 1.8 degrees
+     - 3 in the first block after re-acquisition
+   * - ``r7_core_reset`` after the reset
+     - 4
+     - 0.23 to 0.30
+     - 10 to 14 degrees
+     - 8 to 12 degrees
+     - 0
+   * - ``r8_first_path``
+     - 2
+     - 0.81
+     - 51 to 61 degrees
+     - 56 to 58 degrees
+     - 535 and 536 of 1,024
+
+In ``r1_carrier`` the signed mean phase error over bits 0 to 67 of blocks 1
+to 9 stays within 0.2 degrees, and the phase detector sum over those bits is
+6,262 to 7,380, so the bound in ``expect.memh`` is 11,070. Bits 0 to 67 show
+more error than the rest of the block because the solved taps leave some
+intersymbol interference that the constant-modulus update removes within
+about 100 bits, not because of a rotation. With the NCO phase restored over
+solved taps instead, blocks 1 to 9 slip by a quadrant or more, with 1,019 to
+1,024 symbol errors in eight of them and detector sums of 16,790 to 25,255.
+
+Blocks that reuse refined taps after a missed pilot in ``r11_lock`` have the
+lowest error (0.031 to 0.048), because their taps already carry a whole
+block of updates. After the failed search, channel 2's first block loads the
+delay line of the block before its loss of lock, as the Saved channel state
+section specifies, so bits 0 to 7 are wrong and 3 symbol errors result.
+
+The two-ray channels of ``r8_first_path`` are not equalized, because the
+later ray trails the earlier one by 12 and 23 samples while the 16-tap window
+reaches only 7 samples past the first path. The case checks the search and the block
+start, and the bit-exact comparison holds whatever the quality.
+
+In ``r7_core_reset`` the same signals give an error of 0.056 to 0.077 before
+the reset, with the cases' settings, and 0.23 to 0.30 after it, with the
+defaults.
+
+Limits
+------
+
+The timing rules and the estimate assume a correlation job of at most about
+96 cycles and a solve well under 6,000 cycles. A slower correlator leaves the
+searches of ``r1_carrier``, ``r4_slot`` and ``r11_lock`` less than their
+estimated 2,499 cycles of margin. The ``r4_slot`` sweep is centred on an
+assumed solve of 2,000 cycles and must be regenerated with the RTL's solve
+time. The model does not decide which blocks the RTL abandons, so
+``overload`` checks only the counters. The generated files depend on Python's
+``random`` module and were written with Python 3.11.

@@ -1,0 +1,957 @@
+# Test case generator
+
+import argparse
+import math
+import os
+import sys
+
+from japura_model import (BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS, SEARCH_STORED, SETTING_NAMES, SLOT_TAPS,
+                          TRACK_WINDOW, Channel, Settings, first_block_start, settings_at)
+from channel import TestSignal, measure_block
+
+CYCLES_40MBPS = 13.25
+MAX_GAP = 16383
+WRITE_CUT_DISTANCE = 3000
+WRITE_SPACING = 80000
+RESET_PAUSE = 400
+SEARCH_PAUSE = 6000
+UNCHECKED = 0xFFFFFFFF
+PHASE_BITS = 68
+
+# Timing estimate of the RTL, used only for checks and cycle counts
+CORRELATION_CYCLES = 96
+SOLVE_CYCLES = 2000
+FILTER_BLOCK_CYCLES = 4 * BLOCK_BITS + 60
+WRITE_BACK_CYCLES = 4 * BLOCK_BITS + 30
+PAGE_SAMPLES = 256
+POOL_PAGES = 40
+
+# Settings written before traffic in every case but r7_core_reset
+CASE_SETTINGS = Settings(frac=0x10, thresh=0x40, mu=0x14, kp=0x09, ki=0x10)
+
+MILD_PATHS = [
+    ((0, 1.0), (1, 0.30 + 0.20j), (3, -0.15j)),
+    ((0, 1.0), (2, -0.25 + 0.10j), (5, 0.10 + 0.10j)),
+    ((0, 0.9 + 0.2j), (1, 0.20 - 0.25j), (4, 0.12)),
+    ((0, 1.0), (3, 0.30j), (6, -0.10)),
+]
+CARRIER_OFFSETS_HZ = [0.0, 2000.0, -3000.0, 5000.0]
+NOISE = 1.0
+
+
+# Stream timing
+
+def paced(start, segments):
+    """Return arrival times from (count, cycles_per_sample) segments; a count of 0 pauses."""
+    times = []
+    time = start
+    for count, interval in segments:
+        if count == 0:
+            time += interval
+            continue
+        for _ in range(count):
+            times.append(time)
+            time += interval
+    return times
+
+
+class Stream:
+    """Merged sample stream of up to four channels, one sample per cycle at most."""
+
+    def __init__(self, signals, times, first_cycle=8):
+        self.signals = signals
+        entries = []
+        for channel, channel_times in times.items():
+            for index, time in enumerate(channel_times):
+                entries.append((time, channel, index))
+        entries.sort()
+        self.order = []
+        self.cycle_of = {channel: [] for channel in times}
+        cycle = first_cycle - 1
+        for time, channel, index in entries:
+            cycle = max(cycle + 1, first_cycle + math.ceil(time))
+            self.order.append((cycle, channel, index))
+            self.cycle_of[channel].append(cycle)
+        self.count = {channel: len(channel_times) for channel, channel_times in times.items()}
+
+        # Count each channel's samples before every global index
+        self.prefix = {channel: [0] for channel in times}
+        for _, channel, _ in self.order:
+            for other in self.prefix:
+                self.prefix[other].append(self.prefix[other][-1] + (1 if other == channel else 0))
+
+    def samples(self, channel):
+        return self.signals[channel].samples[:self.count[channel]]
+
+    def counts_before(self, global_index):
+        """Samples of each channel among the first global_index samples."""
+        return {channel: counts[global_index] for channel, counts in self.prefix.items()}
+
+    def cycle_at(self, global_index):
+        return self.order[global_index - 1][0] if global_index > 0 else 0
+
+    def last_cycle(self):
+        return self.order[-1][0]
+
+
+# Model runs
+
+def run_channel(samples, schedule, num_taps, search_restart=None):
+    outputs, log, summary = Channel(samples, schedule, num_taps, search_restart).run()
+    return outputs, log, summary
+
+
+def binding(cuts, index):
+    """Return the position of the first cut at or after a channel sample index."""
+    for position, (_, start) in enumerate(cuts):
+        if start >= index:
+            return position
+    return len(cuts)
+
+
+# Timing estimate
+
+def estimate_timing(stream, segments):
+    """Estimate correlator, solver, filter and pool timing of the RTL.
+
+    segments: list of (channel, base, log, end_cycle) giving each model run,
+    the channel sample index at which its samples begin and the core reset
+    that ends it (None if none), which frees its pages.
+    Returns a dict with the search margins, the last output cycle, the fewest
+    free pages and the solve end and write-back cycles of every block.
+    """
+    searches = []
+    blocks = []
+    for channel, base, log, end_cycle in segments:
+        cycles = stream.cycle_of[channel]
+
+        def arrival(index, cycles=cycles, base=base):
+            index += base
+            return cycles[index] if index < len(cycles) else None
+
+        for entry in log:
+            if entry["kind"] == "search":
+                start = entry["start"]
+                search = {"channel": channel, "start": start, "passes": [], "arrival": arrival,
+                          "failed": entry["failed"], "end": None, "reset": end_cycle}
+                for m in range(64):
+                    needed = min(start + 32 * m + TRACK_WINDOW, start + SEARCH_STORED - 1)
+                    ready = arrival(needed)
+                    if ready is None:
+                        break
+                    search["passes"].append(ready)
+                searches.append(search)
+            else:
+                start = entry["start"]
+                ready = arrival(start + TRACK_WINDOW)
+                last = arrival(start + BLOCK_SAMPLES - 1)
+                blocks.append({"channel": channel, "start": start, "seen": entry["seen"], "corr_ready": ready,
+                               "last": last, "arrival": arrival, "reset": end_cycle})
+
+    # Serve correlation jobs, tracking first
+    pending_track = sorted((b["corr_ready"], i) for i, b in enumerate(blocks) if b["corr_ready"] is not None)
+    pending_search = []
+    for s_index, search in enumerate(searches):
+        for m, ready in enumerate(search["passes"]):
+            pending_search.append((ready, s_index, m))
+    pending_search.sort()
+    time = 0
+    done_passes = {i: 0 for i in range(len(searches))}
+    while pending_track or pending_search:
+        candidates = [job for job in pending_track if job[0] <= time]
+        if candidates:
+            job = candidates[0]
+            pending_track.remove(job)
+            blocks[job[1]]["corr_done"] = time + CORRELATION_CYCLES
+            time += CORRELATION_CYCLES
+            continue
+        candidates = [job for job in pending_search if job[0] <= time]
+        if candidates:
+            job = candidates[0]
+            pending_search.remove(job)
+            time += CORRELATION_CYCLES
+            s_index = job[1]
+            done_passes[s_index] += 1
+            if done_passes[s_index] == 64:
+                search = searches[s_index]
+                if not search["failed"]:
+                    time += CORRELATION_CYCLES
+                search["end"] = time
+            continue
+        next_times = [job[0] for job in pending_track[:1]] + [job[0] for job in pending_search[:1]]
+        time = max(time, min(next_times))
+
+    # Solve, then equalize in ready order
+    solver_free = 0
+    previous_load = {}
+    for block in sorted(blocks, key=lambda b: (b["corr_ready"] is None, b.get("corr_done", 0))):
+        if "corr_done" not in block:
+            block["taps_ready"] = None
+            continue
+        if block["seen"]:
+            begin = max(block["corr_done"], solver_free)
+            block["solve_end"] = begin + SOLVE_CYCLES
+            solver_free = block["solve_end"]
+            block["taps_ready"] = block["solve_end"]
+        else:
+            block["taps_ready"] = block["corr_done"]
+    filter_free = 0
+    ready_blocks = [b for b in blocks if b["last"] is not None and b["taps_ready"] is not None]
+    for block in ready_blocks:
+        block["ready"] = max(block["last"] + 4, block["taps_ready"])
+    for block in sorted(ready_blocks, key=lambda b: b["ready"]):
+        block["filter_start"] = max(block["ready"], filter_free)
+        block["write_back"] = block["filter_start"] + WRITE_BACK_CYCLES
+        filter_free = block["filter_start"] + FILTER_BLOCK_CYCLES
+        block["filter_end"] = filter_free
+
+    # Count pages over time
+    events = []
+    for block in blocks:
+        for page in range(BLOCK_SAMPLES // PAGE_SAMPLES):
+            taken = block["arrival"](block["start"] + page * PAGE_SAMPLES)
+            if taken is None:
+                break
+            events.append((taken, -1))
+            release = block["filter_start"] + 512 * (page + 1) if "filter_start" in block else None
+            if block["reset"] is not None:
+                release = min(release or block["reset"], block["reset"])
+            if release is not None:
+                events.append((release, 1))
+    for search in searches:
+        for page in range(9):
+            taken = search["arrival"](search["start"] + page * PAGE_SAMPLES)
+            if taken is None:
+                break
+            events.append((taken, -1))
+            release = max(search["end"], taken) if search["end"] is not None else None
+            if search["reset"] is not None:
+                release = min(release or search["reset"], search["reset"])
+            if release is not None:
+                events.append((release, 1))
+    events.sort()
+    free = POOL_PAGES
+    fewest = POOL_PAGES
+    for _, change in events:
+        free += change
+        fewest = min(fewest, free)
+
+    # Margins of the searches against sample S + 3072
+    margins = []
+    for search in searches:
+        deadline = search["arrival"](search["start"] + 3072)
+        if search["end"] is not None and deadline is not None:
+            margins.append(deadline - search["end"])
+    last_output = max([b["filter_end"] for b in ready_blocks] + [0])
+    return {"search_margins": margins, "last_output": last_output, "fewest_free_pages": fewest, "blocks": blocks,
+            "searches": searches}
+
+
+# Case description
+
+class Case:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.stream = None
+        self.writes = []
+        self.events = []
+        self.compare = True
+        self.lost_expected = False
+        self.notes = []
+        self.phase_bound = False
+        self.expected_first = None
+        self.windows = None
+        self.search_restart_check = {}
+        self.binding = None
+
+    def configure(self, settings):
+        """Write every setting register before traffic."""
+        for address, value in sorted(settings.registers().items()):
+            self.writes.append((0, address, value))
+
+
+def schedule_for(case, channel, start_global=0, end_global=None, initial=None):
+    """Per-channel settings schedule from the case's register writes in a global sample range."""
+    settings = initial or DEFAULT_SETTINGS
+    entries = []
+    base_counts = case.stream.counts_before(start_global)
+    for global_index, address, value in sorted(case.writes, key=lambda w: w[0]):
+        if global_index < start_global or (end_global is not None and global_index >= end_global):
+            continue
+        settings = settings.with_register(address, value)
+        counts = case.stream.counts_before(global_index)
+        index = counts[channel] - base_counts[channel]
+        if entries and entries[-1][0] == index:
+            entries[-1] = (index, settings)
+        else:
+            entries.append((index, settings))
+    if not entries or entries[0][0] != 0:
+        entries.insert(0, (0, initial or DEFAULT_SETTINGS))
+    return entries
+
+
+def check_writes(case, cut_cycles):
+    """Hold mid-traffic writes 3,000 cycles from every cut and 80,000 cycles from each other."""
+    problems = []
+    previous = None
+    for global_index, address, value in sorted(case.writes, key=lambda w: w[0]):
+        if global_index == 0:
+            continue
+        cycle = case.stream.cycle_at(global_index)
+        nearest = min(abs(cycle - cut) for cut in cut_cycles)
+        if nearest < WRITE_CUT_DISTANCE:
+            problems.append(f"write to 0x{address:02x} at cycle {cycle} is {nearest} cycles from a cut")
+        if previous is not None and cycle - previous < WRITE_SPACING:
+            problems.append(f"write to 0x{address:02x} at cycle {cycle} is {cycle - previous} cycles after the last")
+        previous = cycle
+    return problems
+
+
+def place_write(stream, desired_cycle, cut_cycles, per_channel_cuts=None, required=None, step=16):
+    """Return the global sample index nearest desired_cycle that keeps the write rules.
+
+    With required, every channel's binding (first cut at or after its count)
+    must equal required[channel].
+    """
+    best = None
+    for global_index in range(1, len(stream.order), step):
+        cycle = stream.cycle_at(global_index)
+        if min(abs(cycle - cut) for cut in cut_cycles) < WRITE_CUT_DISTANCE + 200:
+            continue
+        if required is not None:
+            counts = stream.counts_before(global_index)
+            bound = {c: binding(per_channel_cuts[c], counts[c]) for c in required}
+            if bound != required:
+                continue
+        if best is None or abs(cycle - desired_cycle) < abs(stream.cycle_at(best) - desired_cycle):
+            best = global_index
+    if best is None:
+        raise RuntimeError("no place for a register write")
+    return best
+
+
+# Case builders
+
+def aligned_times(channels, samples, start=0.0, interval=CYCLES_40MBPS):
+    """Round-robin arrival times of equally paced channels."""
+    spacing = interval / len(channels)
+    return {c: paced(start + position * spacing, [(samples, interval)]) for position, c in enumerate(channels)}
+
+
+def build_workload(options):
+    case = Case("workload", "Four channels at 40 Mb/s with aligned blocks and mild multipath, the pool's worst case")
+    blocks = options.blocks.get("workload", 3)
+    length = 3072 + blocks * BLOCK_SAMPLES + 300
+    signals = {c: TestSignal(length, 100 + c, first_pilot=1032, paths=MILD_PATHS[c],
+                             offset_hz=CARRIER_OFFSETS_HZ[c], noise=NOISE) for c in range(4)}
+    case.stream = Stream(signals, aligned_times(range(4), length))
+    case.configure(CASE_SETTINGS)
+    case.notes.append("Every channel's blocks start at channel sample 3072 + 2048 k, so all four blocks end within"
+                      " four samples of each other, and 300 samples of a further block follow the last one.")
+    return case
+
+
+def build_r1_carrier(options):
+    case = Case("r1_carrier", "One channel with a 5 kHz carrier offset, every pilot seen")
+    blocks = options.blocks.get("r1_carrier", 10)
+    length = 3072 + blocks * BLOCK_SAMPLES
+    signals = {0: TestSignal(length, 200, first_pilot=1032, paths=MILD_PATHS[0], offset_hz=5000.0, noise=NOISE)}
+    case.stream = Stream(signals, {0: paced(0, [(length, 3.0)])})
+    case.configure(CASE_SETTINGS)
+    case.phase_bound = True
+    return case
+
+
+R2_FIRST_PILOTS = [1032, 1544, 2040, 520]
+
+
+def r2_signals(length):
+    return {c: TestSignal(length, 300 + c, first_pilot=R2_FIRST_PILOTS[c], paths=MILD_PATHS[c],
+                          offset_hz=CARRIER_OFFSETS_HZ[c], noise=NOISE) for c in range(4)}
+
+
+def r2_times(variant, length):
+    if variant == "a":
+        return aligned_times(range(4), length)
+
+    # Deliver bursts of four samples per channel in reverse order, each channel offset
+    delays = {0: 5000.0, 1: 0.0, 2: 2500.0, 3: 7500.0}
+    times = {}
+    for c in range(4):
+        channel_times = []
+        time = delays[c] + (3 - c) * 4.0
+        for index in range(length):
+            channel_times.append(time)
+            time += 4.0 if index % 4 != 3 else 4 * CYCLES_40MBPS - 12.0
+        times[c] = channel_times
+    return times
+
+
+def r2_writes(case, options, reference=None):
+    """Place the step-size write and the loop-gain write, binding the same blocks in both orders."""
+    cuts = {}
+    cut_cycles = []
+    for c in range(4):
+        _, _, summary = run_channel(case.stream.samples(c), schedule_for(case, c), options.num_taps)
+        cuts[c] = summary["cuts"]
+        cut_cycles.extend(case.stream.cycle_of[c][start] for _, start in summary["cuts"])
+    writes = [(0x04, 0x15, 52000), (0x06, 0x0A | (0x11 << 8), 52000 + WRITE_SPACING + 8000)]
+    placed = []
+    for number, (address, value, desired) in enumerate(writes):
+        required = reference[number] if reference else None
+        index = place_write(case.stream, desired, cut_cycles, cuts, required)
+        counts = case.stream.counts_before(index)
+        placed.append({c: binding(cuts[c], counts[c]) for c in range(4)})
+        case.writes.append((index, address, value))
+    return placed
+
+
+def build_r2(options, variant, reference=None):
+    case = Case(f"r2_order_{variant}", "Four channels in two interleavings with mid-traffic settings writes"
+                f" (interleaving {variant})")
+    blocks = options.blocks.get("r2_order", 5)
+    length = 4608 + blocks * BLOCK_SAMPLES
+    case.stream = Stream(r2_signals(length), r2_times(variant, length))
+    case.configure(CASE_SETTINGS)
+    case.binding = r2_writes(case, options, reference)
+    case.notes.append("The step-size write (CMA = 0x15) and then the loop-gain write (CARRIER = 0x110A) bind the"
+                      " same block of every channel in both interleavings.")
+    return case
+
+
+def build_r3(options, variant):
+    inside = variant == "a"
+    case = Case(f"r3_search_{variant}", "Channel 3 searching with its first path at offset 1050, with "
+                + ("three tracking correlations inside its search" if inside else "no tracking correlation inside"
+                   " its search"))
+    blocks = options.blocks.get("r3_search", 2)
+    others = 3072 + 2 * BLOCK_SAMPLES + 300
+    length3 = 3090 + blocks * BLOCK_SAMPLES
+    signals = {c: TestSignal(others, 400 + c, first_pilot=1032, paths=MILD_PATHS[c],
+                             offset_hz=CARRIER_OFFSETS_HZ[c], noise=NOISE) for c in range(3)}
+    signals[3] = TestSignal(length3, 403, first_pilot=1050, paths=MILD_PATHS[3], offset_hz=1000.0, noise=NOISE)
+    times = aligned_times(range(3), others, interval=CYCLES_40MBPS)
+
+    # Place channel 3's search around or away from the others' block 1 correlation
+    correlation = times[0][3072 + BLOCK_SAMPLES + TRACK_WINDOW]
+    start = correlation - 3500.0 if inside else correlation + 4000.0
+    times[3] = paced(start, [(SEARCH_STORED + 1, 3.0), (length3 - SEARCH_STORED - 1, 4.0)])
+    case.stream = Stream(signals, times)
+    case.configure(CASE_SETTINGS)
+    return case
+
+
+R4_LATENCY = WRITE_BACK_CYCLES - CORRELATION_CYCLES - 2
+
+
+def r4_windows(options):
+    """Cycles over which the first 159 samples of each swept block arrive."""
+    if options.r4_windows:
+        return [int(value) for value in options.r4_windows.split(",")]
+    centre = R4_LATENCY - options.r4_solve_cycles
+    return [centre + delta for delta in range(-40, 41, 10)]
+
+
+def build_r4_slot(options):
+    case = Case("r4_slot", "One channel whose solve end sweeps around the previous block's write-back")
+    windows = r4_windows(options)
+    first_block = 3072
+    segments = [(first_block + BLOCK_SAMPLES, 3.0)]
+    for window in windows:
+        interval = window / (TRACK_WINDOW - 1)
+        segments.append((TRACK_WINDOW - 1, interval))
+        segments.append((BLOCK_SAMPLES - TRACK_WINDOW + 1, 3.0))
+    length = sum(count for count, _ in segments)
+    signals = {0: TestSignal(length, 500, first_pilot=1032, paths=MILD_PATHS[0], noise=NOISE)}
+    case.stream = Stream(signals, {0: paced(0, segments)})
+    case.configure(CASE_SETTINGS)
+    case.windows = windows
+    case.notes.append("Samples 0 to 158 of blocks 1 to %d arrive spread over %s cycles, from a solve time of %d"
+                      " cycles assumed by the generator (--r4-solve-cycles)." % (len(windows), ", ".join(
+                          str(w) for w in windows), options.r4_solve_cycles))
+    return case
+
+
+def build_r7_core_reset(options):
+    case = Case("r7_core_reset", "Four channels tracking, a core reset mid-traffic, then a cold start")
+    before = 5700
+    first_after = first_block_start(0, (1032 - before) % BLOCK_SAMPLES)
+    after = first_after + options.blocks.get("r7_core_reset", 2) * BLOCK_SAMPLES + 40
+    length = before + after
+    signals = {c: TestSignal(length, 700 + c, first_pilot=1032, paths=MILD_PATHS[c],
+                             offset_hz=CARRIER_OFFSETS_HZ[c], noise=NOISE) for c in range(4)}
+    first = aligned_times(range(4), before)
+    resume = first[3][-1] + RESET_PAUSE
+    second = aligned_times(range(4), after, start=resume)
+    times = {c: first[c] + second[c] for c in range(4)}
+    case.stream = Stream(signals, times)
+    case.configure(CASE_SETTINGS)
+    case.events.append((1, 4 * before))
+    case.notes.append("The core reset comes after %d samples of every channel, while the filter is still"
+                      " equalizing block 0 of the later channels. After it every setting is at its default." % before)
+    return case
+
+
+def build_r8_first_path(options):
+    case = Case("r8_first_path", "Two-ray channels whose earlier ray leads the stronger one by 12 and 23 samples")
+    blocks = options.blocks.get("r8_first_path", 2)
+    length = 3072 + blocks * BLOCK_SAMPLES + 40
+    weak = math.sqrt(0.7)
+    paths = {0: ((0, weak), (12, 1.0)), 1: ((0, weak * (0.6 + 0.8j)), (23, 1.0))}
+    signals = {c: TestSignal(length, 800 + c, first_pilot=1032, paths=paths[c], noise=NOISE) for c in range(2)}
+    case.stream = Stream(signals, aligned_times(range(2), length, interval=2 * 3.3125))
+    case.configure(CASE_SETTINGS)
+    case.expected_first = {0: 1024 + 2048, 1: 1024 + 2048}
+    return case
+
+
+def build_r11_lock(options):
+    case = Case("r11_lock", "Missed pilots on every channel, then loss of lock, a failed search and"
+                " re-acquisition on channel 2")
+    shared = 3072 + 3 * BLOCK_SAMPLES + 200
+    lost_block = 3072 + 6 * BLOCK_SAMPLES
+    research = lost_block + SEARCH_STORED
+    pilot_after = 1032 + BLOCK_SAMPLES * ((research - 1032) // BLOCK_SAMPLES + 1)
+    length2 = first_block_start(research, pilot_after - research) + options.blocks.get("r11_lock", 2) * BLOCK_SAMPLES
+    signals = {}
+    for c in range(4):
+        blank = (2,) if c != 2 else (2, 4, 5, 6, 7)
+        length = shared if c != 2 else length2
+        signals[c] = TestSignal(length, 1100 + c, first_pilot=1032, paths=MILD_PATHS[c],
+                                offset_hz=CARRIER_OFFSETS_HZ[c], noise=NOISE, blank_pilots=blank)
+    times = aligned_times(range(4), shared)
+
+    # Run channel 2 alone after the others, with a pause after its failed search block
+    alone = times[2][-1] + CYCLES_40MBPS
+    stored = research + 1 - shared
+    times[2] = times[2] + paced(alone, [(stored, 3.0), (0, SEARCH_PAUSE), (length2 - research - 1, 3.0)])
+    case.stream = Stream(signals, times)
+    case.configure(CASE_SETTINGS)
+    case.search_restart_check = {2: [SEARCH_STORED + 1, SEARCH_STORED + 40]}
+    case.notes.append("Pilot 2 of every channel is sent as zeros, so block 1 misses it and block 2 is compared"
+                      " from bit 0. Channel 2 also misses pilots 4 to 6, loses lock, and its search over pilot 7"
+                      " fails. The channel then sends nothing for %d cycles after sample %d of its failed search"
+                      " block, and the outputs do not change when the next search starts up to 40 samples later."
+                      % (SEARCH_PAUSE, SEARCH_STORED))
+    return case
+
+
+def build_overload(options):
+    case = Case("overload", "Four channels above 40 Mb/s after acquisition, so the pool runs out")
+    acquisition = 3072 + 400
+    fast = options.blocks.get("overload", 5) * BLOCK_SAMPLES
+    length = acquisition + fast
+    signals = {c: TestSignal(length, 1200 + c, first_pilot=1032, paths=MILD_PATHS[c], noise=NOISE)
+               for c in range(4)}
+    first = aligned_times(range(4), acquisition)
+    resume = first[3][-1] + 3.0
+    second = aligned_times(range(4), fast, start=resume, interval=5.0)
+    case.stream = Stream(signals, {c: first[c] + second[c] for c in range(4)})
+    case.configure(CASE_SETTINGS)
+    case.compare = False
+    case.lost_expected = True
+    case.notes.append("After sample %d every channel sends one sample every 5 cycles, 0.8 samples per cycle"
+                      " in all, against the filter's 0.5. Outputs are not compared and the expected output"
+                      " files are empty." % acquisition)
+    return case
+
+
+# Case runs
+
+def quality_rows(signal, log, outputs, schedule):
+    rows = []
+    for entry in log:
+        if entry["kind"] != "block":
+            continue
+        settings = settings_at(schedule, entry["start"])
+        block_out = outputs[entry["output_index"]:entry["output_index"] + BLOCK_BITS]
+        figures = measure_block(signal, entry["start"] + entry["stream_base"], block_out,
+                                math.sqrt(settings.modulus / 2), PHASE_BITS)
+        detector = 0
+        for _, z_i, z_q in block_out[:PHASE_BITS]:
+            sign_i = 1 if z_i >= 0 else -1
+            sign_q = 1 if z_q >= 0 else -1
+            detector += abs(sign_i * z_q - sign_q * z_i)
+        figures["detector_sum"] = detector
+        rows.append((entry, figures))
+    return rows
+
+
+def run_case(case, options):
+    """Run the model for every channel and write the case's files."""
+    stream = case.stream
+    reset_at = case.events[0][1] if case.events else None
+    results = {}
+    segments = []
+    cut_cycles = []
+    for channel in sorted(stream.count):
+        samples = stream.samples(channel)
+        parts = []
+        if reset_at is None:
+            parts.append(("", 0, len(samples), schedule_for(case, channel, initial=DEFAULT_SETTINGS)))
+        else:
+            split = stream.counts_before(reset_at)[channel]
+            parts.append(("", 0, split, schedule_for(case, channel, 0, reset_at)))
+            parts.append(("_after", split, len(samples), schedule_for(case, channel, reset_at)))
+        results[channel] = []
+        for suffix, begin, end, schedule in parts:
+            outputs, log, summary = run_channel(samples[begin:end], schedule, options.num_taps)
+            for entry in log:
+                entry["stream_base"] = begin
+            results[channel].append({"suffix": suffix, "begin": begin, "outputs": outputs, "log": log,
+                                     "summary": summary, "schedule": schedule})
+            end_cycle = stream.cycle_at(reset_at) + 10 if suffix == "" and reset_at is not None else None
+            segments.append((channel, begin, log, end_cycle))
+            cut_cycles.extend(stream.cycle_of[channel][begin + start] for _, start in summary["cuts"])
+
+            # Hold the outputs against later search starts
+            for extra in case.search_restart_check.get(channel, []):
+                other = run_channel(samples[begin:end], schedule, options.num_taps, lambda s, e=extra: s + e)[0]
+                if other != outputs:
+                    raise RuntimeError(f"{case.name} ch{channel}: outputs depend on the search restart")
+    return results, segments, cut_cycles
+
+
+def hex_word(value, digits):
+    return format(value & ((1 << (4 * digits)) - 1), f"0{digits}x")
+
+
+def write_memh(path, title, words, digits):
+    with open(path, "w") as handle:
+        handle.write(f"// Generated by model/gen_cases.py: {title}\n")
+        handle.write(hex_word(len(words), digits) + "\n")
+        for word in words:
+            handle.write(hex_word(word, digits) + "\n")
+
+
+def generate(case, options):
+    print(f"case {case.name}: running the model", flush=True)
+    results, segments, cut_cycles = run_case(case, options)
+    stream = case.stream
+    problems = check_writes(case, cut_cycles)
+
+    # Check the stimulus timing
+    previous = 0
+    gaps = []
+    for cycle, channel, index in stream.order:
+        gaps.append(cycle - previous - 1 if previous else cycle)
+        previous = cycle
+    if max(gaps) > MAX_GAP:
+        problems.append(f"gap of {max(gaps)} cycles is longer than {MAX_GAP}")
+    for kind, index in case.events:
+        if gaps[index] < RESET_PAUSE // 2:
+            problems.append(f"only {gaps[index]} cycles between the reset and the next sample")
+    timing = estimate_timing(stream, segments)
+    margins = timing["search_margins"]
+    if margins and min(margins) < 500:
+        problems.append(f"a search ends only {min(margins)} cycles before sample S + 3072")
+    if not case.lost_expected and timing["fewest_free_pages"] < 2:
+        problems.append(f"the pool may run out ({timing['fewest_free_pages']} pages free at the fewest)")
+    if case.lost_expected and timing["fewest_free_pages"] > 0:
+        problems.append("the pool does not run out")
+
+    # Measure the solve end against the previous write-back, and correlations inside searches
+    sweep = []
+    for channel in sorted(stream.count):
+        own = sorted((b for b in timing["blocks"] if b["channel"] == channel), key=lambda b: b["start"])
+        for previous, block in zip(own, own[1:]):
+            if "solve_end" in block and "write_back" in previous:
+                sweep.append((channel, block["start"], block["solve_end"] - previous["write_back"]))
+    overlaps = []
+    for search in timing["searches"]:
+        begin = search["arrival"](search["start"])
+        if search["end"] is None or begin is None:
+            continue
+        inside = sum(1 for b in timing["blocks"] if b["channel"] != search["channel"] and "corr_done" in b
+                     and begin <= b["corr_done"] - CORRELATION_CYCLES <= search["end"])
+        overlaps.append((search["channel"], search["start"], begin, search["end"], inside))
+
+    # Write the stimulus
+    folder = os.path.join(options.out, case.name)
+    os.makedirs(folder, exist_ok=True)
+    words = []
+    for (cycle, channel, index), gap in zip(stream.order, gaps):
+        sample_i, sample_q = stream.signals[channel].samples[index]
+        words.append((gap << 18) | (channel << 16) | ((sample_i & 0xFF) << 8) | (sample_q & 0xFF))
+    write_memh(os.path.join(folder, "stim.memh"), f"{case.name} stimulus, [31:18] gap, [17:16] channel,"
+               " [15:8] I, [7:0] Q", words, 8)
+    write_memh(os.path.join(folder, "regs.memh"), f"{case.name} register writes, [79:56] sample index,"
+               " [48] write, [47:40] address, [31:0] data",
+               [(index << 56) | (1 << 48) | (address << 40) | value for index, address, value in case.writes], 20)
+    if case.events:
+        write_memh(os.path.join(folder, "events.memh"), f"{case.name} events, [31:28] kind (1 rst_n,"
+                   " 2 reg_rst_n), [23:0] sample index", [(kind << 28) | index for kind, index in case.events], 8)
+
+    # Write the expected outputs
+    for channel in range(4):
+        parts = results.get(channel, [{"suffix": "", "outputs": []}])
+        if case.events and len(parts) == 1:
+            parts = parts + [{"suffix": "_after", "outputs": []}]
+        for part in parts:
+            outputs = part["outputs"] if case.compare else []
+            words = [(start << 24) | ((z_i & 0xFFF) << 12) | (z_q & 0xFFF) for start, z_i, z_q in outputs]
+            write_memh(os.path.join(folder, f"exp{channel}{part['suffix']}.memh"),
+                       f"{case.name} channel {channel}{part['suffix'].replace('_', ' ')} outputs, [24] block"
+                       " start, [23:12] I, [11:0] Q", words, 7)
+
+    # Collect the expected figures after the last core reset
+    blocks = 0
+    missed = 0
+    first_starts = {}
+    info_rows = []
+    detector_bound = 0
+    worst_detector = 0
+    for channel, parts in results.items():
+        last = parts[-1]
+        blocks += last["summary"]["blocks"]
+        missed += last["summary"]["missed"]
+        starts = [entry["start"] for entry in last["log"] if entry["kind"] == "block"]
+        if starts:
+            first_starts[channel] = starts[0]
+        for part in parts:
+            rows = quality_rows(stream.signals[channel], part["log"], part["outputs"], part["schedule"])
+            for number, (entry, figures) in enumerate(rows):
+                info_rows.append((channel, part["suffix"], entry, figures))
+                if number > 0 and part is last:
+                    worst_detector = max(worst_detector, figures["detector_sum"])
+            for entry in part["log"]:
+                if entry["kind"] == "search":
+                    info_rows.append((channel, part["suffix"], entry, None))
+    if case.phase_bound:
+        detector_bound = int(math.ceil(1.5 * worst_detector))
+    if case.expected_first:
+        for channel, start in case.expected_first.items():
+            if first_starts.get(channel) != start:
+                problems.append(f"ch{channel} first block at {first_starts.get(channel)}, expected {start}")
+    cycles = max(stream.last_cycle(), timing["last_output"]) + 100
+    expect = [blocks if case.compare else UNCHECKED, missed if case.compare else UNCHECKED,
+              1 if case.lost_expected else 0, detector_bound]
+    expect += [first_starts.get(c, UNCHECKED) if case.compare else UNCHECKED for c in range(4)]
+    expect.append(cycles)
+    write_memh(os.path.join(folder, "expect.memh"), f"{case.name} expected figures, [0] BLOCKS, [1] MISSED,"
+               " [2] LOST > 0, [3] phase detector bound, [4..7] first block start per channel, [8] cycles",
+               expect, 8)
+
+    # Write the case summary
+    lines = ["# Generated by model/gen_cases.py", f"case {case.name}", f"description {case.description}"]
+    lines += [f"note {note}" for note in case.notes]
+    lines.append(f"num_taps {options.num_taps}")
+    lines.append(f"samples {len(stream.order)}")
+    lines.append(f"stimulus_cycles {stream.last_cycle()}")
+    lines.append(f"estimated_cycles {cycles}")
+    lines.append(f"compare {1 if case.compare else 0}")
+    lines.append(f"register_writes {len(case.writes)}")
+    for index, address, value in case.writes:
+        lines.append(f"write {index} {SETTING_NAMES.get(address, hex(address))} 0x{value:08x}")
+    for kind, index in case.events:
+        lines.append(f"event {index} {'rst_n' if kind == 1 else 'reg_rst_n'}")
+    for channel, parts in sorted(results.items()):
+        last = parts[-1]
+        lines.append(f"channel{channel}_samples {stream.count[channel]}")
+        lines.append(f"channel{channel}_blocks {last['summary']['blocks']}")
+        lines.append(f"channel{channel}_missed {last['summary']['missed']}")
+        if channel in first_starts:
+            lines.append(f"channel{channel}_first_block {first_starts[channel]}")
+    lines.append(f"expected_blocks {expect[0] if case.compare else 'unchecked'}")
+    lines.append(f"expected_missed {expect[1] if case.compare else 'unchecked'}")
+    lines.append(f"expected_lost {'positive' if case.lost_expected else 'zero'}")
+    if detector_bound:
+        lines.append(f"phase_detector_bound {detector_bound}")
+    lines.append(f"estimated_fewest_free_pages {timing['fewest_free_pages']}")
+    if margins:
+        lines.append(f"estimated_search_margin {min(margins)}")
+    if case.windows:
+        for channel, start, delta in sweep:
+            lines.append(f"estimated_solve_end_after_write_back {channel} {start} {delta}")
+    for channel, start, begin, end, inside in overlaps:
+        lines.append(f"estimated_search {channel} {start} cycles {begin} to {end} tracking_correlations_inside"
+                     f" {inside}")
+    lines.append("# search: channel, part, start, strongest offset, power, failed, first path, first block")
+    lines.append("# block: channel, part, start, seen, Pmax, taps, carrier, error, mean, mean absolute and largest"
+                 " phase error in degrees over bits 0..67, mean absolute phase error over bits 68..1023, symbol"
+                 " errors, phase detector sum over bits 0..67")
+    for channel, suffix, entry, figures in info_rows:
+        part = suffix.strip("_") or "main"
+        if figures is None:
+            lines.append(f"search {channel} {part} {entry['start']} {entry['omax']} {entry['pmax']}"
+                         f" {int(entry['failed'])} {entry.get('first', '-')} {entry.get('block_start', '-')}")
+        else:
+            lines.append(f"block {channel} {part} {entry['start']} {int(entry['seen'])} {entry['pmax']}"
+                         f" {entry['taps']} {entry['carrier']} {figures['error']:.3f} {figures['phase_mean']:.1f}"
+                         f" {figures['phase_abs']:.1f} {figures['phase_max']:.1f} {figures['tracking_abs']:.1f}"
+                         f" {figures['symbol_errors']} {figures['detector_sum']}")
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Report progress
+    print(f"case {case.name}: {len(stream.order)} samples, {cycles} cycles, {blocks} blocks, {missed} missed,"
+          f" fewest free pages {timing['fewest_free_pages']}, search margin {min(margins) if margins else '-'}",
+          flush=True)
+    for problem in problems:
+        print(f"case {case.name}: PROBLEM {problem}", flush=True)
+    return cycles, problems, results, timing
+
+
+# Read-back check
+
+def read_memh(path, digits):
+    """Return the data words of a generated memh file, checking the count line."""
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if not text:
+                continue
+            if len(text) != digits:
+                raise ValueError(f"{path}: line '{text}' is not {digits} hex digits")
+            words.append(int(text, 16))
+    if not words or words[0] != len(words) - 1:
+        raise ValueError(f"{path}: count line does not match {len(words) - 1} data lines")
+    return words[1:]
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value & (1 << (bits - 1)) else value
+
+
+def check_case(folder, num_taps):
+    """Replay a case from its files alone and compare with its expected outputs."""
+    name = os.path.basename(folder)
+    stimulus = read_memh(os.path.join(folder, "stim.memh"), 8)
+    writes = [((w >> 56) & 0xFFFFFF, (w >> 40) & 0xFF, w & 0xFFFFFFFF)
+              for w in read_memh(os.path.join(folder, "regs.memh"), 20)]
+    events_path = os.path.join(folder, "events.memh")
+    events = [w & 0xFFFFFF for w in read_memh(events_path, 8)] if os.path.exists(events_path) else []
+    expect = read_memh(os.path.join(folder, "expect.memh"), 8)
+    reset_at = events[0] if events else None
+
+    # Split the stream per channel and around the reset
+    parts = {}
+    counts = {}
+    for global_index, word in enumerate(stimulus):
+        channel = (word >> 16) & 3
+        suffix = "_after" if reset_at is not None and global_index >= reset_at else ""
+        parts.setdefault((channel, suffix), []).append((signed((word >> 8) & 0xFF, 8), signed(word & 0xFF, 8)))
+    prefix = {c: [0] for c in range(4)}
+    for word in stimulus:
+        for c in range(4):
+            prefix[c].append(prefix[c][-1] + (1 if (word >> 16) & 3 == c else 0))
+
+    failures = 0
+    for channel in range(4):
+        for suffix in ([""] if reset_at is None else ["", "_after"]):
+            samples = parts.get((channel, suffix), [])
+            base = prefix[channel][reset_at] if suffix else 0
+            settings = DEFAULT_SETTINGS
+            schedule = [(0, DEFAULT_SETTINGS)]
+            for global_index, address, value in sorted(writes):
+                if (suffix and global_index < reset_at) or (not suffix and reset_at is not None
+                                                             and global_index >= reset_at):
+                    continue
+                settings = settings.with_register(address, value)
+                index = prefix[channel][global_index] - base
+                schedule = [entry for entry in schedule if entry[0] != index] + [(index, settings)]
+            outputs = run_channel(samples, sorted(schedule, key=lambda e: e[0]), num_taps)[0]
+            expected = read_memh(os.path.join(folder, f"exp{channel}{suffix}.memh"), 7)
+            if expect[0] == UNCHECKED:
+                if expected:
+                    failures += 1
+                    print(f"check {name} ch{channel}{suffix}: FAIL expected outputs of an unchecked case")
+                continue
+            got = [(start << 24) | ((z_i & 0xFFF) << 12) | (z_q & 0xFFF) for start, z_i, z_q in outputs]
+            if got != expected:
+                first = next((i for i, (a, b) in enumerate(zip(got, expected)) if a != b), min(len(got),
+                                                                                             len(expected)))
+                failures += 1
+                print(f"check {name} ch{channel}{suffix}: FAIL at output {first} ({len(got)} replayed,"
+                      f" {len(expected)} expected)")
+            else:
+                print(f"check {name} ch{channel}{suffix}: {len(expected)} outputs match")
+    return failures
+
+
+def parse_blocks(text):
+    sizes = {}
+    for item in filter(None, (text or "").split(",")):
+        name, value = item.split("=")
+        sizes[name] = int(value)
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Japura-EQ test cases into tests/cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("--cases", default="", help="comma-separated case names (default: all)")
+    parser.add_argument("--blocks", default="", help="tracked blocks per case, e.g. workload=3,r1_carrier=10")
+    parser.add_argument("--num-taps", type=int, default=SLOT_TAPS)
+    parser.add_argument("--r4-solve-cycles", type=int, default=SOLVE_CYCLES,
+                        help="solve time that centres the r4_slot sweep")
+    parser.add_argument("--r4-windows", default="", help="cycles for samples 0..158 of each swept block")
+    parser.add_argument("--check", action="store_true", help="replay the written cases from their files")
+    options = parser.parse_args()
+    options.blocks = parse_blocks(options.blocks)
+    options.out = os.path.normpath(options.out)
+
+    # Replay existing cases
+    if options.check:
+        names = sorted(n for n in os.listdir(options.out) if os.path.isdir(os.path.join(options.out, n)))
+        names = [n for n in names if not options.cases or n in options.cases.split(",")]
+        if not names:
+            print("check FAIL: no cases found")
+            sys.exit(1)
+        failures = sum(check_case(os.path.join(options.out, n), options.num_taps) for n in names)
+        print(f"check {'PASS' if failures == 0 else 'FAIL'} ({len(names)} cases, {failures} failures)")
+        sys.exit(1 if failures else 0)
+
+    builders = [
+        ("workload", build_workload),
+        ("r1_carrier", build_r1_carrier),
+        ("r2_order_a", lambda o: build_r2(o, "a")),
+        ("r2_order_b", None),
+        ("r3_search_a", lambda o: build_r3(o, "a")),
+        ("r3_search_b", lambda o: build_r3(o, "b")),
+        ("r4_slot", build_r4_slot),
+        ("r7_core_reset", build_r7_core_reset),
+        ("r8_first_path", build_r8_first_path),
+        ("r11_lock", build_r11_lock),
+        ("overload", build_overload),
+    ]
+    wanted = set(filter(None, options.cases.split(",")))
+    total = 0
+    failures = 0
+    outputs_by_case = {}
+    r2_binding = None
+    for name, builder in builders:
+        if wanted and name not in wanted and not (name == "r2_order_a" and "r2_order_b" in wanted):
+            continue
+        if name == "r2_order_b":
+            case = build_r2(options, "b", r2_binding)
+        else:
+            case = builder(options)
+            if name == "r2_order_a":
+                r2_binding = case.binding
+        cycles, problems, results, timing = generate(case, options)
+        outputs_by_case[name] = {c: [p["outputs"] for p in parts] for c, parts in results.items()}
+        total += cycles
+        failures += len(problems)
+
+    # Hold the paired cases to identical outputs
+    for first, second, channels in (("r2_order_a", "r2_order_b", range(4)), ("r3_search_a", "r3_search_b", [3])):
+        if first in outputs_by_case and second in outputs_by_case:
+            for channel in channels:
+                same = outputs_by_case[first][channel] == outputs_by_case[second][channel]
+                print(f"pair {first}/{second} ch{channel}: outputs {'identical' if same else 'DIFFER'}")
+                if not same:
+                    failures += 1
+
+    print(f"total {total} cycles over {len(outputs_by_case)} cases")
+    if failures:
+        print(f"gen_cases FAIL ({failures} problems)")
+        sys.exit(1)
+    print("gen_cases PASS")
+
+
+if __name__ == "__main__":
+    main()
