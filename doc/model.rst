@@ -151,35 +151,16 @@ Settings of the cases
 ---------------------
 
 Every case except ``r7_core_reset`` writes all seven setting registers before
-traffic. The register defaults work, but poorly for these signals. A step
-size of 24 rounds almost every update to zero, and a fraction of 64 drops
-echoes below a quarter of the main path's power from the solve. A threshold
-of 16 is also below the largest correlation of random data (up to 33 x 4,096
-at an amplitude of 40), so a search over a block without a pilot would lock to
-data.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Default
-     - Written by the cases
-   * - ``CORR``
-     - 0x00100040 (``thresh`` 16, ``frac`` 64)
-     - 0x00400010 (``thresh`` 64, ``frac`` 16)
-   * - ``SOLVE_REG``, ``SOLVE_CFG``, ``MODULUS``, ``TRACK``
-     - 0x000400, 0x00000C10, 0x080000, 0x3
-     - The defaults
-   * - ``CMA``
-     - 0x00000018 (``mu`` 24)
-     - 0x00000014 (``mu`` 20)
-   * - ``CARRIER``
-     - 0x0000120A (``kp`` 10, ``ki`` 18)
-     - 0x00001009 (``kp`` 9, ``ki`` 16)
-
-A step size of 19 to 22 converges on every channel above, and 18 diverges
-on three of them. On channel 0's paths with a 20 kHz offset, ``kp`` 10 and
-``ki`` 18 give a mean error of 0.13, and ``kp`` 9 and ``ki`` 16 give 0.08.
+traffic, with the register defaults. ``r7_core_reset`` relies on the defaults
+after its core reset. The defaults were chosen on these signals. A step size
+of 24 rounds almost every update to zero, and 19 to 22 converges on every
+channel of the cases while 18 diverges on three of them. A fraction of 64
+drops echoes below a quarter of the main path's power from the solve, so the
+default is 16. A threshold of 16 is below the largest correlation of random
+data (up to 33 x 4,096 at an amplitude of 40), so a search over a block
+without a pilot would lock to data, and the default is 64. On channel 0's
+paths with a 20 kHz offset, ``kp`` 10 and ``ki`` 18 give a mean error of 0.13,
+and the defaults ``kp`` 9 and ``ki`` 16 give 0.08.
 
 Stream timing
 -------------
@@ -456,9 +437,6 @@ later ray trails the earlier one by 12 and 23 samples while the 16-tap window
 reaches only 7 samples past the first path. The case checks the search and the block
 start, and the bit-exact comparison holds whatever the quality.
 
-In ``r7_core_reset`` the same signals give an error of 0.056 to 0.077 before
-the reset, with the cases' settings, and 0.23 to 0.30 after it, with the
-defaults.
 
 Limits
 ------
