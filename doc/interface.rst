@@ -307,9 +307,10 @@ Where requests meet
    * - A settings write while blocks in flight use the other bank
      - The write is held without acknowledge until those blocks end. Cuts go
        on meanwhile with the current bank
-   * - Two channels that need a page in the same cycle
-     - The lower channel number is served first. Only a lack of pages abandons
-       a block
+   * - Two channels that need a page
+     - A page is taken at the first sample of each page, and samples arrive
+       one per cycle, so two requests never meet. Only a lack of pages
+       abandons a block
    * - The solver and the filter writing one tap slot
      - The first granted writer writes all 16 words before the other starts,
        and the filter skips its write-back if the slot holds taps solved for

@@ -106,8 +106,9 @@ Frame search
 After a core reset every channel searches. A search block is the 2,048
 samples of the channel starting at its sample ``S``, the first sample that the
 channel receives in the search state. The channel stores the search block and
-the next 127 samples (one more page), and drops its later samples while still
-counting them. Dropped search samples are not lost samples.
+one more page (256 samples, of which the last offsets need up to 135), and
+drops its later samples while still counting them. Dropped search samples are
+not lost samples.
 
 The search computes ``P`` at all 2,048 offsets ``o = 0 .. 2047`` of the search
 block, in 64 passes of 32 lags (pass ``m`` covers ``o = 32 m .. 32 m + 31``).
@@ -139,7 +140,8 @@ Tracking and loss of lock
 Each tracked block's pilot is seen or missed by the correlation rules above.
 A missed pilot increments the channel's miss count, and a seen pilot clears it.
 When the miss count reaches the block's miss limit (a 4-bit setting, 0 taken
-as 1), the channel returns to the search after that block. The block is still
+as 1), the channel returns to the search after that block. The miss count is
+cleared by a successful search and by the return to the search. The block is still
 equalized, and the next search block starts at the sample where the next
 tracked block would have started.
 
@@ -315,8 +317,12 @@ read it. A tracked block uses 8 pages, and a search block 9.
 If a channel needs a page and none is free, the channel's current block is
 abandoned. Its samples are dropped and counted as lost until the channel's
 next block starts, its stored pages are released when it reaches the filter,
-and it produces no output and changes no saved state. A search block that is
-abandoned fails like a search that found nothing.
+and it produces no output. It changes no saved state, with one exception: if
+its solve has already written the channel's slot, the slot keeps those solved
+taps, and a following block with a missed pilot loads them. A search block
+that is abandoned fails like a search that found nothing. Blocks are
+abandoned only above the rated input, so the reference model does not cover
+this case.
 
 Throughput
 ----------
