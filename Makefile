@@ -1,0 +1,76 @@
+# Japura-EQ build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+WORK_HOME ?= build/flow
+RESULTS = $(WORK_HOME)/results/asap7/japura_eq/base
+LOGS = $(WORK_HOME)/logs/asap7/japura_eq/base
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, so synthesis must not pick it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
+
+.PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
+	cts route gds views signoff clean
+
+all: place
+
+# Synthesis
+synth:
+	$(ORFS) synth
+
+# Outline from the synthesized netlist
+outline: synth
+	OUTLINE_NETLIST=$(RESULTS)/1_synth.odb OUTLINE_FILE=$(WORK_HOME)/japura_eq_outline.mk \
+		$(OPENROAD) -no_init -no_splash -exit -threads 1 flow/floorplan.tcl
+
+# Floorplan, macros, pins, taps and power grid
+floorplan: outline
+	$(ORFS) floorplan
+
+# Placement through detailed placement
+place: floorplan
+	$(ORFS) place
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/japura_eq.toml --early $(RESULTS)/3_place.odb
+
+# Floorplan and scan targets
+check-floorplan: place
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py \
+		$(RESULTS)/3_place.odb flow/config.mk
+
+# Show that the check fails on a broken copy of the settings
+check-floorplan-selftest: place
+	sed -e 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M9/' \
+		flow/config.mk > $(WORK_HOME)/config_broken.mk
+	! $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py \
+		$(RESULTS)/3_place.odb $(WORK_HOME)/config_broken.mk
+	@echo "check_floorplan failed on the broken settings, as it must"
+
+# Later stages
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+views: gds
+	@echo "views: not yet part of the flow" && false
+
+signoff: gds
+	signoff run signoff/japura_eq.toml
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,60 @@
+# Japura-EQ flow settings
+
+# Design
+export DESIGN_NAME = japura_eq
+export DESIGN_NICKNAME = japura_eq
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/japura_eq_func.sdc
+
+# Leave scan_en free in the flow's copy of the functional SDC, so that
+# placement and hold repair also see the shift paths into the scan inputs.
+export FLOW_SCAN_ENABLE_FREE = 1
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+-include $(WORK_HOME)/japura_eq_outline.mk
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree and later stages
+# The stock repair after the tree runs before the port budgets can follow
+# the tree, so the hook repairs instead, with the constraints read again.
+export FLOW_SDC = constraints/japura_eq_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_post.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,77 @@
+# Japura-EQ sign-off configuration
+include = "signoff/japura_eq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/japura_eq/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/japura_eq/base/6_final.odb"
+gds = "build/flow/results/asap7/japura_eq/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/japura_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/japura_eq_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+modes = ["func", "shift"]
+reason = "request level from the register port, two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level"]
+modes = ["func", "shift"]
+reason = "acknowledge level from the core, two-flop synchronizer into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_write", "u_reg_port.req_addr", "u_reg_port.req_wdata"]
+modes = ["func", "shift"]
+reason = "direction, address and data held from the request edge until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+modes = ["func", "shift"]
+reason = "read data held by the core from before the acknowledge rises until the request falls"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted at once and released through their synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "outside reset pins, which the tester holds inactive while shifting"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latch are inserted after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch where a chain passes from clk to reg_clk"
