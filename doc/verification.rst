@@ -263,7 +263,7 @@ with Icarus and runs the core-reset case with ``+x_check_only``. In that mode
 the outputs are not compared with the model, and the bench checks only the
 unknown values, the reset rules and the block structure, with every flop and
 memory starting at X. The script passes when no unknown output is reported and
-the run ends with ``BENCH PASS``. The run takes about 11 minutes, because
+the run ends with ``BENCH PASS``. The run takes about 12 minutes, because
 Icarus simulates the design at a few hundred core cycles per second. Run it
 with ``--skip-reset`` to leave out the initial resets, which must make it
 fail. It then fails within seconds, on ``out_chan``.

@@ -18,9 +18,10 @@ SEARCH_PAUSE = 6000
 UNCHECKED = 0xFFFFFFFF
 PHASE_BITS = 68
 
-# Timing estimate of the RTL, used only for checks and cycle counts
+# Timing estimate of the RTL, used only for checks and cycle counts (the solve
+# time is the bench's measured 1,199 to 1,295 cycles)
 CORRELATION_CYCLES = 96
-SOLVE_CYCLES = 2000
+SOLVE_CYCLES = 1250
 FILTER_BLOCK_CYCLES = 4 * BLOCK_BITS + 60
 WRITE_BACK_CYCLES = 4 * BLOCK_BITS + 30
 PAGE_SAMPLES = 256
@@ -488,8 +489,10 @@ def build_r7_core_reset(options):
     case.stream = Stream(signals, times)
     case.configure(CASE_SETTINGS)
     case.events.append((1, 4 * before))
+    case.events.append((2, 4 * before + 6000))
     case.notes.append("The core reset comes after %d samples of every channel, while the filter is still"
-                      " equalizing block 0 of the later channels. After it every setting is at its default." % before)
+                      " equalizing block 0 of the later channels. After it every setting is at its default. A register-port"
+                      " reset follows 6,000 samples later, in traffic, and must leave the outputs unchanged." % before)
     return case
 
 
@@ -581,7 +584,8 @@ def quality_rows(signal, log, outputs, schedule):
 def run_case(case, options):
     """Run the model for every channel and write the case's files."""
     stream = case.stream
-    reset_at = case.events[0][1] if case.events else None
+    resets = [index for kind, index in case.events if kind == 1]
+    reset_at = resets[0] if resets else None
     results = {}
     segments = []
     cut_cycles = []
@@ -640,7 +644,7 @@ def generate(case, options):
     if max(gaps) > MAX_GAP:
         problems.append(f"gap of {max(gaps)} cycles is longer than {MAX_GAP}")
     for kind, index in case.events:
-        if gaps[index] < RESET_PAUSE // 2:
+        if kind == 1 and gaps[index] < RESET_PAUSE // 2:
             problems.append(f"only {gaps[index]} cycles between the reset and the next sample")
     timing = estimate_timing(stream, segments)
     margins = timing["search_margins"]
@@ -822,7 +826,7 @@ def check_case(folder, num_taps):
     writes = [((w >> 56) & 0xFFFFFF, (w >> 40) & 0xFF, w & 0xFFFFFFFF)
               for w in read_memh(os.path.join(folder, "regs.memh"), 20)]
     events_path = os.path.join(folder, "events.memh")
-    events = [w & 0xFFFFFF for w in read_memh(events_path, 8)] if os.path.exists(events_path) else []
+    events = [w & 0xFFFFFF for w in read_memh(events_path, 8) if w >> 28 == 1] if os.path.exists(events_path) else []
     expect = read_memh(os.path.join(folder, "expect.memh"), 8)
     reset_at = events[0] if events else None
 
