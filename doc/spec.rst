@@ -116,7 +116,8 @@ The strongest offset ``omax`` is the smallest ``o`` with the largest ``P``. If
 that ``P`` is below the detection threshold, the search has failed, and a new
 search block starts at the first sample that the channel receives after the
 search has finished. Note that the start of a new search block does depend on
-timing, because nothing is tracked yet.
+timing, because nothing is tracked yet. The pages of a failed search are
+released when the channel's next sample arrives.
 
 Otherwise, one more pass covers the offsets ``omax - 23 .. omax - 1`` (those
 at or above 0). The first path ``f`` is the smallest of these offsets whose
@@ -301,8 +302,9 @@ Saved channel state
 
 A channel has saved state after its first equalized block since the core
 reset. Per-channel context flags, in flops that are reset and never clock
-gated, mark it. The state is the delay line (the last 16 samples of the
-block), the refined taps (in the tap store) and the carrier state. A search
+gated, mark it. The state is the delay line (the last ``NUM_TAPS - 2``
+samples of the block, which are all that bit 0 of the next block reaches),
+the refined taps (in the tap store) and the carrier state. A search
 does not clear it.
 
 Block buffer
