@@ -61,15 +61,14 @@ module eq_filter #(
   import eq_pkg::BLOCK_WORDS;
 
   // Pipeline cycle of each stage within a bit, from the delay line load.
-  // The lanes and the adder tree take the I part at the stage cycle and the
-  // Q part one cycle later, from STAGE_PRODUCT to STAGE_ROUND and from
-  // STAGE_BROADCAST to STAGE_ACCUMULATE. The tap loop runs from
-  // STAGE_PRODUCT of bit n to STAGE_PRODUCT of bit n + 5, so the I part of
-  // STAGE_ACCUMULATE must follow the Q product of bit n + 4 and the Q part
-  // must come before the I product of bit n + 5: it lies 18 cycles after
-  // STAGE_PRODUCT. The carrier preloads its phase in its first two NCO
-  // slots, which come before bit 0 reaches the NCO only for STAGE_OUTPUT
-  // from 3 to 6.
+  // The shared stages from STAGE_PRODUCT to STAGE_ROUND and from
+  // STAGE_BROADCAST to STAGE_ACCUMULATE take the I part in their cycle and
+  // the Q part in the next. The tap loop runs from STAGE_PRODUCT of bit n
+  // to STAGE_PRODUCT of bit n + 5, so STAGE_ACCUMULATE lies 18 cycles after
+  // it: the I part follows the Q products of bit n + 4 and the Q part
+  // precedes the I products of bit n + 5. The carrier preloads its phase in
+  // its first two NCO slots, which come before bit 0 reaches the NCO only
+  // for STAGE_OUTPUT from 3 to 6.
   localparam int STAGE_LOAD = 0;
   localparam int STAGE_PRODUCT = 1;
   localparam int STAGE_PRODUCT_ADD = 2;
