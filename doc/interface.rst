@@ -162,6 +162,27 @@ block the bits of one channel leave four cycles apart, and ``out_block_start``
 marks bit 0. Blocks are not interleaved: all 1,024 bits of a block leave
 before the first bit of the next block. The output has no backpressure.
 
+Between bits the sample outputs keep the values of the last bit. The table
+gives every output's value in the cycles in which ``out_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Between bits
+     - In and after a core reset
+   * - ``out_block_start``
+     - 0
+     - 0
+   * - ``out_chan``
+     - Channel of the last bit
+     - 0 until the next bit
+   * - ``out_i``, ``out_q``
+     - Values of the last bit
+     - Unchanged, because the reset does not reach them
+
+``out_i`` and ``out_q`` are undefined from power-up until the first bit.
+
 Register port
 -------------
 
@@ -220,7 +241,7 @@ core reset.
      - ``SOLVE_CFG``
      - RW, per block
      - 4:0 ``offset``, 12:8 ``shift``
-     - 0x00000C10
+     - 0x00000C12
      - Tap window offset and solver shift
    * - 0x04
      - ``CMA``

@@ -54,10 +54,12 @@ A case run reads the files of ``tests/cases/NAME`` that the model
 documentation describes, and fails if one of them is missing or shorter than
 its count line says. It then works as follows:
 
-1. It issues the register writes at sample index 0 and waits for their
+1. It issues the register accesses at sample index 0 and waits for their
    acknowledges before the first sample.
-2. It drives every sample after its gap, and issues each later write once the
-   stated number of samples has been driven, while the samples go on.
+2. It drives every sample after its gap, and issues each later access once the
+   stated number of samples has been driven, while the samples go on. A read
+   in ``regs.memh`` carries the value that it must return, compared through
+   the register's field mask.
 3. At a core reset event it pulses ``rst_n`` for 10 core cycles. It offers a
    sample with ``in_valid`` high in every cycle of the reset and in the two
    synchronizer cycles after it, and the core must ignore all of them. It
@@ -93,6 +95,10 @@ A watchdog ends a case run with ``BENCH FAIL`` once it exceeds twice the
 generator's cycle estimate plus 300,000 cycles, and a run that waits more than
 200,000 cycles for a missing output fails as well.
 
+The ``r11_lock`` run drives a second case, ``r11_lock_ch3``, after a quiet
+core reset. The bench clears its stimulus and output counts between the two
+cases and checks each of them as above.
+
 Checks in every run
 -------------------
 
@@ -109,6 +115,11 @@ Checks in every run
    * - Block structure
      - A block is 1,024 bits of one channel, its first bit has
        ``out_block_start``, and no other channel's bit falls inside it
+   * - Outputs between bits
+     - In every cycle with ``out_valid`` low, ``out_block_start`` is low and
+       ``out_chan``, ``out_i`` and ``out_q`` hold the last bit's values. In
+       reset and until the next bit ``out_chan`` is 0. ``out_i`` and
+       ``out_q`` are checked from the first bit after power-up
    * - Handshake
      - ``reg_ack`` rises only while the port sees ``reg_req`` high, at most once
        per request, and falls only after the port has seen ``reg_req`` low,
@@ -171,9 +182,14 @@ Runs
      - R8
    * - ``r11_lock``
      - Missed pilots on every channel, then loss of lock and re-acquisition
-       on channel 2
-     - Bit-exact outputs from bit 0 of every block, ``MISSED``
-     - R11
+       on channel 2. Then ``r11_lock_ch3``: channel 3 alone, with four blocks
+       at one sample per cycle, loss of lock, a failed search and
+       re-acquisition
+     - Bit-exact outputs from bit 0 of every block, ``MISSED``. In the
+       second case, blocks whose pilot is seen before the previous block has
+       loaded its taps, and ``STATUS`` while the channel tracks and while it
+       searches again
+     - R11, R4
    * - ``overload``
      - Four channels above 40 Mb/s
      - Block structure, ``LOST`` and ``ABANDONED`` above 0, low mark 0
@@ -246,7 +262,8 @@ Figures
      - The largest spacing of ``out_valid`` within a block, over all blocks
      - Every run with output
    * - ``FIGURE solver_cycles``
-     - ``SOLVER_MAX``, read through the register port at the end
+     - ``SOLVER_MAX``, read through the register port at the end of each
+       case, the largest over the cases of the run
      - Every run
    * - ``FIGURE lost_samples``
      - ``LOST``, read at the end

@@ -4,10 +4,11 @@ import cmath
 import math
 import random
 
-from japura_model import BLOCK_SAMPLES, PATH_LEAD, PILOT, PILOT_SAMPLES
+from japura_model import BLOCK_SAMPLES, NUM_TAPS, PATH_LEAD, PILOT, PILOT_SAMPLES
 
 SAMPLE_RATE_HZ = 80e6
-OUTPUT_DELAY_SAMPLES = 15
+# The main path sits on the centre tap, NUM_TAPS / 2, as the default window puts it
+OUTPUT_DELAY_SAMPLES = NUM_TAPS // 2 + 7
 
 
 class TestSignal:

@@ -5,7 +5,7 @@ import math
 import os
 import sys
 
-from japura_model import (BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS, SEARCH_STORED, SETTING_NAMES, SLOT_TAPS,
+from japura_model import (BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS, SEARCH_STORED, SETTING_NAMES, NUM_TAPS, SLOT_TAPS,
                           TRACK_WINDOW, Channel, Settings, first_block_start, settings_at)
 from channel import TestSignal, measure_block
 
@@ -256,6 +256,7 @@ class Case:
         self.description = description
         self.stream = None
         self.writes = []
+        self.reads = []
         self.events = []
         self.compare = True
         self.lost_expected = False
@@ -540,6 +541,36 @@ def build_r11_lock(options):
     return case
 
 
+def build_r11_lock_ch3(options):
+    case = Case("r11_lock_ch3", "Channel 3 alone: a burst of four blocks, then loss of lock, a failed search and"
+                " re-acquisition")
+    burst_blocks = 4
+    lost_block = 3072 + 8 * BLOCK_SAMPLES
+    research = lost_block + SEARCH_STORED
+    pilot_after = 1032 + BLOCK_SAMPLES * ((research - 1032) // BLOCK_SAMPLES + 1)
+    length = first_block_start(research, pilot_after - research) + options.blocks.get("r11_lock_ch3", 2) * BLOCK_SAMPLES
+    signals = {3: TestSignal(length, 1303, first_pilot=1032, paths=MILD_PATHS[3], offset_hz=CARRIER_OFFSETS_HZ[3],
+                             noise=NOISE, blank_pilots=(6, 7, 8, 9))}
+
+    # Search at 3 cycles a sample, send the burst at one sample a cycle, then pause after the failed search block
+    burst_end = 3072 + burst_blocks * BLOCK_SAMPLES
+    segments = [(3072, 3.0), (burst_blocks * BLOCK_SAMPLES, 1.0), (research + 1 - burst_end, 3.0), (0, SEARCH_PAUSE),
+                (length - research - 1, 3.0)]
+    case.stream = Stream(signals, {3: paced(0, segments)})
+    case.configure(CASE_SETTINGS)
+    case.search_restart_check = {3: [SEARCH_STORED + 1, SEARCH_STORED + 40]}
+
+    # Read STATUS while the channel tracks and while it searches again
+    case.reads.append((3072 + BLOCK_SAMPLES + 64, 0x10, 0x00000078))
+    case.reads.append((research + 1, 0x10, 0x000000F0))
+    case.notes.append("Blocks 0 to 3 arrive at one sample a cycle, so the pilots of blocks 2 to 4 are seen before the"
+                      " previous block has loaded its taps, and their solves wait for those loads. Pilots 6 to 9 are"
+                      " sent as zeros, so blocks 5 to 7 miss them and the channel loses lock, and its search over"
+                      " pilot 9 fails. The channel then sends nothing for %d cycles after sample %d of its failed"
+                      " search block. STATUS is read in block 1 and in that pause." % (SEARCH_PAUSE, SEARCH_STORED))
+    return case
+
+
 def build_overload(options):
     case = Case("overload", "Four channels above 40 Mb/s after acquisition, so the pool runs out")
     acquisition = 3072 + 400
@@ -680,9 +711,15 @@ def generate(case, options):
         words.append((gap << 18) | (channel << 16) | ((sample_i & 0xFF) << 8) | (sample_q & 0xFF))
     write_memh(os.path.join(folder, "stim.memh"), f"{case.name} stimulus, [31:18] gap, [17:16] channel,"
                " [15:8] I, [7:0] Q", words, 8)
-    write_memh(os.path.join(folder, "regs.memh"), f"{case.name} register writes, [79:56] sample index,"
-               " [48] write, [47:40] address, [31:0] data",
-               [(index << 56) | (1 << 48) | (address << 40) | value for index, address, value in case.writes], 20)
+    accesses = sorted([(index, 1, address, value) for index, address, value in case.writes]
+                      + [(index, 0, address, value) for index, address, value in case.reads], key=lambda a: a[0])
+    title = f"{case.name} register writes, [79:56] sample index, [48] write, [47:40] address, [31:0] data"
+    if case.reads:
+        title = (f"{case.name} register accesses, [79:56] sample index, [48] write (0 for a read), [47:40] address,"
+                 " [31:0] data written or expected")
+    write_memh(os.path.join(folder, "regs.memh"), title,
+               [(index << 56) | (write << 48) | (address << 40) | value for index, write, address, value in accesses],
+               20)
     if case.events:
         write_memh(os.path.join(folder, "events.memh"), f"{case.name} events, [31:28] kind (1 rst_n,"
                    " 2 reg_rst_n), [23:0] sample index", [(kind << 28) | index for kind, index in case.events], 8)
@@ -748,6 +785,8 @@ def generate(case, options):
     lines.append(f"register_writes {len(case.writes)}")
     for index, address, value in case.writes:
         lines.append(f"write {index} {SETTING_NAMES.get(address, hex(address))} 0x{value:08x}")
+    for index, address, value in case.reads:
+        lines.append(f"read {index} 0x{address:02x} expect 0x{value:08x}")
     for kind, index in case.events:
         lines.append(f"event {index} {'rst_n' if kind == 1 else 'reg_rst_n'}")
     for channel, parts in sorted(results.items()):
@@ -824,7 +863,7 @@ def check_case(folder, num_taps):
     name = os.path.basename(folder)
     stimulus = read_memh(os.path.join(folder, "stim.memh"), 8)
     writes = [((w >> 56) & 0xFFFFFF, (w >> 40) & 0xFF, w & 0xFFFFFFFF)
-              for w in read_memh(os.path.join(folder, "regs.memh"), 20)]
+              for w in read_memh(os.path.join(folder, "regs.memh"), 20) if (w >> 48) & 1]
     events_path = os.path.join(folder, "events.memh")
     events = [w & 0xFFFFFF for w in read_memh(events_path, 8) if w >> 28 == 1] if os.path.exists(events_path) else []
     expect = read_memh(os.path.join(folder, "expect.memh"), 8)
@@ -889,7 +928,7 @@ def main():
                                                       "cases"))
     parser.add_argument("--cases", default="", help="comma-separated case names (default: all)")
     parser.add_argument("--blocks", default="", help="tracked blocks per case, e.g. workload=3,r1_carrier=10")
-    parser.add_argument("--num-taps", type=int, default=SLOT_TAPS)
+    parser.add_argument("--num-taps", type=int, default=NUM_TAPS)
     parser.add_argument("--r4-solve-cycles", type=int, default=SOLVE_CYCLES,
                         help="solve time that centres the r4_slot sweep")
     parser.add_argument("--r4-windows", default="", help="cycles for samples 0..158 of each swept block")
@@ -920,6 +959,7 @@ def main():
         ("r7_core_reset", build_r7_core_reset),
         ("r8_first_path", build_r8_first_path),
         ("r11_lock", build_r11_lock),
+        ("r11_lock_ch3", build_r11_lock_ch3),
         ("overload", build_overload),
     ]
     wanted = set(filter(None, options.cases.split(",")))

@@ -15,6 +15,7 @@ FIRST_BLOCK_DISTANCE = 3072
 BACK_PASS_SPAN = 23
 PATH_LEAD = 8
 SLOT_TAPS = 16
+NUM_TAPS = 12
 TAP_LOOP_BITS = 5
 UNIT_TAP = 2048
 
@@ -198,7 +199,7 @@ class Settings:
     frac: int = 0x10
     thresh: int = 0x0040
     lam: int = 0x000400
-    offset: int = 0x10
+    offset: int = 0x12
     shift: int = 0x0C
     mu: int = 0x14
     modulus: int = 0x080000
@@ -605,7 +606,7 @@ def selftest():
     check("y of bits 0 to 6 across the tap loop delay", [t["y"][0] for t in trace[:7]], [64, 64, 64, 64, 64, 0, -64])
 
     # Check the carrier loop delay: z = 64 gives err = -64 and v = rnd(-16384, 10) = -16
-    settings = Settings(mu=63, modulus=0)
+    settings = Settings(mu=63, modulus=0, kp=10, ki=18)
     trace = []
     outputs, state, refined = equalize_block(x_block, fours, unit_taps(), False, True, settings, trace=trace)
     check("theta of bits 0 to 3 across the carrier loop delay", [t["theta"] for t in trace[:4]], [0, 0, 65520, 65504])

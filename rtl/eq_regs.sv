@@ -52,7 +52,7 @@ module eq_regs
     settings.frac = 8'h10;
     settings.thresh = 16'h0040;
     settings.lambda = 24'h000400;
-    settings.offset = 5'h10;
+    settings.offset = 5'h12;
     settings.shift = 5'h0C;
     settings.mu = 6'h14;
     settings.modulus = 24'h080000;

@@ -3,7 +3,7 @@
 module japura_eq
   import eq_pkg::*;
 #(
-  parameter int NUM_TAPS = 16
+  parameter int NUM_TAPS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

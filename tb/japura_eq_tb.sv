@@ -6,7 +6,7 @@ module japura_eq_tb;
 
   // Case file limits
   localparam int MAX_SAMPLES = 262144;
-  localparam int MAX_WRITES = 64;
+  localparam int MAX_ACCESSES = 64;
   localparam int MAX_EVENTS = 16;
   localparam int MAX_OUTPUTS = 32768;
   localparam int MAX_EXPECT = 16;
@@ -122,6 +122,7 @@ module japura_eq_tb;
 
   // Run options
   string test_name;
+  string case_name;
   string case_dir;
   real period_ns;
   bit skip_reset;
@@ -129,13 +130,13 @@ module japura_eq_tb;
 
   // Case data
   logic [31:0] stim_mem [0:MAX_SAMPLES];
-  logic [79:0] write_mem [0:MAX_WRITES];
+  logic [79:0] access_mem [0:MAX_ACCESSES];
   logic [31:0] event_mem [0:MAX_EVENTS];
   logic [27:0] expected_before [0:4*MAX_OUTPUTS-1];
   logic [27:0] expected_after [0:4*MAX_OUTPUTS-1];
   logic [31:0] expect_mem [0:MAX_EXPECT];
   int sample_total;
-  int write_total;
+  int access_total;
   int event_total;
   int expect_total;
   int phase_bound = 0;
@@ -151,7 +152,7 @@ module japura_eq_tb;
   int samples_driven = 0;
   int channel_samples [0:3];
   int released_index = -1;
-  int writes_completed = 0;
+  int accesses_completed = 0;
   bit register_busy = 1'b0;
 
   // Output checking
@@ -170,8 +171,13 @@ module japura_eq_tb;
   int blocks_started [0:3];
   int first_start_samples [0:3];
   int phase_sum = 0;
+  bit sample_held = 1'b0;
+  logic [1:0] held_chan = 2'd0;
+  logic [11:0] held_i;
+  logic [11:0] held_q;
   int phase_checked_blocks = 0;
   int watchdog_cycles = 0;
+  int longest_solve = 0;
 
   // Reset tracking
   int core_release_edges = 0;
@@ -237,7 +243,7 @@ module japura_eq_tb;
       ADDR_ID: return 32'h4A510001;
       ADDR_CORR: return 32'h00400010;
       ADDR_SOLVE_REG: return 32'h00000400;
-      ADDR_SOLVE_CFG: return 32'h00000C10;
+      ADDR_SOLVE_CFG: return 32'h00000C12;
       ADDR_CMA: return 32'h00000014;
       ADDR_MODULUS: return 32'h00080000;
       ADDR_CARRIER: return 32'h00001009;
@@ -333,6 +339,8 @@ module japura_eq_tb;
       if (out_valid !== 1'b0) begin
         report_error("out_valid is not low while the core is in reset");
       end
+      held_chan = 2'd0;
+      check_held_outputs();
       block_open = 1'b0;
       if (mid_run_reset && !after_reset) begin
         after_reset = 1'b1;
@@ -341,8 +349,29 @@ module japura_eq_tb;
       end
     end else if (out_valid === 1'b1) begin
       check_output();
+      held_chan = out_chan;
+      held_i = out_i;
+      held_q = out_q;
+      sample_held = 1'b1;
+    end else begin
+      check_held_outputs();
     end
   end
+
+  // Between bits out_block_start is low and the other outputs keep the last bit. A core reset sets out_chan
+  // to 0. out_i and out_q are undefined until the first bit after power-up.
+  task automatic check_held_outputs();
+    if (out_block_start !== 1'b0) begin
+      report_error("out_block_start is high while out_valid is low");
+    end
+    if (out_chan !== held_chan) begin
+      report_error($sformatf("out_chan is %0d while out_valid is low, expected %0d", out_chan, held_chan));
+    end
+    if (sample_held && (out_i !== held_i || out_q !== held_q)) begin
+      report_error($sformatf("out_i %0d out_q %0d while out_valid is low, expected the last bit's %0d %0d",
+                             $signed(out_i), $signed(out_q), $signed(held_i), $signed(held_q)));
+    end
+  endtask
 
   // Magnitude of the phase detector output, |sgn(zI) zQ - sgn(zQ) zI|
   function automatic int phase_detector(input logic [11:0] sample_i, input logic [11:0] sample_q);
@@ -722,7 +751,7 @@ module japura_eq_tb;
     int previous;
     logic [31:0] word;
 
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {"tests/cases/", case_name};
     require_file({case_dir, "/stim.memh"});
     require_file({case_dir, "/regs.memh"});
     require_file({case_dir, "/expect.memh"});
@@ -740,24 +769,24 @@ module japura_eq_tb;
       finish_fail($sformatf("stim.memh holds fewer than the %0d samples that it declares", sample_total));
     end
 
-    // Load the register writes
-    for (index = 0; index <= MAX_WRITES; index++) begin
-      write_mem[index] = {80{1'b1}};
+    // Load the register accesses, writes and reads with their expected value
+    for (index = 0; index <= MAX_ACCESSES; index++) begin
+      access_mem[index] = {80{1'b1}};
     end
-    $readmemh({case_dir, "/regs.memh"}, write_mem);
-    write_total = write_mem[0];
-    if (write_total < 0 || write_total > MAX_WRITES) begin
-      finish_fail($sformatf("regs.memh gives %0d writes, more than %0d", write_total, MAX_WRITES));
+    $readmemh({case_dir, "/regs.memh"}, access_mem);
+    access_total = access_mem[0];
+    if (access_total < 0 || access_total > MAX_ACCESSES) begin
+      finish_fail($sformatf("regs.memh gives %0d accesses, more than %0d", access_total, MAX_ACCESSES));
     end
     previous = 0;
-    for (index = 1; index <= write_total; index++) begin
-      if (write_mem[index][55:49] !== 7'h00 || write_mem[index][48] !== 1'b1 || write_mem[index][39:32] !== 8'h00) begin
-        finish_fail($sformatf("regs.memh entry %0d is missing or is not a write: %h", index, write_mem[index]));
+    for (index = 1; index <= access_total; index++) begin
+      if (access_mem[index][55:49] !== 7'h00 || has_unknown(access_mem[index][48]) || access_mem[index][39:32] !== 8'h00) begin
+        finish_fail($sformatf("regs.memh entry %0d is missing or malformed: %h", index, access_mem[index]));
       end
-      if (write_mem[index][79:56] < previous || write_mem[index][79:56] > sample_total) begin
+      if (access_mem[index][79:56] < previous || access_mem[index][79:56] > sample_total) begin
         finish_fail($sformatf("regs.memh entry %0d is out of order or past the last sample", index));
       end
-      previous = write_mem[index][79:56];
+      previous = access_mem[index][79:56];
     end
 
     // Load the reset events
@@ -810,49 +839,66 @@ module japura_eq_tb;
       finish_fail($sformatf("expect.memh gives %0d figures, not the %0d that the bench reads", expect_total, EXPECT_WORDS));
     end
 
-    $display("tb: case %s: %0d samples, %0d writes, %0d events, expected outputs %0d %0d %0d %0d",
-             test_name, sample_total, write_total, event_total,
+    $display("tb: case %s: %0d samples, %0d register accesses, %0d events, expected outputs %0d %0d %0d %0d",
+             case_name, sample_total, access_total, event_total,
              before_total[0], before_total[1], before_total[2], before_total[3]);
     if (has_core_reset_event) begin
       $display("tb: case %s: expected outputs after the core reset %0d %0d %0d %0d",
-               test_name, after_total[0], after_total[1], after_total[2], after_total[3]);
+               case_name, after_total[0], after_total[1], after_total[2], after_total[3]);
     end
   endtask
 
   // Case stimulus
-  function automatic int writes_up_to(input int index);
+  function automatic int accesses_up_to(input int index);
     int count;
     int entry;
 
     count = 0;
-    for (entry = 1; entry <= write_total; entry++) begin
-      if (write_mem[entry][79:56] <= index) begin
+    for (entry = 1; entry <= access_total; entry++) begin
+      if (access_mem[entry][79:56] <= index) begin
         count = count + 1;
       end
     end
     return count;
   endfunction
 
-  task automatic issue_case_writes();
+  task automatic issue_case_accesses();
     int entry;
     logic [79:0] word;
-    logic [31:0] ignored;
+    logic [31:0] value;
+    logic [31:0] mask;
     bit acknowledged;
 
-    for (entry = 1; entry <= write_total; entry++) begin
-      word = write_mem[entry];
+    for (entry = 1; entry <= access_total; entry++) begin
+      word = access_mem[entry];
       while (released_index < int'(word[79:56])) begin
         @(posedge reg_clk);
       end
-      register_access(1'b1, word[47:40], word[31:0], HELD_ACK_LIMIT, ignored, acknowledged);
-      if (!acknowledged) begin
-        report_error($sformatf("case write %0d (%h to address %h) not acknowledged within %0d reg_clk cycles",
-                               entry, word[31:0], word[47:40], HELD_ACK_LIMIT));
+
+      // Write, or read and compare through the field mask
+      if (word[48]) begin
+        register_access(1'b1, word[47:40], word[31:0], HELD_ACK_LIMIT, value, acknowledged);
+        if (!acknowledged) begin
+          report_error($sformatf("case write %0d (%h to address %h) not acknowledged within %0d reg_clk cycles",
+                                 entry, word[31:0], word[47:40], HELD_ACK_LIMIT));
+        end else begin
+          $display("tb: write %0d of %h to address %h at sample %0d acknowledged after %0d reg_clk cycles",
+                   entry, word[31:0], word[47:40], samples_driven, ack_wait);
+        end
       end else begin
-        $display("tb: write %0d of %h to address %h at sample %0d acknowledged after %0d reg_clk cycles",
-                 entry, word[31:0], word[47:40], samples_driven, ack_wait);
+        register_access(1'b0, word[47:40], 32'h0, ACK_LIMIT, value, acknowledged);
+        mask = read_mask(word[47:40]);
+        if (!acknowledged) begin
+          report_error($sformatf("case read %0d of address %h not acknowledged within %0d reg_clk cycles",
+                                 entry, word[47:40], ACK_LIMIT));
+        end else if ((value & mask) !== (word[31:0] & mask)) begin
+          report_error($sformatf("case read %0d of address %h at sample %0d returned %h, expected %h (bits %h)",
+                                 entry, word[47:40], samples_driven, value, word[31:0] & mask, mask));
+        end else begin
+          $display("tb: read %0d of address %h at sample %0d returned %h", entry, word[47:40], samples_driven, value);
+        end
       end
-      writes_completed = entry;
+      accesses_completed = entry;
     end
   endtask
 
@@ -931,11 +977,11 @@ module japura_eq_tb;
         event_entry = event_entry + 1;
       end
 
-      // Release the writes at this sample, and wait for them before traffic and after a reset
+      // Release the register accesses at this sample, and wait for them before traffic and after a reset
       released_index = index;
-      if ((index == 0 || first_after_reset) && writes_completed < writes_up_to(index)) begin
+      if ((index == 0 || first_after_reset) && accesses_completed < accesses_up_to(index)) begin
         drive_idle(1);
-        while (writes_completed < writes_up_to(index)) begin
+        while (accesses_completed < accesses_up_to(index)) begin
           @(posedge clk);
         end
       end
@@ -946,7 +992,7 @@ module japura_eq_tb;
       // Drive the sample after its gap; the first one after a reset goes in the first cycle out of reset
       word = stim_mem[index + 1];
       gap = word[31:18];
-      if (first_after_reset && writes_up_to(index) == writes_up_to(index - 1)) begin
+      if (first_after_reset && accesses_up_to(index) == accesses_up_to(index - 1)) begin
         gap = 0;
       end
       if (first_after_reset && gap == 0) begin
@@ -1011,16 +1057,25 @@ module japura_eq_tb;
     end
   endtask
 
-  task automatic print_figures(input bit with_lost);
+  // Keep the longest solve over the cases of a run, because a core reset clears SOLVER_MAX
+  task automatic record_solver_max();
     logic [31:0] solver_max;
-    logic [31:0] lost;
 
     register_read(ADDR_SOLVER_MAX, solver_max);
+    if (solver_max[15:0] > longest_solve) begin
+      longest_solve = solver_max[15:0];
+    end
+  endtask
+
+  task automatic print_figures(input bit with_lost);
+    logic [31:0] lost;
+
+    record_solver_max();
     register_read(ADDR_LOST, lost);
     if (max_spacing > 0) begin
       $display("FIGURE cycles_per_bit %0d", max_spacing);
     end
-    $display("FIGURE solver_cycles %0d", solver_max[15:0]);
+    $display("FIGURE solver_cycles %0d", longest_solve);
     if (with_lost) begin
       $display("FIGURE lost_samples %0d", lost);
     end
@@ -1078,7 +1133,9 @@ module japura_eq_tb;
     end
   endtask
 
-  task automatic run_case();
+  task automatic run_case(input string name);
+    case_name = name;
+    $display("tb: case %s", case_name);
     load_case();
 
     // A case that must run out of pages loses blocks depending on timing, so its outputs are not compared
@@ -1089,9 +1146,9 @@ module japura_eq_tb;
       $display("tb: outputs of this case are not compared, only their block structure");
     end
 
-    // Drive the samples and the writes together
+    // Drive the samples and the register accesses together
     fork
-      issue_case_writes();
+      issue_case_accesses();
       drive_case_samples();
     join
     $display("tb: all %0d samples driven at cycle %0d", sample_total, cycle);
@@ -1104,7 +1161,6 @@ module japura_eq_tb;
     end
 
     if (x_check_only) begin
-      print_figures(1'b0);
       return;
     end
     check_case_counters();
@@ -1116,6 +1172,27 @@ module japura_eq_tb;
       if (phase_checked_blocks == 0) begin
         report_error("the case gives a phase detector bound, but no block was checked against it");
       end
+    end
+  endtask
+
+  // A run may drive a second case after a core reset
+  function automatic string second_case(input string name);
+    if (name == "r11_lock") begin
+      return "r11_lock_ch3";
+    end
+    return "";
+  endfunction
+
+  task automatic run_cases();
+    string next_case;
+
+    run_case(test_name);
+    next_case = second_case(test_name);
+    if (next_case != "") begin
+      record_solver_max();
+      reset_core_quietly();
+      clear_case_state();
+      run_case(next_case);
     end
     print_figures(test_name == "workload");
   endtask
@@ -1571,9 +1648,30 @@ module japura_eq_tb;
     print_figures(1'b0);
   endtask
 
+  // Clear the stimulus and output counts of a case
+  task automatic clear_case_state();
+    int channel;
+
+    for (channel = 0; channel < 4; channel++) begin
+      channel_samples[channel] = 0;
+      received_before[channel] = 0;
+      received_after[channel] = 0;
+      blocks_started[channel] = 0;
+      first_start_samples[channel] = 0;
+      before_total[channel] = 0;
+      after_total[channel] = 0;
+    end
+    samples_driven = 0;
+    released_index = -1;
+    accesses_completed = 0;
+    mid_run_reset = 1'b0;
+    after_reset = 1'b0;
+    phase_sum = 0;
+    phase_checked_blocks = 0;
+  endtask
+
   // Main sequence
   initial begin
-    int channel;
 
     // Set the inputs to idle
     in_valid = 1'b0;
@@ -1587,16 +1685,7 @@ module japura_eq_tb;
     scan_en = 1'b0;
     scan_in = 8'h00;
 
-    // Clear the per-channel counts
-    for (channel = 0; channel < 4; channel++) begin
-      channel_samples[channel] = 0;
-      received_before[channel] = 0;
-      received_after[channel] = 0;
-      blocks_started[channel] = 0;
-      first_start_samples[channel] = 0;
-      before_total[channel] = 0;
-      after_total[channel] = 0;
-    end
+    clear_case_state();
 
     // Read the options
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1618,7 +1707,7 @@ module japura_eq_tb;
       watchdog_cycles = REGISTER_RUN_CYCLES;
       run_registers();
     end else begin
-      run_case();
+      run_cases();
     end
     finish_run();
   end
