@@ -5,7 +5,8 @@ Japura-EQ equalizes four pilot-aided SOQPSK telemetry channels that share one
 sample stream from the channelizer. Every channel sends a 64-bit pilot followed
 by 960 data bits, and the block stores each such 1,024-bit block before it is
 equalized. A correlator measures the channel impulse response on the pilot, a
-tap solver turns the response into 16 fractionally spaced MMSE taps, and the
+tap solver turns the response into NUM_TAPS fractionally spaced MMSE taps
+(12 in this implementation, set at the first synthesis), and the
 equalizer filter runs through the block at four core cycles per bit, refining
 its taps by a constant-modulus LMS update after every bit. A carrier loop
 removes the residual phase, and one 12-bit I/Q sample leaves for every bit.
@@ -191,7 +192,8 @@ written.
 Tap store
 ---------
 
-Each channel has a slot of 16 taps in the tap store. The taps that a block
+Each channel has a slot of 16 words in the tap store, of which NUM_TAPS hold
+taps. The taps that a block
 loads are:
 
 1. its solved taps, if its pilot was seen;
