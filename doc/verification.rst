@@ -182,13 +182,13 @@ Runs
      - R8
    * - ``r11_lock``
      - Missed pilots on every channel, then loss of lock and re-acquisition
-       on channel 2. Then ``r11_lock_ch3``: channel 3 alone, with four blocks
-       at one sample per cycle, loss of lock, a failed search and
-       re-acquisition
+       on channel 2. Then ``r11_lock_ch3``: channel 3 alone, with a first
+       block that misses its pilot, four blocks at one sample per cycle, loss
+       of lock, a failed search and re-acquisition
      - Bit-exact outputs from bit 0 of every block, ``MISSED``. In the
-       second case, blocks whose pilot is seen before the previous block has
-       loaded its taps, and ``STATUS`` while the channel tracks and while it
-       searches again
+       second case, a first block from the unit tap, blocks whose pilot is
+       seen before the previous block has loaded its taps, and ``STATUS``
+       while the channel tracks and while it searches again
      - R11, R4
    * - ``overload``
      - Four channels above 40 Mb/s
@@ -288,11 +288,11 @@ fail. It then fails within seconds, on ``out_chan``.
 Run time
 --------
 
-With Verilator 5.046 the twelve runs take 18 to 22 s of processor time
+With Verilator 5.046 the twelve runs take about 25 s of processor time
 together, on a machine shared with other jobs. The ``regs`` run takes about
-4 s of it, mostly in the reset sweeps. The time moves with the RTL and with
-the load, so measure it again after large changes, against the 40 s that
-sign-off aims at.
+5.5 s of it, mostly in the reset sweeps, and the ``r11_lock`` run with its
+second case about 3.3 s. The time moves with the RTL and with the load, so
+measure it again after large changes, against the 40 s that sign-off aims at.
 
 What the bench cannot check
 ---------------------------
@@ -312,3 +312,44 @@ Some rules cannot be checked exactly from the ports:
   by an assertion in the RTL. The ``r4_slot`` run checks the taps that follow.
   Its sweep is centred on the solve time that the generator is given
   (``--r4-solve-cycles``), which should match the ``solver_cycles`` figure.
+- The specification does not fix the cycle in which a block reaches the
+  filter, only the order of blocks and the spacing of bits within one. The
+  bench therefore checks the content and order of every channel's outputs,
+  not the cycles in which its blocks start.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. With
+the runs above it reports 28 of the 30 caught, one proved equivalent and one
+set aside as a change to an idle SRAM pin, and 18 of the 20 in control logic.
+The survivors are listed here with the reason why no run catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why it survives
+   * - ``burst_unit`` in ``eq_tap_store`` cleared in reset
+     - No output can change. The flag is read only during a load burst, and
+       the grant that starts a burst always writes it first. The proof ran out
+       of time on a design of this size
+   * - ``input_full`` in ``eq_solver`` held at 0
+     - The block controller already holds every tracking correlation while a
+       solve is pending. The flag differs from that condition only in the
+       cycle after a solve starts or a response is discarded, so the mutant can
+       only start a tracking correlation one cycle earlier, or ahead of a
+       search pass. That moves the cycle in which a block reaches the filter,
+       which the specification leaves free. In all twelve runs the port
+       traces are identical cycle for cycle
+   * - ``solver_running`` inverted in ``in_work`` of ``eq_block_ctrl``
+       (control logic)
+     - It holds back an abandoned block that sits in the descriptor of the
+       last solve while the solver is idle, and lets one whose solve still
+       runs leave early. The ``overload`` run, the only one that abandons
+       blocks, meets neither case
+   * - ``job_chan`` compare held at 0 in ``fail_now`` of ``eq_block_ctrl``
+       (control logic)
+     - It ends an abandoned search while a pass of that channel still runs.
+       No run abandons a search block

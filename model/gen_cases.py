@@ -542,27 +542,29 @@ def build_r11_lock(options):
 
 
 def build_r11_lock_ch3(options):
-    case = Case("r11_lock_ch3", "Channel 3 alone: a burst of four blocks, then loss of lock, a failed search and"
-                " re-acquisition")
+    case = Case("r11_lock_ch3", "Channel 3 alone: a first block from the unit tap, a burst of four blocks, then loss"
+                " of lock, a failed search and re-acquisition")
     burst_blocks = 4
     lost_block = 3072 + 8 * BLOCK_SAMPLES
     research = lost_block + SEARCH_STORED
     pilot_after = 1032 + BLOCK_SAMPLES * ((research - 1032) // BLOCK_SAMPLES + 1)
     length = first_block_start(research, pilot_after - research) + options.blocks.get("r11_lock_ch3", 2) * BLOCK_SAMPLES
     signals = {3: TestSignal(length, 1303, first_pilot=1032, paths=MILD_PATHS[3], offset_hz=CARRIER_OFFSETS_HZ[3],
-                             noise=NOISE, blank_pilots=(6, 7, 8, 9))}
+                             noise=NOISE, blank_pilots=(1, 6, 7, 8, 9))}
 
     # Search at 3 cycles a sample, send the burst at one sample a cycle, then pause after the failed search block
     burst_end = 3072 + burst_blocks * BLOCK_SAMPLES
     segments = [(3072, 3.0), (burst_blocks * BLOCK_SAMPLES, 1.0), (research + 1 - burst_end, 3.0), (0, SEARCH_PAUSE),
                 (length - research - 1, 3.0)]
     case.stream = Stream(signals, {3: paced(0, segments)})
-    case.configure(CASE_SETTINGS)
+    case.configure(Settings(frac=0xA0, thresh=0x40, mu=0x14, kp=0x09, ki=0x10))
     case.search_restart_check = {3: [SEARCH_STORED + 1, SEARCH_STORED + 40]}
 
     # Read STATUS while the channel tracks and while it searches again
     case.reads.append((3072 + BLOCK_SAMPLES + 64, 0x10, 0x00000078))
     case.reads.append((research + 1, 0x10, 0x000000F0))
+    case.notes.append("Pilot 1 is sent as zeros, so block 0 misses it and starts from the unit tap. The fraction is"
+                      " 160 of 256, so its top bit is used.")
     case.notes.append("Blocks 0 to 3 arrive at one sample a cycle, so the pilots of blocks 2 to 4 are seen before the"
                       " previous block has loaded its taps, and their solves wait for those loads. Pilots 6 to 9 are"
                       " sent as zeros, so blocks 5 to 7 miss them and the channel loses lock, and its search over"
