@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is the worst setup slack at SS in ps,
+TNS in ns and hold the worst hold slack at FF in ps (at placement, with ideal
+clocks and placement parasitics). Overflow is global-routing overflow, DRC the
+router's count, and area the standard-cell area in um2 without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``p12``
+     - ``ab49b4d``
+     - detailed placement
+     - -105.6
+     - -33.8
+     - 7.6 (SS)
+     - not run
+     - not run
+     - 13,329 (synthesis, scan size)
+     - ``002-first-placement.rst``
