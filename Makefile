@@ -4,7 +4,6 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 WORK_HOME ?= build/flow
 RESULTS = $(WORK_HOME)/results/asap7/japura_eq/base
-LOGS = $(WORK_HOME)/logs/asap7/japura_eq/base
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -12,13 +11,19 @@ PYTHON ?= python3
 # line. DFFHQx4 has no scan twin, so synthesis must not pick it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# LEAN=1 places without the timing and routability passes, which take most
+# of global placement, so that CI stays near 20 minutes.
+LEAN_SETTINGS = $(if $(LEAN),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LEAN_SETTINGS) \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 
+CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
+
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	cts route gds views signoff clean
+	ci ci-signoff ci-flow model-check cts route gds views signoff clean
 
 all: place
 
@@ -41,20 +46,36 @@ place: floorplan
 
 # Constraints and taps on the placed database
 early: place
-	signoff run signoff/japura_eq.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/japura_eq.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/signoff_early
 
 # Floorplan and scan targets
 check-floorplan: place
-	$(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py \
-		$(RESULTS)/3_place.odb flow/config.mk
+	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/config.mk
 
 # Show that the check fails on a broken copy of the settings
 check-floorplan-selftest: place
 	sed -e 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M9/' \
 		flow/config.mk > $(WORK_HOME)/config_broken.mk
-	! $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py \
-		$(RESULTS)/3_place.odb $(WORK_HOME)/config_broken.mk
+	! $(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb $(WORK_HOME)/config_broken.mk
 	@echo "check_floorplan failed on the broken settings, as it must"
+
+# Continuous integration
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-signoff ci-flow
+
+# Model, bench and mutants, beside the flow
+ci-signoff: model-check
+	signoff run signoff/japura_eq.toml --only lock,design,bench,mutants -j 6 --out build/ci_signoff
+
+# Reference model self-test and a replay of every committed case
+model-check:
+	$(PYTHON) model/japura_model.py --selftest
+	$(PYTHON) model/gen_cases.py --check
+
+# Flow checks for CI, in a build folder of their own
+ci-flow:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest early \
+		WORK_HOME=build/ci LEAN=1
 
 # Later stages
 cts: place

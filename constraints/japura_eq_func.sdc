@@ -83,10 +83,11 @@ set request_sync [get_cells -hierarchical {*u_req_sync.meta*}]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 
-# Bound every other path from reg_clk into the core to one core period.
-# These carry only the captured direction, address and data, which stay
-# stable from the request edge until the acknowledge falls.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Bound every other path from reg_clk into the core to two core periods.
+# These carry only the captured direction, address and data, which change
+# with the request level and are used no earlier than two clk edges after
+# the synchronizer's first stage samples it.
+set_max_delay 1886 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Handshake back to the register port
