@@ -1,0 +1,123 @@
+Floorplan, clocking and power
+=============================
+
+Japura-EQ is placed and routed flat, as one level, with OpenROAD-flow-scripts
+on the ASAP7 platform. ``make place`` runs synthesis, the floorplan, the power
+grid and placement, and ``flow/config.mk`` holds the settings by stage. This
+document gives the physical plan and the arithmetic behind its sizes.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist by ``flow/floorplan.tcl``,
+so that the cells and macros fill 54% of the core at an aspect ratio of 1.4:1.
+Flops count at the size of their scan twins, because the scan swap follows
+the floorplan. For the netlist of run ``p12`` (NUM_TAPS = 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells at scan size
+     - 13,329 um2 (9,672 scan flops)
+   * - Macros, 10 x 16.72 x 42 um plus 2 x 14.63 x 6 um
+     - 7,198 um2
+   * - Core needed at 54%
+     - (13,329 + 7,198) / 0.54 = 38,013 um2
+   * - Core height, rounded up to 0.27 um rows
+     - sqrt(38,013 / 1.4) = 164.97 um
+   * - Core width, 1.4 times the height on 0.054 um sites
+     - 230.96 um
+   * - Die, with a 2.16 um margin
+     - 235.28 x 169.29 um
+
+The outline is sized again from the netlist at RTL freeze and then fixed.
+
+Macro placement
+---------------
+
+The ten buffer macros stand in two rows of five in the west part of the core,
+one row along the south edge and one along the north edge.
+``flow/macros.tcl`` finds them by master name and places them by script. A
+buffer macro's signal pins run along the whole 42 um of its left edge, with
+read data at the bottom, write data above it, and address, enables and clock
+at the top. Within a row the macros are paired with mirrored orientations, so
+that the pin edges of a pair face one shared channel of 10 um. Pairs stand
+4 um apart, and the fifth macro of each row faces east into the band. The
+south row is placed R0 and MY and the north row MX and R180, so that the
+address, enable and clock pins of every macro face the middle band. A row is
+5 x 16.72 + 2 x 10 + 2 x 4 = 111.6 um wide.
+
+The middle band between the rows, 81 um tall, holds the input stage at the
+west pins, the buffer controller, the correlator and the solver. The solver's
+working memory ends at the east end of the rows and the tap store stands 4 um
+east of it, facing the filter array. The east part of the core, about 119 um
+wide, holds the filter lanes, the error unit, the carrier loop and the output
+register. Every macro has a keep-out of 1 um.
+
+Pins
+----
+
+``flow/pins.tcl`` places the pins by query of their names: ``in_*`` on the
+west edge within the middle band, ``out_*`` centred on the east edge,
+``reg_*`` and ``scan_*`` on the north edge east of the buffer row, and
+``clk`` and ``rst_n`` on the south edge at 124 to 128 um from the west edge,
+just east of the south buffer row.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um, 0.54 um
+   * - M5
+     - straps
+     - 0.12 um, 5.4 um
+   * - M6
+     - straps
+     - 0.288 um, 5.4 um
+   * - M7
+     - straps over the whole block, the supply pins
+     - 0.544 um, 10.8 um
+   * - M5 over each macro
+     - straps onto the macro's M4 supply rails
+     - 0.12 um, 2.7 um
+
+The cuts between M6 and M7 are spaced 78 nm apart, because the default arrays
+put them 34 nm apart and the design rules want 45 nm. The static IR drop is
+judged with 5 mW for each active 256x64 macro and 2 mW for each 64x28 macro,
+against 3% of each rail.
+
+Clock tree
+----------
+
+The ``clk`` pin sits on the south edge just east of the south buffer row,
+below the centroid of the flops. The tree is built with clock wires estimated on M5 and BUFx12f trunk buffers,
+with LVT first. The macros' clock pins are taken off before clock tree
+synthesis and hung on leaves of the register tree afterwards, so that there
+is one balanced tree. The budget at clock tree synthesis is 320 ps of
+insertion at SS and 80 ps of skew, the macros included, which leaves 30 ps of
+the 350 ps limit for routing. After the tree the constraints are read again
+(``flow/cts_post.tcl``), so that the port budgets count from the mean clock
+arrival at the registers, and setup and hold are repaired.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every flop with its SDFH
+twin, except the first stage of each synchronizer and the two asynchronous
+flops of each reset synchronizer. After global placement,
+``flow/scan_stitch.tcl`` orders the flops by location into eight chains from
+``scan_in[c]`` to ``scan_out[c]``, balanced to within 10%. The chain that
+passes from ``clk`` flops to ``reg_clk`` flops has a lockup latch there.
+``scripts/check_floorplan.py`` holds the placed database to these rules, the
+outline and the macro rows.
