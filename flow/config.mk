@@ -55,6 +55,12 @@ export SKIP_REPORT_METRICS = 1
 # the tree, so the hook repairs instead, with the constraints read again.
 export FLOW_SDC = constraints/japura_eq_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
+
+# BUFx12f trunk buffers, LVT first
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -58,24 +58,67 @@ module eq_buffer
   assign alloc_ok = lowest_valid;
   assign alloc_page = lowest_page;
 
-  // Translate the read requests
-  logic [5:0] feed_page;
-  logic [5:0] corr_page;
+  // Translate the read requests a cycle ahead, to keep the page-list mux out of the
+  // grant and macro-address paths. A request waits one cycle when its page index or
+  // descriptor has changed, or when the page list was just written.
+  logic                  list_write;
+  logic [2:0]            list_write_desc;
+  logic [3:0]            list_write_index;
+  logic [5:0]            list_write_page;
+  logic [5:0]            feed_page;
+  logic [5:0]            corr_page;
+  logic [5:0]            feed_tag;
+  logic [6:0]            corr_tag;
+  logic                  lookup_fresh;
+  logic [NUM_MACROS-1:0] feed_select;
+  logic [NUM_MACROS-1:0] corr_select;
+  logic                  feed_ready;
+  logic                  corr_ready;
+  logic [5:0]            feed_lookup;
+  logic [5:0]            corr_lookup;
 
-  assign feed_page = page_list[feed_desc][4'(feed_word[8:6])];
-  assign corr_page = page_list[corr_rd_desc][corr_rd_word[9:6]];
+  assign feed_lookup = page_list[feed_desc][4'(feed_word[8:6])];
+  assign corr_lookup = page_list[corr_rd_desc][corr_rd_word[9:6]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_fresh <= 1'b0;
+    end else begin
+      lookup_fresh <= !list_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    feed_page <= feed_lookup;
+    corr_page <= corr_lookup;
+    feed_tag <= {feed_desc, feed_word[8:6]};
+    corr_tag <= {corr_rd_desc, corr_rd_word[9:6]};
+    for (int i = 0; i < NUM_MACROS; i++) begin
+      feed_select[i] <= feed_lookup[5:2] == 4'(i);
+      corr_select[i] <= corr_lookup[5:2] == 4'(i);
+    end
+  end
+
+  assign feed_ready = lookup_fresh && (feed_tag == {feed_desc, feed_word[8:6]});
+  assign corr_ready = lookup_fresh && (corr_tag == {corr_rd_desc, corr_rd_word[9:6]});
 
   // Arbitrate per macro: input writes, then filter, then correlator
-  logic [3:0] write_macro;
-  logic [3:0] feed_macro;
-  logic [3:0] corr_macro;
+  logic [3:0]            feed_macro;
+  logic [3:0]            corr_macro;
+  logic [NUM_MACROS-1:0] write_select;
 
-  assign write_macro = wr_page[5:2];
   assign feed_macro = feed_page[5:2];
   assign corr_macro = corr_page[5:2];
 
-  assign feed_grant = !rst && feed_req && !(wr_valid && (write_macro == feed_macro));
-  assign corr_rd_grant = !rst && corr_rd_req && !(wr_valid && (write_macro == corr_macro)) && !(feed_grant && (feed_macro == corr_macro));
+  always_comb begin
+    for (int i = 0; i < NUM_MACROS; i++) begin
+      write_select[i] = wr_valid && (wr_page[5:2] == 4'(i));
+    end
+  end
+
+  assign feed_grant = !rst && feed_req && feed_ready && ((write_select & feed_select) == '0);
+  assign corr_rd_grant = !rst && corr_rd_req && corr_ready && ((write_select & corr_select) == '0)
+                         && !(feed_grant && ((feed_select & corr_select) != '0));
 
   // Macros
   logic [63:0] macro_data [NUM_MACROS];
@@ -89,9 +132,9 @@ module eq_buffer
     logic [7:0] corr_address;
     logic [7:0] address;
 
-    assign write_hit = wr_valid && (write_macro == 4'(i));
-    assign feed_hit = feed_grant && (feed_macro == 4'(i));
-    assign corr_hit = corr_rd_grant && (corr_macro == 4'(i));
+    assign write_hit = write_select[i];
+    assign feed_hit = feed_grant && feed_select[i];
+    assign corr_hit = corr_rd_grant && corr_select[i];
 
     assign write_address = {wr_page[1:0], wr_offset};
     assign feed_address = {feed_page[1:0], feed_word[5:0]};
@@ -169,18 +212,33 @@ module eq_buffer
 
   assign next_free = (page_free & ~(alloc_fire ? lowest_onehot : '0)) | release_mask | filter_mask;
 
-  // Find the lowest free page of the next cycle
-  logic [5:0]           next_lowest;
-  logic [NUM_PAGES-1:0] next_onehot;
+  // Find the lowest free page of the next cycle both with and without an allocation,
+  // so that the late allocation request only selects between the two results
+  logic [NUM_PAGES-1:0] kept_free;
+  logic [NUM_PAGES-1:0] taken_free;
+  logic [5:0]           kept_lowest;
+  logic [5:0]           taken_lowest;
+  logic [NUM_PAGES-1:0] kept_onehot;
+  logic [NUM_PAGES-1:0] taken_onehot;
+
+  assign kept_free = page_free | release_mask | filter_mask;
+  assign taken_free = (page_free & ~lowest_onehot) | release_mask | filter_mask;
 
   always_comb begin
-    next_lowest = '0;
-    next_onehot = '0;
+    kept_lowest = '0;
+    kept_onehot = '0;
+    taken_lowest = '0;
+    taken_onehot = '0;
     for (int p = NUM_PAGES - 1; p >= 0; p--) begin
-      if (next_free[p]) begin
-        next_lowest = 6'(p);
-        next_onehot = '0;
-        next_onehot[p] = 1'b1;
+      if (kept_free[p]) begin
+        kept_lowest = 6'(p);
+        kept_onehot = '0;
+        kept_onehot[p] = 1'b1;
+      end
+      if (taken_free[p]) begin
+        taken_lowest = 6'(p);
+        taken_onehot = '0;
+        taken_onehot[p] = 1'b1;
       end
     end
   end
@@ -193,17 +251,37 @@ module eq_buffer
       lowest_onehot <= NUM_PAGES'(1);
     end else begin
       page_free <= next_free;
-      lowest_valid <= |next_free;
-      lowest_page <= next_lowest;
-      lowest_onehot <= next_onehot;
+      lowest_valid <= alloc_fire ? |taken_free : |kept_free;
+      lowest_page <= alloc_fire ? taken_lowest : kept_lowest;
+      lowest_onehot <= alloc_fire ? taken_onehot : kept_onehot;
     end
   end
 
-  // Record each allocation
+  // Record each allocation. Write the page list a cycle later to keep the late request
+  // out of its write decode. The first read of a new page comes several cycles after.
   always_ff @(posedge clk) begin
     if (alloc_fire) begin
-      page_list[alloc_desc][alloc_index] <= lowest_page;
       page_owner[lowest_page] <= alloc_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_write <= 1'b0;
+    end else begin
+      list_write <= alloc_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_write_desc <= alloc_desc;
+    list_write_index <= alloc_index;
+    list_write_page <= lowest_page;
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_write) begin
+      page_list[list_write_desc][list_write_index] <= list_write_page;
     end
   end
 

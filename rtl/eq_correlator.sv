@@ -44,7 +44,6 @@ module eq_correlator
   localparam logic [127:0] PILOT_Q = 128'ha8ff88d4361a13ffb8da30cf86428b42;
 
   logic             busy;
-  corr_mode_t       mode;
   logic [2:0]       desc;
   logic [27:0]      pref;
   logic [7:0]       frac;
@@ -73,8 +72,12 @@ module eq_correlator
 
   logic signed [15:0] lag_sum_i [LAGS];
   logic signed [15:0] lag_sum_q [LAGS];
+  logic [6:0]       pairs_added;
+  logic [3:0]       group_take;
   logic [3:0]       group_enable;
   logic [3:0]       group_clk;
+  logic [3:0]       add_pending;
+  logic [3:0]       add_clk;
   logic             pilot_clk;
   logic             lane_clk;
   logic             job_clk;
@@ -83,7 +86,7 @@ module eq_correlator
   logic             first_done;
   logic             first_fire;
   logic             first_last;
-  logic [4:0]       peak_wait;
+  logic [5:0]       peak_wait;
   logic             second_active;
   logic [4:0]       second_index;
   logic             second_done;
@@ -91,6 +94,11 @@ module eq_correlator
   logic             read_fire;
   logic [3:0]       read_pair;
   logic [LANES-1:0] read_lanes;
+  logic signed [15:0] select_i [LANES];
+  logic signed [15:0] select_q [LANES];
+  logic             resp_pending;
+  logic [4:0]       resp_pending_lag;
+  logic             resp_advance;
 
   logic signed [13:0] read_h_i [LANES];
   logic signed [13:0] read_h_q [LANES];
@@ -100,14 +108,17 @@ module eq_correlator
   logic [25:0]      square_q [LANES];
   logic [POWER_WIDTH-1:0] power [LANES];
 
+  logic [LANES-1:0] valid_select;
   logic [LANES-1:0] valid_read;
   logic [LANES-1:0] valid_group;
   logic [LANES-1:0] valid_square;
   logic [LANES-1:0] valid_power;
+  logic [3:0]       pair_select;
   logic [3:0]       pair_read;
   logic [3:0]       pair_group;
   logic [3:0]       pair_square;
   logic [3:0]       pair_power;
+  logic             second_select;
   logic             second_read;
   logic             second_group;
   logic             second_square;
@@ -121,6 +132,7 @@ module eq_correlator
   logic [3:0]       threshold_count;
   logic [27:0]      threshold_base;
   logic [THRESHOLD_WIDTH-1:0] threshold;
+  logic [7:0]       frac_rest;
   logic [LANES-1:0] beats_peak;
   logic [LANES-1:0] winner;
   logic             finish;
@@ -140,17 +152,16 @@ module eq_correlator
     end
   end
 
+  // Decode the mode once per job
   always_ff @(posedge clk) begin
     if (start) begin
-      mode <= corr_mode;
+      track <= corr_mode == CORR_TRACK;
+      back <= corr_mode == CORR_BACK;
       desc <= corr_desc;
       pref <= corr_pref;
       frac <= corr_frac;
     end
   end
-
-  assign track = (mode == CORR_TRACK);
-  assign back = (mode == CORR_BACK);
 
   // Request one window word every other cycle at most
   always_ff @(posedge clk) begin
@@ -259,13 +270,23 @@ module eq_correlator
   end
 
   // Stop the clock of each group of eight lags outside pairs 4g to 4g+67, the only pairs
-  // that meet a pilot sample in that group
+  // that meet a pilot sample in that group. The sums add each pair's contribution one
+  // cycle after it is formed.
   for (genvar g = 0; g < 4; g++) begin : gen_group
     if (g == 0) begin : gen_first
-      assign group_enable[g] = start | (sample_valid & (pairs_done <= 7'd67));
+      assign group_take[g] = sample_valid & (pairs_done <= 7'd67);
     end else begin : gen_later
-      assign group_enable[g] = start
-                             | (sample_valid & (pairs_done >= 7'(4 * g)) & (pairs_done <= 7'(4 * g + 67)));
+      assign group_take[g] = sample_valid & (pairs_done >= 7'(4 * g)) & (pairs_done <= 7'(4 * g + 67));
+    end
+
+    assign group_enable[g] = start | group_take[g];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        add_pending[g] <= 1'b0;
+      end else begin
+        add_pending[g] <= group_take[g];
+      end
     end
 
     eq_clock_gate u_group_gate (
@@ -274,6 +295,22 @@ module eq_correlator
       .test_enable(test_enable),
       .gated_clk  (group_clk[g])
     );
+
+    eq_clock_gate u_add_gate (
+      .clk        (clk),
+      .enable     (start | add_pending[g]),
+      .test_enable(test_enable),
+      .gated_clk  (add_clk[g])
+    );
+  end
+
+  // Count the pairs already in the sums
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      pairs_added <= '0;
+    end else begin
+      pairs_added <= pairs_done;
+    end
   end
 
   // Accumulate x u for every lag, where conj(p) = (1 - j) u and u is 1, j, -1 or -j
@@ -287,6 +324,8 @@ module eq_correlator
     logic [1:0]        flip_q;
     logic signed [15:0] term_i [2];
     logic signed [15:0] term_q [2];
+    logic signed [9:0]  contribution_i;
+    logic signed [9:0]  contribution_q;
     logic signed [15:0] total_i;
     logic signed [15:0] total_q;
 
@@ -313,13 +352,19 @@ module eq_correlator
       end
     end
 
+    // Form the pair's contribution, then accumulate it
     always_ff @(posedge group_clk[lag/8]) begin
+      contribution_i <= 10'(term_i[0]) + 10'(term_i[1]) + 10'(flip_i[0]) + 10'(flip_i[1]);
+      contribution_q <= 10'(term_q[0]) + 10'(term_q[1]) + 10'(flip_q[0]) + 10'(flip_q[1]);
+    end
+
+    always_ff @(posedge add_clk[lag/8]) begin
       if (start) begin
         total_i <= '0;
         total_q <= '0;
       end else begin
-        total_i <= total_i + term_i[0] + term_i[1] + 16'(flip_i[0]) + 16'(flip_i[1]);
-        total_q <= total_q + term_q[0] + term_q[1] + 16'(flip_q[0]) + 16'(flip_q[1]);
+        total_i <= total_i + 16'(contribution_i);
+        total_q <= total_q + 16'(contribution_q);
       end
     end
 
@@ -332,11 +377,11 @@ module eq_correlator
   always_comb begin
     if (track) begin
       first_fire = busy & ~first_done
-                 & ({1'b0, pairs_done} >= ((8'd129 + {3'd0, first_index[4:0]}) >> 1))
-                 & (~resp_valid | resp_accept);
+                 & ({1'b0, pairs_added} >= ((8'd129 + {3'd0, first_index[4:0]}) >> 1))
+                 & (~resp_pending | ~resp_valid | resp_accept);
       first_last = (first_index[4:0] == 5'd31);
     end else begin
-      first_fire = busy & ~first_done & (pairs_done >= 7'd65 + 7'(first_index[3:0]));
+      first_fire = busy & ~first_done & (pairs_added >= 7'd65 + 7'(first_index[3:0]));
       first_last = (first_index[3:0] == 4'd15);
     end
   end
@@ -355,18 +400,18 @@ module eq_correlator
   end
 
   // Scale the reference power by the fraction, one bit of the fraction per cycle.
-  // The peak of a tracked block is final five cycles after its last first-pass read.
+  // The peak of a tracked block is final six cycles after its last first-pass read.
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
       peak_wait <= '0;
     end else begin
       started <= start;
-      peak_wait <= {peak_wait[3:0], first_fire & first_last & track};
+      peak_wait <= {peak_wait[4:0], first_fire & first_last & track};
     end
   end
 
-  assign threshold_begin = (started & back) | peak_wait[4];
+  assign threshold_begin = (started & back) | peak_wait[5];
   assign threshold_base = back ? pref : 28'(pmax);
 
   always_ff @(posedge clk) begin
@@ -382,15 +427,17 @@ module eq_correlator
   always_ff @(posedge job_clk) begin
     if (threshold_begin) begin
       threshold <= frac[7] ? THRESHOLD_WIDTH'(threshold_base) : '0;
+      frac_rest <= {frac[6:0], 1'b0};
     end else if (threshold_count != 4'd0) begin
-      threshold <= {threshold[THRESHOLD_WIDTH-2:0], 1'b0}
-                 + (frac[3'(threshold_count - 4'd1)] ? THRESHOLD_WIDTH'(threshold_base) : '0);
+      threshold <= {threshold[THRESHOLD_WIDTH-2:0], 1'b0} + (frac_rest[7] ? THRESHOLD_WIDTH'(threshold_base) : '0);
+      frac_rest <= {frac_rest[6:0], 1'b0};
     end
   end
 
   // Start the keep pass of a tracked block four cycles after the threshold starts, so that its
-  // first power reaches the compare in the cycle after the last threshold step
-  assign second_fire = second_active & ~second_done;
+  // first power reaches the compare after the last threshold step. The pass waits while a
+  // response lag still needs the selected sums.
+  assign second_fire = second_active & ~second_done & ~resp_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -416,37 +463,40 @@ module eq_correlator
   assign read_pair = second_fire ? second_index[3:0] : (track ? first_index[4:1] : first_index[3:0]);
   assign read_lanes = (track & ~second_fire) ? LANES'(1) << first_index[0] : '1;
 
-  // Read both lanes, form c = (1 - j) A and round to h
+  // Run the lane pipeline only while it holds work
+  eq_clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (read_fire | (|valid_select) | (|valid_read) | (|valid_group) | (|valid_square)),
+    .test_enable(test_enable),
+    .gated_clk  (lane_clk)
+  );
+
+  // Select both lanes, then form c = (1 - j) A and round to h in the next cycle
   for (genvar r = 0; r < LANES; r++) begin : gen_read
-    logic signed [15:0] read_i;
-    logic signed [15:0] read_q;
     logic signed [17:0] round_i;
     logic signed [17:0] round_q;
 
-    assign read_i = lag_sum_i[{read_pair, 1'(r)}];
-    assign read_q = lag_sum_q[{read_pair, 1'(r)}];
-    assign round_i = (18'(read_i) + 18'(read_q) + 18'sd4) >>> 3;
-    assign round_q = (18'(read_q) - 18'(read_i) + 18'sd4) >>> 3;
+    always_ff @(posedge lane_clk) begin
+      if (read_fire) begin
+        select_i[r] <= lag_sum_i[{read_pair, 1'(r)}];
+        select_q[r] <= lag_sum_q[{read_pair, 1'(r)}];
+      end
+    end
+
+    assign round_i = (18'(select_i[r]) + 18'(select_q[r]) + 18'sd4) >>> 3;
+    assign round_q = (18'(select_q[r]) - 18'(select_i[r]) + 18'sd4) >>> 3;
 
     // The sum of 128 terms stays within 2^15, so the 14-bit saturation never acts
     assign read_h_i[r] = round_i[13:0];
     assign read_h_q[r] = round_q[13:0];
 
     always_ff @(posedge clk) begin
-      if (!rst && read_fire) begin
+      if (!rst && valid_select[r]) begin
         assert (round_i >= -18'sd4096 && round_i <= 18'sd4096);
         assert (round_q >= -18'sd4096 && round_q <= 18'sd4096);
       end
     end
   end
-
-  // Run the lane pipeline only while it holds work
-  eq_clock_gate u_lane_gate (
-    .clk        (clk),
-    .enable     (read_fire | (|valid_read) | (|valid_group) | (|valid_square)),
-    .test_enable(test_enable),
-    .gated_clk  (lane_clk)
-  );
 
   // Square and add each lane
   for (genvar r = 0; r < LANES; r++) begin : gen_lane
@@ -479,12 +529,14 @@ module eq_correlator
   // Track which lanes carry work through the pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
+      valid_select <= '0;
       valid_read <= '0;
       valid_group <= '0;
       valid_square <= '0;
       valid_power <= '0;
     end else begin
-      valid_read <= read_fire ? read_lanes : '0;
+      valid_select <= read_fire ? read_lanes : '0;
+      valid_read <= valid_select;
       valid_group <= valid_read;
       valid_square <= valid_group;
       valid_power <= valid_square;
@@ -492,31 +544,50 @@ module eq_correlator
   end
 
   always_ff @(posedge clk) begin
-    pair_read <= read_pair;
+    pair_select <= read_pair;
+    pair_read <= pair_select;
     pair_group <= pair_read;
     pair_square <= pair_group;
     pair_power <= pair_square;
-    second_read <= second_fire;
+    second_select <= second_fire;
+    second_read <= second_select;
     second_group <= second_read;
     second_square <= second_group;
     second_power <= second_square;
   end
 
-  // Hand the response of a tracked block to the solver, one lag at a time
+  // Hand the response of a tracked block to the solver, one lag at a time. A lag waits
+  // in the select stage until the output register is free.
+  assign resp_advance = resp_pending & (~resp_valid | resp_accept);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      resp_pending <= 1'b0;
       resp_valid <= 1'b0;
-    end else if (first_fire & track) begin
-      resp_valid <= 1'b1;
-    end else if (resp_accept) begin
-      resp_valid <= 1'b0;
+    end else begin
+      if (first_fire & track) begin
+        resp_pending <= 1'b1;
+      end else if (resp_advance) begin
+        resp_pending <= 1'b0;
+      end
+      if (resp_advance) begin
+        resp_valid <= 1'b1;
+      end else if (resp_accept) begin
+        resp_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_fire & track) begin
-      resp_lag <= first_index[4:0];
-      resp_value <= {read_h_i[first_index[0]], read_h_q[first_index[0]]};
+      resp_pending_lag <= first_index[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resp_advance) begin
+      resp_lag <= resp_pending_lag;
+      resp_value <= {read_h_i[resp_pending_lag[0]], read_h_q[resp_pending_lag[0]]};
     end
   end
 
@@ -561,8 +632,8 @@ module eq_correlator
   end
 
   // Finish when every lag has passed and the solver holds the response
-  assign finish = busy & first_done & (second_done | ~track)
-                & ~(|valid_read) & ~(|valid_group) & ~(|valid_square) & ~resp_valid;
+  assign finish = busy & first_done & (second_done | ~track) & ~(|valid_select)
+                & ~(|valid_read) & ~(|valid_group) & ~(|valid_square) & ~resp_pending & ~resp_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -93,6 +93,7 @@ module eq_filter #(
 
   localparam int BLOCK_BITS = 2 * BLOCK_WORDS;
   localparam int NUM_GROUPS = (NUM_TAPS + 3) / 4;
+  localparam int NUM_PAIRS = 2 * NUM_GROUPS;
 
   // The update of bit n uses the delay line of a later bit, so the line
   // is longer by the samples that arrive in between.
@@ -158,6 +159,7 @@ module eq_filter #(
   // Delay line and saved samples
   logic        delay_clk;
   logic [15:0] delay [DELAY_LENGTH];
+  logic [15:0] delay_next [DELAY_LENGTH];
   logic [15:0] newest;
   logic [15:0] second;
   logic        save_context;
@@ -167,9 +169,10 @@ module eq_filter #(
   // Lanes, tree and error
   logic [NUM_TAPS-1:0] tap_load;
   logic        tap_update;
-  logic        product_quadrature;
-  logic        update_quadrature;
-  logic [22:0] product [NUM_TAPS];
+  logic [24:0] product_sum [NUM_TAPS];
+  logic [24:0] product_carry [NUM_TAPS];
+  logic [24:0] pair_total [NUM_PAIRS];
+  logic [24:0] pair_sum [NUM_PAIRS];
   logic [27:0] lane_tap [NUM_TAPS];
   logic [24:0] group_total [NUM_GROUPS];
   logic [24:0] group_sum [NUM_GROUPS];
@@ -356,10 +359,6 @@ module eq_filter #(
     assign stage_enable[p] = phase_enable[(p + STAGE_OUTPUT + 1) % 4];
   end
 
-  // Select the Q part in the second cycle of each shared stage
-  assign product_quadrature = phase_enable[(STAGE_PRODUCT + 1) % 4];
-  assign update_quadrature = phase_enable[(STAGE_UPDATE + 1) % 4];
-
   assign tap_update = (phase_enable[STAGE_ACCUMULATE % 4] & stage_valid[STAGE_ACCUMULATE - 1])
                       | (phase_enable[STAGE_LAST % 4] & stage_valid[STAGE_LAST - 1]);
 
@@ -431,6 +430,21 @@ module eq_filter #(
     end
   end
 
+  // Give the lanes the line as it will be after the load stage
+  always_comb begin
+    for (int k = 0; k < DELAY_LENGTH; k++) begin
+      if (!bit_shift) begin
+        delay_next[k] = delay[k];
+      end else if (k == 0) begin
+        delay_next[k] = newest;
+      end else if (k == 1) begin
+        delay_next[k] = second;
+      end else begin
+        delay_next[k] = delay[k - 2];
+      end
+    end
+  end
+
   // Saved samples per channel
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_context
     eq_clock_gate u_context_gate (
@@ -456,32 +470,48 @@ module eq_filter #(
     eq_filter_lane u_lane (
       .clk            (clk),
       .test_enable    (test_enable),
+      .operand_clk    (pair_clk[(STAGE_PRODUCT + 3) % 4]),
       .product_clk    (pair_clk[STAGE_PRODUCT % 4]),
-      .product_add_clk(pair_clk[STAGE_PRODUCT_ADD % 4]),
       .update_clk     (pair_clk[STAGE_UPDATE % 4]),
       .update_add_clk (pair_clk[STAGE_UPDATE_ADD % 4]),
-      .product_quadrature(product_quadrature),
-      .update_quadrature(update_quadrature),
+      .operand_in_phase(phase_enable[(STAGE_PRODUCT + 3) % 4]),
       .tap_update     (tap_update),
       .tap_load       (tap_load[k]),
       .load_tap       (ts_load_tap),
       .sample         (delay[k]),
+      .sample_next    (delay_next[k]),
       .regressor      (delay[k + REGRESSOR_OFFSET]),
+      .regressor_next (delay_next[k + REGRESSOR_OFFSET]),
       .error          (error_copy[k / 4]),
-      .product        (product[k]),
+      .product_sum    (product_sum[k]),
+      .product_carry  (product_carry[k]),
       .tap            (lane_tap[k])
     );
+  end
+
+  // Add the carry-save products of two lanes. The products fit in 23 bits, so their
+  // 25-bit carry-save forms add exactly like the sign-extended products.
+  always_comb begin
+    for (int m = 0; m < NUM_PAIRS; m++) begin
+      pair_total[m] = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (2 * m + k < NUM_TAPS) begin
+          pair_total[m] = pair_total[m] + product_sum[2 * m + k] + product_carry[2 * m + k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pair_clk[STAGE_PRODUCT_ADD % 4]) begin
+    for (int m = 0; m < NUM_PAIRS; m++) begin
+      pair_sum[m] <= pair_total[m];
+    end
   end
 
   // Group sums of four lanes
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_total[g] = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (4 * g + k < NUM_TAPS) begin
-          group_total[g] = group_total[g] + 25'(signed'(product[4 * g + k]));
-        end
-      end
+      group_total[g] = pair_sum[2 * g] + pair_sum[2 * g + 1];
     end
   end
 

@@ -3,19 +3,21 @@
 module eq_filter_lane (
   input  logic        clk,
   input  logic        test_enable,
+  input  logic        operand_clk,
   input  logic        product_clk,
-  input  logic        product_add_clk,
   input  logic        update_clk,
   input  logic        update_add_clk,
-  input  logic        product_quadrature,
-  input  logic        update_quadrature,
+  input  logic        operand_in_phase,
   input  logic        tap_update,
   input  logic        tap_load,
   input  logic [27:0] load_tap,
   input  logic [15:0] sample,
+  input  logic [15:0] sample_next,
   input  logic [15:0] regressor,
+  input  logic [15:0] regressor_next,
   input  logic [31:0] error,
-  output logic [22:0] product,
+  output logic [24:0] product_sum,
+  output logic [24:0] product_carry,
   output logic [27:0] tap
 );
 
@@ -25,14 +27,14 @@ module eq_filter_lane (
 
   logic [7:0]  first_multiplier;
   logic [7:0]  second_multiplier;
+  logic [3:0]  second_sign;
   logic [3:0][2:0] first_digits;
   logic [3:0][2:0] second_magnitude_digits;
   logic [3:0][2:0] second_digits;
-  logic [22:0] product_sum;
-  logic [22:0] product_carry;
-  logic [22:0] next_product_sum;
-  logic [22:0] next_product_carry;
+  logic [24:0] next_product_sum;
+  logic [24:0] next_product_carry;
 
+  logic [3:0]  regressor_q_sign;
   logic [3:0][2:0] regressor_i_digits;
   logic [3:0][2:0] regressor_q_magnitude_digits;
   logic [3:0][2:0] regressor_q_digits;
@@ -51,9 +53,29 @@ module eq_filter_lane (
 
   assign tap = {tap_i, tap_q};
 
-  // Select the sample halves, I part first and Q part one cycle later
-  assign first_multiplier = product_quadrature ? sample[7:0] : sample[15:8];
-  assign second_multiplier = product_quadrature ? sample[15:8] : sample[7:0];
+  // Register the operands of the product and update stages a cycle ahead, so that
+  // both start from local registers instead of the shared phase select. The I part
+  // comes from the line being loaded and the Q part follows one cycle later.
+  always_ff @(posedge operand_clk) begin
+    if (operand_in_phase) begin
+      first_multiplier <= sample_next[15:8];
+      second_multiplier <= sample_next[7:0];
+    end else begin
+      first_multiplier <= sample[7:0];
+      second_multiplier <= sample[15:8];
+    end
+
+    // Negate tap_q * sample_q in the I part and the second update product in the Q part
+    for (int j = 0; j < 4; j++) begin
+      if (operand_in_phase) begin
+        second_sign[j] <= !sample_next[2 * j + 1];
+        regressor_q_sign[j] <= regressor_next[2 * j + 1];
+      end else begin
+        second_sign[j] <= sample[2 * j + 9];
+        regressor_q_sign[j] <= !regressor[2 * j + 1];
+      end
+    end
+  end
 
   eq_booth_encode #(.WIDTH(8)) u_first_encode (
     .value (first_multiplier),
@@ -65,18 +87,17 @@ module eq_filter_lane (
     .digits(second_magnitude_digits)
   );
 
-  // Negate tap_q * sample_q in the I part
   for (genvar j = 0; j < 4; j++) begin : gen_second_sign
-    assign second_digits[j] = {second_magnitude_digits[j][2] ^ !product_quadrature, second_magnitude_digits[j][1:0]};
+    assign second_digits[j] = {second_sign[j], second_magnitude_digits[j][1:0]};
   end
 
-  // Filter product, partial products
+  // Filter product in carry-save form, wide enough for the group sums
   eq_booth_sum #(
     .MULTIPLICAND_WIDTH(14),
     .MULTIPLIER_WIDTH  (8),
     .NUM_PRODUCTS      (2),
     .NEGATE_SECOND     (1'b0),
-    .OUT_WIDTH         (23),
+    .OUT_WIDTH         (25),
     .ADDEND            (0)
   ) u_product (
     .multiplicand({tap_q, tap_i}),
@@ -90,11 +111,6 @@ module eq_filter_lane (
     product_carry <= next_product_carry;
   end
 
-  // Filter product, final add
-  always_ff @(posedge product_add_clk) begin
-    product <= product_sum + product_carry;
-  end
-
   // Update product e * conj(x), rounded at bit 10
   eq_booth_encode #(.WIDTH(8)) u_regressor_i_encode (
     .value (regressor[15:8]),
@@ -106,9 +122,8 @@ module eq_filter_lane (
     .digits(regressor_q_magnitude_digits)
   );
 
-  // Negate the second product in the Q part, where the error arrives swapped
   for (genvar j = 0; j < 4; j++) begin : gen_regressor_sign
-    assign regressor_q_digits[j] = {regressor_q_magnitude_digits[j][2] ^ update_quadrature, regressor_q_magnitude_digits[j][1:0]};
+    assign regressor_q_digits[j] = {regressor_q_sign[j], regressor_q_magnitude_digits[j][1:0]};
   end
 
   eq_booth_sum #(
