@@ -215,7 +215,8 @@ line is the count of the words that follow, and comment lines start with
    * - ``regs.memh``
      - 80
      - [79:56] sample index (issued once that many samples are driven),
-       [48] write, [47:40] address, [31:0] data. The writes at index 0 are
+       [48] write (1) or read (0), [47:40] address, [31:0] write data or the
+       value that the read must return. The writes at index 0 are
        acknowledged before the first sample
    * - ``events.memh``
      - 32
@@ -339,6 +340,17 @@ Cases
      - 53,848
      - 183,586
      - 17 (7 missed)
+   * - ``r11_lock_ch3``
+     - R11
+     - Channel 3 alone, run inside ``r11_lock`` after a quiet core reset. Its
+       first block misses the pilot and starts from the unit tap, four blocks
+       arrive at one sample a cycle so that a block is correlated again once
+       the previous block has loaded its taps, three missed pilots lose lock,
+       the next search fails, and the channel locks again. STATUS is read
+       while the channel tracks and while it searches
+     - see ``info.txt``
+     - see ``info.txt``
+     - see ``info.txt``
    * - ``overload``
      - 
      - Four channels at 40 Mb/s until all track, then one sample of each every
