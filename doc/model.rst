@@ -348,9 +348,9 @@ Cases
        the previous block has loaded its taps, three missed pilots lose lock,
        the next search fails, and the channel locks again. STATUS is read
        while the channel tracks and while it searches
-     - see ``info.txt``
-     - see ``info.txt``
-     - see ``info.txt``
+     - 29,696
+     - 78,709
+     - 10 (4 missed)
    * - ``overload``
      - 
      - Four channels at 40 Mb/s until all track, then one sample of each every
