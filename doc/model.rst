@@ -378,8 +378,8 @@ files. It was seen to fail on one changed output word.
 Results
 -------
 
-The figures below come from ``python3 model/gen_cases.py`` and are listed per
-block in each case's ``info.txt``. The error is the mean distance to the ideal
+The figures below come from ``python3 model/gen_cases.py`` at NUM_TAPS = 12
+and are listed per block in each case's ``info.txt``. The error is the mean distance to the ideal
 point relative to its magnitude. The first block of a channel starts from a
 zero delay line, so its bits 0 to 7 are not meaningful and it is left out.
 
@@ -394,40 +394,40 @@ zero delay line, so its bits 0 to 7 are not meaningful and it is left out.
      - Symbol errors
    * - ``workload``
      - 8
-     - 0.057
-     - 5.2 degrees
-     - 1.9 degrees
+     - 0.066
+     - 5.0 degrees
+     - 2.2 degrees
      - 0
    * - ``r1_carrier``
      - 9
      - 0.054
-     - 6.0 degrees
+     - 5.8 degrees
      - 1.7 degrees
      - 0
    * - ``r2_order_a``
      - 16
-     - 0.071
-     - 5.5 degrees
-     - 2.4 degrees
+     - 0.077
+     - 5.4 degrees
+     - 2.6 degrees
      - 0
    * - ``r11_lock``
      - 13
-     - 0.052
+     - 0.063
      - 3.7 degrees
-     - 1.8 degrees
-     - 3 in the first block after re-acquisition
+     - 2.2 degrees
+     - 2 in the first block after re-acquisition
    * - ``r7_core_reset`` after the reset
      - 4
-     - 0.23 to 0.30
-     - 10 to 14 degrees
-     - 8 to 12 degrees
+     - 0.067
+     - 4.9 degrees
+     - 2.2 degrees
      - 0
    * - ``r8_first_path``
      - 2
-     - 0.81
-     - 51 to 61 degrees
-     - 56 to 58 degrees
-     - 535 and 536 of 1,024
+     - 0.78
+     - 52 to 63 degrees
+     - 54 to 60 degrees
+     - 509 and 503 of 1,024
 
 In ``r1_carrier`` the signed mean phase error over bits 0 to 67 of blocks 1
 to 9 stays within 0.2 degrees, and the phase detector sum over those bits is
@@ -438,15 +438,15 @@ about 100 bits, not because of a rotation. With the NCO phase restored over
 solved taps instead, blocks 1 to 9 slip by a quadrant or more, with 1,019 to
 1,024 symbol errors in eight of them and detector sums of 16,790 to 25,255.
 
-Blocks that reuse refined taps after a missed pilot in ``r11_lock`` have the
-lowest error (0.031 to 0.048), because their taps already carry a whole
-block of updates. After the failed search, channel 2's first block loads the
+Blocks that reuse refined taps after a missed pilot in ``r11_lock`` reach an
+error of 0.032 to 0.082, in line with the solved blocks, because their taps
+already carry a whole block of updates. After the failed search, channel 2's first block loads the
 delay line of the block before its loss of lock, as the Saved channel state
-section specifies, so bits 0 to 7 are wrong and 3 symbol errors result.
+section specifies, so its first bits are wrong and 2 symbol errors result.
 
 The two-ray channels of ``r8_first_path`` are not equalized, because the
-later ray trails the earlier one by 12 and 23 samples while the 16-tap window
-reaches only 7 samples past the first path. The case checks the search and the block
+later ray trails the earlier one by 12 and 23 samples while the 12-tap window
+reaches only 5 samples past the first path. The case checks the search and the block
 start, and the bit-exact comparison holds whatever the quality.
 
 
