@@ -44,6 +44,9 @@ foreach entry $::macro_clock_pins {
     [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 
+# Keep the tree as built, before any repair, for the clock reports
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # Read the constraints again with the tree built
 # Port budgets then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
