@@ -12,8 +12,9 @@ PYTHON ?= python3
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # LEAN=1 places without the timing and routability passes, which take most
-# of global placement, so that CI stays near 20 minutes.
-LEAN_SETTINGS = $(if $(LEAN),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+# of global placement, and without the setup repair after detailed placement,
+# so that CI stays near its time budget.
+LEAN_SETTINGS = $(if $(LEAN),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 PLACE_REPAIR=0)
 
 # ORFS's own rules are not safe to run in parallel, so its make runs with -j1
 # even when make ci runs the sign-off and the flow side by side.

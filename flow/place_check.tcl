@@ -1,4 +1,13 @@
-# Placement checks
+# Placement repair and checks
+
+# Repair setup at both corners
+# The placer's own repair fixes only slew, capacitance and fanout. CI's lean
+# run (PLACE_REPAIR=0) skips this to stay near its time budget.
+if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR) != 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  detailed_placement
+}
 
 # Stop on an unconnected supply pin
 # Repair adds buffers with open supply pins, so apply the grid's global

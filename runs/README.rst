@@ -29,3 +29,13 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - 13,329 (synthesis, scan size)
      - ``002-first-placement.rst``
+   * - ``p12b``
+     - ``1b410bf``
+     - detailed placement
+     - -67.0
+     - -3.94
+     - 10.7 (SS)
+     - not run
+     - not run
+     - 13,047 (synthesis, scan size)
+     - ``003-rtl-timing-round-1.rst``
