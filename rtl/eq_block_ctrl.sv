@@ -112,11 +112,14 @@ module eq_block_ctrl
   logic [6:0]    s_pass [4];
   logic [9:0]    s_words [4];
   logic [9:0]    s_need [4];
+  logic          s_back [4];
   logic [27:0]   s_best_power [4];
   logic [10:0]   s_best_offset [4];
 
   // Correlator job in progress
   logic          corr_running;
+  logic          launch_track;
+  logic          launch_pass;
   logic [2:0]    job_desc;
   logic [1:0]    job_chan;
   corr_mode_t    job_mode;
@@ -257,11 +260,11 @@ module eq_block_ctrl
   assign issue_track = corr_idle && corr_track_ready && !solve_pending && track_any;
   assign issue_pass = corr_idle && !issue_track && pass_any;
 
-  // Select the fraction of the job's block
+  // Select the fraction of the job's block, in the cycle after the issue
   logic       issue_bank;
   logic [7:0] issue_frac;
 
-  assign issue_bank = issue_track ? d_bank[track_desc] : d_bank[s_desc[pass_chan]];
+  assign issue_bank = d_bank[job_desc];
   assign issue_frac = issue_bank ? bank1.frac : bank0.frac;
 
   // Evaluate a finished correlation
@@ -507,6 +510,7 @@ module eq_block_ctrl
           s_pass[c] <= '0;
           s_words[c] <= '0;
           s_need[c] <= PILOT_WORDS;
+          s_back[c] <= 1'b0;
           s_best_power[c] <= '0;
           s_best_offset[c] <= '0;
         end else begin
@@ -515,6 +519,7 @@ module eq_block_ctrl
           end
           if (pass_result && (job_chan == 2'(c))) begin
             s_pass[c] <= s_pass[c] + 7'd1;
+            s_back[c] <= (s_pass[c] == BACK_PASS - 7'd1);
             if (pass_better) begin
               s_best_power[c] <= corr_pmax;
               s_best_offset[c] <= pass_offset;
@@ -593,10 +598,14 @@ module eq_block_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       corr_start <= 1'b0;
+      launch_track <= 1'b0;
+      launch_pass <= 1'b0;
       corr_running <= 1'b0;
       search_turn <= '0;
     end else begin
-      corr_start <= issue_track || issue_pass;
+      launch_track <= issue_track;
+      launch_pass <= issue_pass;
+      corr_start <= launch_track || launch_pass;
       if (issue_track || issue_pass) begin
         corr_running <= 1'b1;
       end else if (corr_done) begin
@@ -608,33 +617,38 @@ module eq_block_ctrl
     end
   end
 
+  // Record the job at the issue, and load the correlator's job one cycle later from the
+  // recorded channel and descriptor, so that the wide loads wait on no arbitration
   always_ff @(posedge clk) begin
-    if (issue_track || issue_pass) begin
-      corr_frac <= issue_frac;
-      job_bank <= issue_bank;
-    end
     if (issue_track) begin
-      corr_desc <= track_desc;
-      corr_mode <= CORR_TRACK;
-      corr_base_word <= '0;
       job_desc <= track_desc;
       job_chan <= d_chan[track_desc];
       job_mode <= CORR_TRACK;
       job_repeat <= !judge_any;
     end else if (issue_pass) begin
-      corr_desc <= s_desc[pass_chan];
-      corr_base_word <= s_need[pass_chan] - PILOT_WORDS;
       job_desc <= s_desc[pass_chan];
       job_chan <= pass_chan;
-      if (s_pass[pass_chan] == BACK_PASS) begin
-        corr_mode <= CORR_BACK;
+      if (s_back[pass_chan]) begin
         job_mode <= CORR_BACK;
       end else begin
-        corr_mode <= CORR_SEARCH;
         job_mode <= CORR_SEARCH;
       end
-      job_pass <= s_pass[pass_chan][5:0];
-      job_omax <= s_best_offset[pass_chan];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_track || launch_pass) begin
+      corr_frac <= issue_frac;
+      job_bank <= issue_bank;
+      corr_desc <= job_desc;
+      corr_mode <= job_mode;
+    end
+    if (launch_track) begin
+      corr_base_word <= '0;
+    end else if (launch_pass) begin
+      corr_base_word <= s_need[job_chan] - PILOT_WORDS;
+      job_pass <= s_pass[job_chan][5:0];
+      job_omax <= s_best_offset[job_chan];
     end
   end
 

@@ -67,6 +67,19 @@ module eq_solver #(
   logic [3:0]  tap_index;
   logic [15:0] cycles;
   logic        done;
+  state_t      state_next;
+  logic [6:0]  slot_next;
+  logic [1:0]  phase_next;
+  logic [5:0]  period_next;
+  logic [3:0]  step_next;
+  logic        tap_armed_next;
+  logic [4:0]  tap_next_next;
+  logic        tap_valid_next;
+  logic [3:0]  tap_index_next;
+  logic        done_next;
+  logic [5:0]  select_a;
+  logic [6:0]  select_b;
+  logic        upper_phase;
 
   logic        transform;
   logic        inverse;
@@ -128,6 +141,10 @@ module eq_solver #(
   logic signed [31:0] round_value;
   logic signed [31:0] round_constant;
   logic [27:0] divisor;
+  logic signed [32:0] saturate_high;
+  logic signed [32:0] saturate_low;
+  logic signed [13:0] round_shifted;
+  logic signed [13:0] round_saturated;
   logic [15:0] reciprocal;
   logic [15:0] reciprocal_hold;
   logic signed [16:0] reciprocal_negated;
@@ -170,18 +187,6 @@ module eq_solver #(
     return rounded[13:0];
   endfunction
 
-  function automatic logic signed [13:0] shift_saturate(input logic signed [31:0] value,
-                                                        input logic [4:0] amount);
-    logic signed [31:0] shifted;
-    shifted = value >>> amount;
-    if (shifted > 32'sd8191) begin
-      return 14'sd8191;
-    end else if (shifted < -32'sd8192) begin
-      return -14'sd8192;
-    end
-    return shifted[13:0];
-  endfunction
-
   // Accept a solve and swap the halves
   wire start = solve_start & (state == IDLE);
 
@@ -212,6 +217,8 @@ module eq_solver #(
       shift <= solve_shift;
       offset <= solve_offset;
       round_constant <= (solve_shift == 5'd0) ? 32'sd0 : 32'sd1 <<< (solve_shift - 5'd1);
+      saturate_high <= (solve_shift >= 5'd18) ? 33'sh080000000 : 33'sd8192 <<< solve_shift;
+      saturate_low <= (solve_shift >= 5'd18) ? -33'sh080000000 : -33'sd8192 <<< solve_shift;
     end
   end
 
@@ -243,6 +250,78 @@ module eq_solver #(
 
   assign exec = (transform & ~resp_accept) | ((state == BINS) & (step <= 4'(SHORT_STEP)));
 
+  always_comb begin
+    state_next = state;
+    slot_next = slot;
+    phase_next = phase;
+    period_next = period;
+    step_next = step;
+    tap_armed_next = tap_armed;
+    tap_next_next = tap_next;
+    tap_valid_next = tap_valid;
+    tap_index_next = tap_index;
+    done_next = 1'b0;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = FORWARD;
+          slot_next = '0;
+          phase_next = '0;
+        end
+      end
+      FORWARD, INVERSE: begin
+        if (exec) begin
+          phase_next = phase + 2'd1;
+          if (phase == 2'd3) begin
+            slot_next = slot + 7'd1;
+          end
+          if (last_slot) begin
+            slot_next = '0;
+            period_next = '0;
+            step_next = '0;
+            tap_armed_next = 1'b0;
+            if (inverse) begin
+              state_next = TAP_WAIT;
+            end else begin
+              state_next = BINS;
+            end
+          end
+        end
+      end
+      BINS: begin
+        step_next = step + 4'd1;
+        if (period_end) begin
+          step_next = '0;
+          period_next = period + 6'd1;
+          if (period == 6'(LAST_PERIOD)) begin
+            state_next = INVERSE;
+          end
+        end
+      end
+      TAP_WAIT: begin
+        tap_armed_next = 1'b1;
+        if (tap_armed & ts_solve_grant) begin
+          state_next = TAP_BURST;
+          tap_next_next = 5'd2;
+          tap_valid_next = 1'b1;
+          tap_index_next = '0;
+        end
+      end
+      TAP_BURST: begin
+        if (burst_read) begin
+          tap_next_next = tap_next + 5'd1;
+        end
+        tap_index_next = tap_index + 4'd1;
+        if (tap_index == 4'(NUM_TAPS - 1)) begin
+          tap_valid_next = 1'b0;
+          done_next = 1'b1;
+          state_next = IDLE;
+        end
+      end
+      default: state_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -256,67 +335,39 @@ module eq_solver #(
       tap_index <= '0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= FORWARD;
-            slot <= '0;
-            phase <= '0;
-          end
-        end
-        FORWARD, INVERSE: begin
-          if (exec) begin
-            phase <= phase + 2'd1;
-            if (phase == 2'd3) begin
-              slot <= slot + 7'd1;
-            end
-            if (last_slot) begin
-              slot <= '0;
-              period <= '0;
-              step <= '0;
-              tap_armed <= 1'b0;
-              if (inverse) begin
-                state <= TAP_WAIT;
-              end else begin
-                state <= BINS;
-              end
-            end
-          end
-        end
-        BINS: begin
-          step <= step + 4'd1;
-          if (period_end) begin
-            step <= '0;
-            period <= period + 6'd1;
-            if (period == 6'(LAST_PERIOD)) begin
-              state <= INVERSE;
-            end
-          end
-        end
-        TAP_WAIT: begin
-          tap_armed <= 1'b1;
-          if (tap_armed & ts_solve_grant) begin
-            state <= TAP_BURST;
-            tap_next <= 5'd2;
-            tap_valid <= 1'b1;
-            tap_index <= '0;
-          end
-        end
-        TAP_BURST: begin
-          if (burst_read) begin
-            tap_next <= tap_next + 5'd1;
-          end
-          tap_index <= tap_index + 4'd1;
-          if (tap_index == 4'(NUM_TAPS - 1)) begin
-            tap_valid <= 1'b0;
-            done <= 1'b1;
-            state <= IDLE;
-          end
-        end
-        default: state <= IDLE;
-      endcase
+      state <= state_next;
+      slot <= slot_next;
+      phase <= phase_next;
+      period <= period_next;
+      step <= step_next;
+      tap_armed <= tap_armed_next;
+      tap_next <= tap_next_next;
+      tap_valid <= tap_valid_next;
+      tap_index <= tap_index_next;
+      done <= done_next;
     end
+  end
+
+  // Decode the next step's operand selects, so that the multiplier starts from local registers
+  always_ff @(posedge clk) begin
+    logic transform_ahead;
+    logic inverse_ahead;
+    transform_ahead = (state_next == FORWARD) | (state_next == INVERSE);
+    inverse_ahead = (state_next == INVERSE);
+    select_a[0] <= transform_ahead & (phase_next == 2'd3);
+    select_a[1] <= transform_ahead ? (phase_next <= 2'd1) : (step_next[1:0] == 2'd3);
+    select_a[2] <= transform_ahead & (phase_next == 2'd2);
+    select_a[3] <= ~transform_ahead & (step_next[1:0] == 2'd0);
+    select_a[4] <= ~transform_ahead & (step_next[1:0] == 2'd1);
+    select_a[5] <= ~transform_ahead & (step_next[1:0] == 2'd2);
+    select_b[0] <= transform_ahead & phase_next[0];
+    select_b[1] <= transform_ahead & ~phase_next[0] & (phase_next[1] == inverse_ahead);
+    select_b[2] <= transform_ahead & ~phase_next[0] & (phase_next[1] != inverse_ahead);
+    select_b[3] <= ~transform_ahead & (step_next[1:0] == 2'd0);
+    select_b[4] <= ~transform_ahead & (step_next[1:0] == 2'd1);
+    select_b[5] <= ~transform_ahead & (step_next[1:0] == 2'd2);
+    select_b[6] <= ~transform_ahead & (step_next[1:0] == 2'd3);
+    upper_phase <= (phase_next == 2'd3);
   end
 
   // Count the cycles of a solve, saturating
@@ -452,47 +503,20 @@ module eq_solver #(
   end
 
   // Select the multiplier operands of this step
-  always_comb begin
-    if (transform) begin
-      case (phase)
-        2'd3: begin
-          multiplier_a = $signed(masked_word[27:14]);
-          multiplier_b = 17'(twiddle_cos);
-        end
-        2'd0: begin
-          multiplier_a = $signed(b_word[13:0]);
-          multiplier_b = 17'(inverse ? twiddle_minus_sin : twiddle_sin);
-        end
-        2'd1: begin
-          multiplier_a = $signed(b_word[13:0]);
-          multiplier_b = 17'(twiddle_cos);
-        end
-        default: begin
-          multiplier_a = $signed(b_word[27:14]);
-          multiplier_b = 17'(inverse ? twiddle_sin : twiddle_minus_sin);
-        end
-      endcase
-    end else begin
-      case (step[1:0])
-        2'd0: begin
-          multiplier_a = $signed(a_hold[27:14]);
-          multiplier_b = {1'b0, reciprocal_hold};
-        end
-        2'd1: begin
-          multiplier_a = $signed(a_hold[13:0]);
-          multiplier_b = reciprocal_negated;
-        end
-        2'd2: begin
-          multiplier_a = $signed(read_word[27:14]);
-          multiplier_b = 17'($signed(read_word[27:14]));
-        end
-        default: begin
-          multiplier_a = $signed(b_word[13:0]);
-          multiplier_b = 17'($signed(b_word[13:0]));
-        end
-      endcase
-    end
-  end
+  assign multiplier_a = ({14{select_a[0]}} & $signed(masked_word[27:14]))
+                      | ({14{select_a[1]}} & $signed(b_word[13:0]))
+                      | ({14{select_a[2]}} & $signed(b_word[27:14]))
+                      | ({14{select_a[3]}} & $signed(a_hold[27:14]))
+                      | ({14{select_a[4]}} & $signed(a_hold[13:0]))
+                      | ({14{select_a[5]}} & $signed(read_word[27:14]));
+
+  assign multiplier_b = ({17{select_b[0]}} & 17'(twiddle_cos))
+                      | ({17{select_b[1]}} & 17'(twiddle_sin))
+                      | ({17{select_b[2]}} & 17'(twiddle_minus_sin))
+                      | ({17{select_b[3]}} & {1'b0, reciprocal_hold})
+                      | ({17{select_b[4]}} & reciprocal_negated)
+                      | ({17{select_b[5]}} & 17'($signed(read_word[27:14])))
+                      | ({17{select_b[6]}} & 17'($signed(b_word[13:0])));
 
   // Run the datapath only in cycles that advance the engine
   eq_clock_gate u_engine_gate (
@@ -517,11 +541,25 @@ module eq_solver #(
   assign twiddled = 32'(first_product) + 32'(product);
 
   // Share one sum and difference between the I parts and the Q parts
-  assign half_a = (phase == 2'd3) ? $signed(a_hold[27:14]) : $signed(a_hold[13:0]);
-  assign half_u = (phase == 2'd3) ? u_real : u_imag;
-  assign halve_step = (phase == 2'd3) ? shift_real : shift_imag;
+  assign half_a = upper_phase ? $signed(a_hold[27:14]) : $signed(a_hold[13:0]);
+  assign half_u = upper_phase ? u_real : u_imag;
+  assign halve_step = upper_phase ? shift_real : shift_imag;
   assign out_sum = butterfly_out(half_a, half_u, 1'b0, halve_step);
   assign out_difference = butterfly_out(half_a, half_u, 1'b1, halve_step);
+
+  // Shift and saturate a rounded bin product. Compare the unshifted value with the limits
+  // scaled by the shift, which were set at the start, so the compare runs beside the shifter.
+  assign round_shifted = 14'(round_value >>> shift);
+
+  always_comb begin
+    if (33'(round_value) >= saturate_high) begin
+      round_saturated = 14'sd8191;
+    end else if (33'(round_value) < saturate_low) begin
+      round_saturated = -14'sd8192;
+    end else begin
+      round_saturated = round_shifted;
+    end
+  end
 
   // Step the butterfly datapath by phase, or the bin datapath by step
   always_ff @(posedge engine_clk) begin
@@ -562,14 +600,14 @@ module eq_solver #(
         end
         4'd3: begin
           round_value <= 32'(product) + round_constant;
-          out_a[27:14] <= shift_saturate(round_value, shift);
+          out_a[27:14] <= round_saturated;
         end
         4'd4: begin
-          first_product <= product;
-          out_a[13:0] <= shift_saturate(round_value, shift);
+          first_product <= product + 31'(lambda);
+          out_a[13:0] <= round_saturated;
         end
         4'd5: begin
-          divisor <= 28'(first_product) + 28'(product) + 28'(lambda);
+          divisor <= 28'(first_product) + 28'(product);
         end
         default: begin
         end
