@@ -1,0 +1,55 @@
+# Clock insertion delay and skew at one corner
+
+# Read the corner's libraries and the database
+set corner $::env(CLOCK_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {L R SL} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
+read_db $::env(CLOCK_ODB)
+read_sdc $::env(CLOCK_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# Report the latency of clk to every timed clock pin, the macros included
+sta::redirect_string_begin
+report_clock_latency -clock clk
+set report [sta::redirect_string_end]
+puts $report
+
+# Read the rising-edge insertion and skew from the report
+if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s+([-0-9.]+) skew} $report -> insertion_min insertion_max skew]} {
+  puts "CLOCK $corner: the latency report could not be read"
+  exit 1
+}
+puts [format "CLOCK %s insertion %.1f to %.1f ps, skew %.1f ps" $corner $insertion_min $insertion_max $skew]
+
+# Hold the tree to the specification's limits
+set insertion_limit 350.0
+set skew_limit 80.0
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+}
+set failed 0
+if {$insertion_max > $insertion_limit} {
+  puts "CLOCK $corner FAIL: insertion $insertion_max ps is over $insertion_limit ps"
+  set failed 1
+}
+if {$skew > $skew_limit} {
+  puts "CLOCK $corner FAIL: skew $skew ps is over $skew_limit ps"
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "CLOCK $corner PASS"
