@@ -1,6 +1,36 @@
 # Macro clock pins and timing repair after the clock tree
 
-# Hang each macro's clock pin on the nearest leaf of the register tree
+# Tell whether a clock net reaches the clk port through buffers alone
+# A leaf behind a clock gate would stop the SRAM whenever its enable is low.
+proc reaches_clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+}
+
+# Hang each macro's clock pin on the nearest ungated leaf of the register tree
 # A leaf is a net driven by a tree buffer that clocks flops directly.
 set block [ord::get_db_block]
 set leaves {}
@@ -10,6 +40,9 @@ foreach net [$block getNets] {
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match "clkbuf*" [[$driver getInst] getName]]} {
+    continue
+  }
+  if {![reaches_clock_port $net]} {
     continue
   }
   set flops 0
@@ -22,7 +55,10 @@ foreach net [$block getNets] {
     lappend leaves [list $net [$driver getInst]]
   }
 }
-puts "Found [llength $leaves] leaves of the register tree"
+puts "Found [llength $leaves] ungated leaves of the register tree"
+if {[llength $leaves] == 0} {
+  error "no ungated leaf of the register tree for the macro clock pins"
+}
 foreach entry $::macro_clock_pins {
   set inst [$block findInst [lindex $entry 0]]
   set pin [$inst findITerm clk]

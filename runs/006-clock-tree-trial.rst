@@ -1,0 +1,34 @@
+First clock tree trial
+======================
+
+Run ``p12b-cts``: the tree step (``do-cts``) on the placed database of run
+``p12b`` (commit ``1b410bf``), with clock wires estimated on M5, BUFx12f at the
+root, LVT buffers first, and the twelve macro clock pins taken off before the
+tree (``flow/cts_pre.tcl``) and hung on the nearest leaf afterwards
+(``flow/cts_post.tcl``). The tree as built was saved as ``4_1_tree.odb``, and
+the timing repair after it was stopped, because the RTL had moved on.
+
+``scripts/report_clock.tcl`` read the tree at each corner with placement
+parasitics, the macros' clock pins included::
+
+   CLOCK SS insertion 166.2 to 275.6 ps, skew 109.4 ps
+   CLOCK SS FAIL: skew 109.39 ps is over 80.0 ps
+   CLOCK TT insertion 122.1 to 200.7 ps, skew 78.5 ps
+   CLOCK FF insertion 97.2 to 158.7 ps, skew 61.4 ps
+
+The insertion delay stays inside the 320 ps budget at SS. The skew, read as
+the spread of arrivals over every clock pin of ``clk``, is 109 ps at SS,
+from a filter error-unit flop at 166 ps to a block-control flop at 276 ps, so
+the tree misses the 80 ps budget there.
+
+The log showed a fault of the hook: of the twelve macro clock pins, eight
+were hung on leaves behind clock gates (the packing words, the delay line,
+the correlator adders and the filter's feed buffer), which would stop an SRAM
+whenever that gate's enable is low. ``flow/cts_post.tcl`` now takes only
+leaves that reach the ``clk`` port through buffers alone, and stops if it
+finds none. The check was seen to tell a gated leaf of this run
+(``clknet_leaf_24_u_filter.delay_clk``) from an ungated one.
+
+Not yet done: the tree on the current RTL, the hold-buffer count after
+repair, and a tree that balances the gated branches against the free ones
+within 80 ps.
