@@ -39,3 +39,23 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - 13,047 (synthesis, scan size)
      - ``003-rtl-timing-round-1.rst``
+   * - ``p12b-cts``
+     - ``1b410bf``
+     - clock tree, before repair
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - ``006-clock-tree-trial.rst``
+   * - ``p12c``
+     - ``4c3573d``
+     - detailed placement with setup repair
+     - -3.4
+     - -0.014
+     - 9.4 (SS)
+     - not run
+     - not run
+     - 13,051 (synthesis, scan size)
+     - ``005-rtl-timing-round-2.rst``

@@ -11,26 +11,28 @@ every bit, at four core cycles per bit.
 
 ![Placed japura_eq](doc/images/japura_eq_place.png)
 
-The block is not signed off. The figures below come from commit `da3ce86`
-unless a row says otherwise, and name the run that made them.
+The block is not signed off: it has been placed and given a trial clock tree, not yet routed. Each figure
+below names the run or check that made it, and the runs are recorded in
+`runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| Core clock at SS | 943 ps | placed: -105.6 ps worst setup slack, -33.8 ns TNS | `p12` (runs/002) |
-| Placement target | -47 ps (5% of the period) | missed, RTL fixes under way | `p12` |
-| Reserved ECO stage slack at SS | at least 300 ps | 791 ps placed | `p12` |
-| Cycles per bit within a block | 4 | 4 | bench, all runs |
+| Core clock at SS, placed | within 5% of 943 ps (-47 ps) | -3.4 ps worst setup slack, -0.014 ns TNS (-24.4 ps before the placement repair) | `p12c` (runs/005) |
+| Reserved ECO stage, SS | at least 300 ps | 721 ps | `p12c` |
+| ECO bound logic in that stage | fits without a cycle | 471 ps without wires, about 290 ps left | runs/004 |
+| Cycles per bit within a block | 4 | 4 | bench, every run |
 | Solver cycles per block | at most 6,000 | 1,291 worst | bench, `workload` |
 | Lost samples at 4 x 40 Mb/s | 0 | 0 | bench, `workload` |
-| Cells | about 50,000, ceiling 100,000 | 93,412 logic cells at synthesis | runs/001 |
-| Starting utilization | 54% | 55.0% placed | `p12` |
-| Aspect ratio | about 1.4:1 | 1.400:1 (230.96 x 164.97 um core) | `p12` |
-| SLVT share | at most 32% | 16.6% at synthesis | runs/001 |
-| Scan | eight chains within 10% | 8 x 1,209 flops | `p12` |
-| Insertion delay, skew | 350 ps, 80 ps | not yet built | |
-| Static IR drop | 3% per rail | not yet run | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | `signoff --only coverage` |
+| Cells | about 50,000, ceiling 100,000 | 89,034 logic cells at synthesis (96,379 with buffers) | `p12c` |
+| Starting utilization | 54% | 54.1% placed | `p12c` |
+| Aspect ratio | about 1.4:1 | 1.40:1 | `p12c` |
+| SLVT share | at most 32% of cells | 4.6% placed | `p12c` |
+| Scan | eight chains within 10% | 8 chains of 1,337 and 1,338 flops | `p12c` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` |
+| Clock insertion, skew at SS | 320 ps and 80 ps at the tree | 276 ps and 109 ps on the p12b trial tree | runs/006 |
+| Static IR drop | 3% per rail | not run yet | |
+| Setup and hold, every mode and corner, routed | met | not routed yet | |
 
 ## Using the repository
 
@@ -38,42 +40,57 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/japura_eq.toml --only lock,design,bench,mutants`,
-the model's self-test and case check, the flow through global placement with
-its checks, `signoff run --early` on the placed database and the floorplan
-check with its negative test. `make place` runs the flow through detailed
-placement, and `make signoff` (later stages are being brought up) is meant to
-rebuild everything from a clean checkout.
+It replays the model's cases, runs `signoff run signoff/japura_eq.toml
+--only lock,design,bench,mutants`, and beside it the flow through placement
+(without the timing-driven passes), the floorplan check with its negative
+test and `signoff run --early` on the placed database. A clean clone took 25
+minutes on a loaded machine, over the 20 minutes that CI aims at.
 
-The project needs these tools on the machine: the `signoff` command (the
-project's sign-off; its verdict is the only sign-off), OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module in
-`$PYTHON_EXE`, and Python 3 with NumPy.
+`make place` runs the full flow through detailed placement with setup repair
+into `build/flow`. The later stages (`make cts`, `route`, `gds`, `views`,
+`signoff`) are being brought up and have not run on this design yet.
+
+The project needs these tools on the machine: the `signoff` command, which
+is the project's sign-off (only its SIGNOFF PASS signs the block off),
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
+module in `$PYTHON_EXE`, and Python 3 with NumPy.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, model, verification, design review |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, model, verification, design review |
 | `rtl/` | SystemVerilog, one module per file, top `japura_eq` |
 | `models/` | behavioural SRAM models (the kit has none for `fakeram7_64x28`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected output |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS settings and the floorplan, macro, pin, power and scan scripts |
-| `scripts/` | own checks: floorplan, loops, timing, four-state run, pictures |
+| `flow/` | ORFS settings and the floorplan, macro, pin, power, clock and scan scripts |
+| `scripts/` | own checks and reports: floorplan, loops, timing, clock, four-state run, ECO trial, pictures |
+| `eco/` | patches for the functional change |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
 
 ## Status
 
-Closed: the specification and model, the full RTL at NUM_TAPS = 12 with all
-twelve bench runs bit-exact against the model, mutants and coverage above
-their bars, constraints for both modes passing `signoff --early` on a placed
-database, and the floorplan of the plan.
+Closed:
+- the specification, interface and reference model, with twelve bench runs
+  bit-exact against the model, mutants and coverage above their bars;
+- the full RTL at NUM_TAPS = 12 (runs/001 gives the choice);
+- constraints for both modes, passing `signoff --early` on a placed database;
+- the floorplan of the plan, held by `scripts/check_floorplan.py` in CI;
+- two rounds of RTL timing fixes, after which the placed design is within
+  5% of the period at SS (runs/002, 003, 005).
 
-Open: placed timing (see runs/002), the clock tree, routing, GDS, the power
-analysis and the whole sign-off run. The items that fail stand in
-`signoff/pending`.
+Open:
+- the clock tree, routing, GDS, power analysis and the whole sign-off run,
+  in both modes and every corner;
+- the four-state Icarus run (`scripts/sim_four_state.sh`) takes about 12
+  minutes and is not in CI;
+- the design is about twice the planned 50,000 cells (runs/001);
+- the ECO trial was made on the error unit alone, not on the placed database
+  (runs/004).
+
+RTL freeze has not been declared.
