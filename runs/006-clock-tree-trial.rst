@@ -29,6 +29,22 @@ leaves that reach the ``clk`` port through buffers alone, and stops if it
 finds none. The check was seen to tell a gated leaf of this run
 (``clknet_leaf_24_u_filter.delay_clk``) from an ungated one.
 
-Not yet done: the tree on the current RTL, the hold-buffer count after
-repair, and a tree that balances the gated branches against the free ones
-within 80 ps.
+Second trial, run ``p12c-cts``: the same step on the placed database of run
+``p12c`` (commit ``4c3573d``), with the corrected hook. All twelve macro clock
+pins went to ungated leaves (``clknet_leaf_*_clk_regs``), 2.3 to 24.7 um from
+their pins, out of 193 ungated leaves::
+
+   CLOCK SS insertion 151.8 to 275.0 ps, skew 123.3 ps
+   CLOCK SS FAIL: skew 123.28 ps is over 80.0 ps
+   CLOCK TT insertion 111.2 to 200.3 ps, skew 89.1 ps
+   CLOCK TT FAIL: skew 89.11 ps is over 80.0 ps
+   CLOCK FF insertion 88.1 to 158.3 ps, skew 70.2 ps
+
+The earliest sink is a correlator flop behind a clock gate (152 ps at SS) and
+the latest a block-control flop on the ungated tree (275 ps), so the spread
+comes from the tree builder's coarse balancing of gated against free
+branches. Insertion is within the 320 ps budget at every corner.
+
+Not yet done: a tree that balances the gated branches against the free ones
+within 80 ps, the hold-buffer count after the repair, and the reading after
+routing with extracted parasitics.

@@ -59,3 +59,13 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - 13,051 (synthesis, scan size)
      - ``005-rtl-timing-round-2.rst``
+   * - ``p12c-cts``
+     - ``4c3573d``
+     - clock tree, before repair
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - ``006-clock-tree-trial.rst``

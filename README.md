@@ -30,7 +30,7 @@ below names the run or check that made it, and the runs are recorded in
 | Scan | eight chains within 10% | 8 chains of 1,337 and 1,338 flops | `p12c` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` |
-| Clock insertion, skew at SS | 320 ps and 80 ps at the tree | 276 ps and 109 ps on the p12b trial tree | runs/006 |
+| Clock insertion, skew at SS | 320 ps and 80 ps at the tree | 275 ps and 123 ps (TT 89 ps, FF 70 ps) on the p12c trial tree | runs/006 |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, every mode and corner, routed | met | not routed yet | |
 
