@@ -36,4 +36,4 @@ and 16 taps, with stalls, core resets and every kind of tap load, and all
 twelve runs of the top-level bench stayed bit-exact. The cost is one to five
 cycles more between blocks (a block gap of up to 65 cycles) and a sample
 select that drives about 400 pins, which the first placement showed as its
-third-worst path (``002-first-placement.rst``).
+third-worst path ("First placement at 12 taps").

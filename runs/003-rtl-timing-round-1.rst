@@ -3,7 +3,7 @@ Placement after the first RTL timing fixes
 
 Run ``p12b``: ``make place WORK_HOME=build/p12b NUM_CORES=4`` on commit
 ``1b410bf``, 37 minutes. The RTL changes answer the paths of run ``p12``
-(``002-first-placement.rst``):
+("First placement at 12 taps"):
 
 - The buffer looks up each read port's page and macro a cycle ahead, so the
   macro address and enable come from registers through a few gates, and the

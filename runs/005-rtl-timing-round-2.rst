@@ -3,7 +3,7 @@ Placement after the second RTL timing fixes
 
 Run ``p12c``: ``make place WORK_HOME=build/p12c NUM_CORES=4`` on commit
 ``4c3573d``, 29 minutes. Two changes go into it, both answering run ``p12b``
-(``003-rtl-timing-round-1.rst``):
+("Placement after the first RTL timing fixes"):
 
 - RTL: the solver registers one-hot operand selects a cycle ahead, so the
   multiplier's operands are a flat AND-OR of registered words, its output

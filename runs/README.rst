@@ -28,7 +28,7 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - not run
      - 13,329 (synthesis, scan size)
-     - ``002-first-placement.rst``
+     - "First placement at 12 taps"
    * - ``p12b``
      - ``1b410bf``
      - detailed placement
@@ -38,7 +38,7 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - not run
      - 13,047 (synthesis, scan size)
-     - ``003-rtl-timing-round-1.rst``
+     - "Placement after the first RTL timing fixes"
    * - ``p12b-cts``
      - ``1b410bf``
      - clock tree, before repair
@@ -48,7 +48,7 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - not run
      - 
-     - ``006-clock-tree-trial.rst``
+     - "First clock tree trial"
    * - ``p12c``
      - ``4c3573d``
      - detailed placement with setup repair
@@ -58,7 +58,7 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - not run
      - 13,051 (synthesis, scan size)
-     - ``005-rtl-timing-round-2.rst``
+     - "Placement after the second RTL timing fixes"
    * - ``p12c-cts``
      - ``4c3573d``
      - clock tree, before repair
@@ -68,4 +68,4 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - not run
      - 
-     - ``006-clock-tree-trial.rst``
+     - "First clock tree trial"

@@ -17,9 +17,9 @@ below names the run or check that made it, and the runs are recorded in
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| Core clock at SS, placed | within 5% of 943 ps (-47 ps) | -3.4 ps worst setup slack, -0.014 ns TNS (-24.4 ps before the placement repair) | `p12c` (runs/005) |
+| Core clock at SS, placed | within 5% of 943 ps (-47 ps) | -3.4 ps worst setup slack, -0.014 ns TNS (-24.4 ps before the placement repair) | `p12c` |
 | Reserved ECO stage, SS | at least 300 ps | 721 ps | `p12c` |
-| ECO bound logic in that stage | fits without a cycle | 471 ps without wires, about 290 ps left | runs/004 |
+| ECO bound logic in that stage | fits without a cycle | 471 ps without wires, about 290 ps left | trial on the error unit |
 | Cycles per bit within a block | 4 | 4 | bench, every run |
 | Solver cycles per block | at most 6,000 | 1,291 worst | bench, `workload` |
 | Lost samples at 4 x 40 Mb/s | 0 | 0 | bench, `workload` |
@@ -30,7 +30,7 @@ below names the run or check that made it, and the runs are recorded in
 | Scan | eight chains within 10% | 8 chains of 1,337 and 1,338 flops | `p12c` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` |
-| Clock insertion, skew at SS | 320 ps and 80 ps at the tree | 275 ps and 123 ps (TT 89 ps, FF 70 ps) on the p12c trial tree | runs/006 |
+| Clock insertion, skew at SS | 320 ps and 80 ps at the tree | 275 ps and 123 ps (TT 89 ps, FF 70 ps) on the p12c trial tree | `p12c-cts` |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, every mode and corner, routed | met | not routed yet | |
 
@@ -78,19 +78,23 @@ module in `$PYTHON_EXE`, and Python 3 with NumPy.
 Closed:
 - the specification, interface and reference model, with twelve bench runs
   bit-exact against the model, mutants and coverage above their bars;
-- the full RTL at NUM_TAPS = 12 (runs/001 gives the choice);
+- the full RTL at NUM_TAPS = 12 (the run record "Tap count at the first
+  synthesis" gives the choice);
 - constraints for both modes, passing `signoff --early` on a placed database;
 - the floorplan of the plan, held by `scripts/check_floorplan.py` in CI;
 - two rounds of RTL timing fixes, after which the placed design is within
-  5% of the period at SS (runs/002, 003, 005).
+  5% of the period at SS (run records "First placement at 12 taps",
+  "Placement after the first RTL timing fixes" and "Placement after the
+  second RTL timing fixes").
 
 Open:
 - the clock tree, routing, GDS, power analysis and the whole sign-off run,
   in both modes and every corner;
 - the four-state Icarus run (`scripts/sim_four_state.sh`) takes about 12
   minutes and is not in CI;
-- the design is about twice the planned 50,000 cells (runs/001);
+- the design is about twice the planned 50,000 cells ("Tap count at the
+  first synthesis");
 - the ECO trial was made on the error unit alone, not on the placed database
-  (runs/004).
+  ("Early trial of the constant-modulus bound").
 
 RTL freeze has not been declared.
