@@ -45,6 +45,23 @@ the latest a block-control flop on the ungated tree (275 ps), so the spread
 comes from the tree builder's coarse balancing of gated against free
 branches. Insertion is within the 320 ps budget at every corner.
 
+The repair after the tree was stopped after 50 passes because it was not
+converging. Its table::
+
+   Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+     0* | ... | -306.224 |   -10709.3 |   -53644.0 |   1945 | u_reg_port.reg_rdata\[21\]$_DFFE_PP_/SE
+    50* | ... | -224.088 |   -10627.1 |   -39119.8 |   1945 | u_reg_port.req_addr\[0\]$_DFFE_PP_/SE
+
+Every worst path ends at the scan-enable pin of a ``reg_clk`` flop. The flow
+leaves ``scan_en`` free in the functional constraints so that its repair also
+sees the shift paths, and once the tree is built the input delay of
+``scan_en`` counts from the mean arrival of ``clk`` at the registers, which
+puts the clock latency into a path that crosses into ``reg_clk`` under a
+one-period bound. No sizing can fix that, so the flow's copy of the
+constraints must time ``scan_en`` on its own before the repair after the
+tree can converge. Sign-off holds ``scan_en`` at 0 in this mode and does not
+see these paths.
+
 Not yet done: a tree that balances the gated branches against the free ones
-within 80 ps, the hold-buffer count after the repair, and the reading after
-routing with extracted parasitics.
+within 80 ps, the constraint fix above, the hold-buffer count after the
+repair, and the reading after routing with extracted parasitics.
