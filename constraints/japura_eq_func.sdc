@@ -102,3 +102,11 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 # raises the acknowledge until the request falls.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# In the flow alone scan_en is free, and its paths into reg_clk flops are
+# shift paths, which the shift mode times at 10 ns. Bound them at 40% of the
+# shift period, because the bound above would count clk's tree latency,
+# carried by scan_en's input delay, into them once the tree is built.
+if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
