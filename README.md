@@ -90,8 +90,8 @@ Closed:
 Open:
 - the clock tree, routing, GDS, power analysis and the whole sign-off run,
   in both modes and every corner;
-- the four-state Icarus run (`scripts/sim_four_state.sh`) takes about 12
-  minutes and is not in CI;
+- the four-state Icarus run (`scripts/sim_four_state.sh`) passes but takes
+  about 10 minutes, so it is not in CI;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis");
 - the ECO trial was made on the error unit alone, not on the placed database
