@@ -11,9 +11,11 @@ every bit, at four core cycles per bit.
 
 ![Placed japura_eq](doc/images/japura_eq_place.png)
 
-The block is not signed off: it has been placed and given a trial clock tree, not yet routed. Each figure
-below names the run or check that made it, and the runs are recorded in
-`runs/`.
+The block is not signed off: it has been placed and given a trial clock
+tree, not yet routed. The figures come from commit `4c3573d` (run `p12c`,
+its bench and its mutants), except coverage, which was measured on commit
+`cd57017`, before the RTL timing fixes. Each row names the run or check that
+made its figure, and the runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
