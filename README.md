@@ -13,8 +13,7 @@ every bit, at four core cycles per bit.
 
 The block is not signed off: it has been placed and given a trial clock
 tree, not yet routed. The figures come from commit `4c3573d` (run `p12c`,
-its bench and its mutants), except coverage, which was measured on commit
-`cd57017`, before the RTL timing fixes. Each row names the run or check that
+its bench, its mutants and its coverage). Each row names the run or check that
 made its figure, and the runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run or check |
@@ -31,7 +30,7 @@ made its figure, and the runs are recorded in `runs/`.
 | SLVT share | at most 32% of cells | 4.6% placed | `p12c` |
 | Scan | eight chains within 10% | 8 chains of 1,337 and 1,338 flops | `p12c` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | `signoff --only coverage` |
 | Clock insertion, skew at SS | 320 ps and 80 ps at the tree | 275 ps and 123 ps (TT 89 ps, FF 70 ps) on the p12c trial tree | `p12c-cts` |
 | Static IR drop | 3% per rail | not run yet | |
 | Setup and hold, every mode and corner, routed | met | not routed yet | |
