@@ -318,6 +318,16 @@ Some rules cannot be checked exactly from the ports:
   bench therefore checks the content and order of every channel's outputs,
   not the cycles in which its blocks start.
 
+Coverage
+--------
+
+On commit ``4c3573d`` the twelve runs together reach 99.7% of the RTL's lines
+and 99.2% of its branches (``signoff run signoff/japura_eq.toml --only
+coverage``), with no exclusion. The largest parts not reached are a search
+start with no free descriptor or page, which needs the pool exhausted while a
+channel searches, a solver shift of 0, and the default arm of the solver's
+state case, which no input reaches.
+
 Mutants
 -------
 
