@@ -323,10 +323,11 @@ Coverage
 
 On commit ``4c3573d`` the twelve runs together reach 99.7% of the RTL's lines
 and 99.2% of its branches (``signoff run signoff/japura_eq.toml --only
-coverage``), with no exclusion. The largest parts not reached are a search
-start with no free descriptor or page, which needs the pool exhausted while a
-channel searches, a solver shift of 0, and the default arm of the solver's
-state case, which no input reaches.
+coverage``), with no exclusion. Not reached are a search start with no free
+descriptor or page, which needs the pool exhausted while a channel searches,
+solver shifts of 0 and of 18 or more, the negative saturation of the solver's
+output, and the default arm of the solver's state case, which no input
+reaches.
 
 Mutants
 -------
