@@ -62,6 +62,23 @@ constraints must time ``scan_en`` on its own before the repair after the
 tree can converge. Sign-off holds ``scan_en`` at 0 in this mode and does not
 see these paths.
 
-Not yet done: a tree that balances the gated branches against the free ones
-within 80 ps, the constraint fix above, the hold-buffer count after the
-repair, and the reading after routing with extracted parasitics.
+Run ``p12c-cts2`` (commit ``9d98657``) repeated the step with that fix in the
+flow's constraints
+(``scan_en`` into ``reg_clk`` flops bounded at 40% of the shift period). The
+repair then worked on real paths, but it stalled, and it was stopped after
+640 passes::
+
+   Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+     0* | ... | -150.772 |   -10553.8 |   -37190.6 |   1868 | u_correlator.u_lane_gat...
+   640* | ... |  -54.542 |    -6501.9 |   -16758.7 |   1868 | u_solver.out_a\[22\]$_D...
+
+The placed design was at -3.4 ps with ideal clocks. The tree takes it to
+-150.8 ps, and the first worst path ends at a clock gate's enable in the
+correlator. Gated branches start early in the tree, so their gates' enables
+lose the time that the 123 ps of skew takes, and the paths across the skew
+lose it too. The next run must build a tree that balances gated and free
+branches, and place the clock gates so that their enables keep their margin,
+before the repair.
+
+Not yet done: that tree, the hold-buffer count after the repair, and the
+reading after routing with extracted parasitics.

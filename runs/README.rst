@@ -69,3 +69,13 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - 
      - "First clock tree trial"
+   * - ``p12c-cts2``
+     - ``9d98657``
+     - clock tree, repair stopped
+     - -54.5
+     - -6.50
+     - not read
+     - not run
+     - not run
+     - 
+     - "First clock tree trial"
