@@ -89,8 +89,11 @@ Closed:
   second RTL timing fixes").
 
 Open:
-- the clock tree, routing, GDS, power analysis and the whole sign-off run,
-  in both modes and every corner;
+- the clock tree: the trial tree has 123 ps of skew at SS between gated and
+  free branches, and the setup repair after it stalled at -54.5 ps (run
+  record "First clock tree trial");
+- routing, GDS, power analysis and the whole sign-off run, in both modes and
+  every corner;
 - the four-state Icarus run (`scripts/sim_four_state.sh`) passes but takes
   about 10 minutes, so it is not in CI;
 - the design is about twice the planned 50,000 cells ("Tap count at the
