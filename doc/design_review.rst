@@ -67,8 +67,9 @@ runs' results are in the runs table and in the README.
      - A register-only stage after the step-size rounding
        (``cm_error_reserved``) is reserved for the change and must keep at
        least 300 ps of SS setup slack in the base revision.
-     - The stage's slack report on every placed and routed database, and the
-       trial of the ECO patch on the first placed database (runs table)
+     - ``scripts/report_loops.tcl`` on every placed and routed database, and
+       ``scripts/eco_trial.sh``, the trial of the bound on the error unit
+       (run record "Early trial of the constant-modulus bound")
    * - R6
      - A read performed at 3.8 ns with ``rst_n`` at 4.0 ns gave a short
        acknowledge, caught by ``reg_clk`` in some phases. A register-port reset
@@ -116,8 +117,9 @@ runs' results are in the runs table and in the README.
      - The clock pin is on the south edge near the sinks' centroid, wires are
        estimated on M5 with BUFx12f trunk buffers, and the macros' clock pins
        are hung on register-tree leaves after the tree.
-     - The clock-tree run: insertion at most 320 ps at SS and skew within 80
-       ps with the macro pins, and the hold-buffer count, in the runs table
+     - ``scripts/report_clock.tcl`` after the tree: insertion at most 320 ps
+       at SS and skew within 80 ps with the macro pins, and the hold-buffer
+       count (run record "First clock tree trial")
    * - R11
      - A missed pilot. Bits 0 to 4 of the next block differed between a
        continuous and a drained reading of the loops.
@@ -132,8 +134,8 @@ runs' results are in the runs table and in the README.
      - Minor
      - The derotator is a carry-save product and a final add over two cycles,
        inside the 8-cycle carrier loop.
-     - Bit-exact comparison in every run, and the derotator's SS slack at the
-       first placement (runs table)
+     - Bit-exact comparison in every run, and the derotator's SS slack from
+       ``scripts/report_loops.tcl`` at every placement
    * - R13
      - The buffer macro's signal pins run the whole 42 um of its left edge, so
        the planned orientation put the clock pins on the die edge.
