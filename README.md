@@ -45,7 +45,7 @@ It replays the model's cases, runs `signoff run signoff/japura_eq.toml
 --only lock,design,bench,mutants`, and beside it the flow through placement
 (without the timing-driven passes), the floorplan check with its negative
 test and `signoff run --early` on the placed database. A clean clone took 25
-minutes on a loaded machine, over the 20 minutes that CI aims at.
+to 28 minutes on a loaded machine, over the 20 minutes that CI aims at.
 
 `make place` runs the full flow through detailed placement with setup repair
 into `build/flow`. The later stages (`make cts`, `route`, `gds`, `views`,
