@@ -90,11 +90,10 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-views: gds
-	@echo "views: not yet part of the flow" && false
-
 signoff: gds
 	signoff run signoff/japura_eq.toml
 
 clean:
 	rm -rf $(WORK_HOME)
+
+include flow/views.mk

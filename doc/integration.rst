@@ -82,3 +82,57 @@ the ASAP7 kit. The kit ships no simulation model for ``fakeram7_64x28``, so
 the project's own model is in ``models/fakeram7_64x28.sv``. Its timing and
 power come from the kit's abstract Liberty view, which has a typical corner
 only, so every figure that rests on it is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into
+``$(WORK_HOME)/views``, which is ``build/flow/views`` by default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - Layout
+     - ``japura_eq.gds``
+     - copy of the flow's ``6_final.gds``
+   * - Abstract
+     - ``japura_eq.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with every pin and an
+       obstruction over each layer that the block uses
+   * - Timing models
+     - ``japura_eq_ss.lib``, ``japura_eq_tt.lib``, ``japura_eq_ff.lib``
+     - ``write_timing_model`` at each corner, on that corner's parasitics
+   * - Netlist
+     - ``japura_eq.v``, ``japura_eq_pg.v``
+     - ``write_verilog`` without and with supply pins, leaving out fillers,
+       taps and decaps
+   * - Parasitics
+     - ``japura_eq_ss.spef``, ``japura_eq_tt.spef``, ``japura_eq_ff.spef``
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+   * - Constraints
+     - ``japura_eq.sdc``
+     - ``write_sdc`` of the functional constraints as read at SS, without
+       port drivers
+   * - Pin order
+     - ``japura_eq_pins.txt``
+     - read from the database, each signal pin with its side, layer and
+       centre in um, clockwise from the south-west corner
+
+``scripts/write_views.sh`` runs one OpenROAD session for each corner, with
+only that corner's libraries loaded, because with several corners loaded the
+fast model gets the slow clock-to-output. The models are written from a copy
+of the functional constraints without ``set_driving_cell``, which the script
+makes in the build folder, because ``write_timing_model`` would count the
+driver of the ``clk`` port into every arc. The port delays in
+``japura_eq.sdc`` count from the clock pin of the register nearest the mean
+clock arrival, as the block was closed.
+
+The kit's extraction rules hold one RC corner, so the three SPEF files carry
+the same parasitics. The SRAM macros have a typical Liberty view only, so the
+SS and FF models rest on it for the macro paths and are estimates there. The
+script fails if any view is missing or empty. For an unrouted database, run
+``scripts/write_views.sh --odb FILE --gds FILE --parasitics placement``, which
+estimates the parasitics from placement instead of extracting them.
