@@ -56,13 +56,13 @@ set_output_delay {*}$port_arrival -max 4000 $port_outputs
 set_output_delay {*}$port_arrival -min 0 $port_outputs
 
 # Reset pins
-# Bound rst_n to one shift period into its synchronizer, and drop the hold
-# check of this asynchronous pin, which the tester holds high while shifting.
+# The tester holds both reset pins high while shifting. Each drives only the
+# first stage of its synchronizer, which stays outside the chains. Bound
+# rst_n to one shift period, and drop the hold check of this asynchronous pin.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound reg_rst_n to one shift period into its synchronizer, and drop the
-# hold check of this asynchronous pin, which the tester holds high while shifting.
+# Bound reg_rst_n alike.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 

@@ -3,8 +3,10 @@ Design review
 
 The plan of Japura-EQ was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it and
-recomputing its budgets. Every finding below was fixed in the plan before the
-specification was written. The last column names the bench run (a ``+test=``
+recomputing its budgets. Findings R1 to R13 were fixed in the plan before the
+specification was written. A second reading of the plan against the
+requirements gave R14 to R17, which were shown on the RTL by the test named
+in the last column and then fixed in the design. The last column names the bench run (a ``+test=``
 run of ``tb/japura_eq_tb.sv``), script or layout run that covers it. The
 runs' results are in the runs table and in the README.
 
@@ -77,8 +79,9 @@ runs' results are in the runs table and in the README.
      - Serious
      - The core clears its acknowledge flag and read-data hold in reset only
        while the synchronized request is low, and performs no access in
-       reset. The request-edge register follows ``reg_req`` during a
-       register-port reset (interface specification, Resets).
+       reset. After a register-port reset the port captures a request only
+       once the synchronized acknowledge of the interrupted access has fallen
+       (interface specification, Resets).
      - Run ``regs``: ``rst_n`` and ``reg_rst_n`` swept across a read and a
        write in 100 ps steps, and an access in the first cycle after each
        reset
@@ -145,3 +148,54 @@ runs' results are in the runs table and in the README.
        for hold buffers along each channel.
      - ``scripts/check_floorplan.py`` in CI holds each macro's orientation and
        the distance of its clock and address pins from the band
+   * - R14
+     - Four channels on bank 0, and channel 2 stops halfway through a block. A
+       step-size write goes to bank 1, and a later loop-gain write needs bank
+       0, which the stopped block holds for ever. The port serves one request
+       at a time, so it hangs for every channel until a reset.
+     - Serious
+     - A held settings write is answered after 131,072 core cycles without
+       effect and sets ``rejected`` in ``STATUS``. A ``FLUSH`` bit per
+       channel, outside the banks, discards the channel's open block or
+       search and frees its bank and pages (specification, Channel flush).
+     - Run ``regs``: channel 2 stopped mid-block, the blocked write rejected
+       and the port still answering, then the flush, the write repeated and
+       the channel locking again. A flush during a search returns the pool to
+       40 free pages
+   * - R15
+     - A failed search restarted at the first sample after the search ended,
+       which depends on how long other channels' correlations delayed it, so
+       the channel's later output depended on the other channels. (The
+       deadline case of four searches ending together does not occur,
+       because the correlator reads two samples per cycle and searches while
+       samples arrive.)
+     - Serious
+     - The next search block starts at exactly ``S + 3072`` (specification,
+       Frame search).
+     - ``scripts/run_directed.sh``, case ``search_together``: four search
+       blocks ending in consecutive cycles, a common fade and a failed
+       search, bit-exact against the per-channel model. Run ``workload``
+       also starts all four searches together
+   * - R16
+     - ``reg_rst_n`` rises and the master raises ``reg_req`` in the next
+       ``reg_clk`` cycle, while the synchronizer still holds the port in
+       reset. The request-edge register already holds 1, so the request is
+       never captured and the master waits for ever.
+     - Serious
+     - The edge register is gone. A request is captured while ``reg_req`` is
+       high, none is held and the synchronized acknowledge is low, and a
+       request still high when the port leaves reset is performed.
+     - Run ``regs``: requests raised 0 to 4 ``reg_clk`` edges after the pin's
+       release, each acknowledged and read back, and the ``reg_rst_n`` sweep
+   * - R17
+     - ``rst_n`` falls just before a ``clk`` edge while a read completes. The
+       synchronizer's asynchronous output reaches the acknowledge flop and
+       the read-data flops on different sides of the edge, so an
+       acknowledged word can mix old and new bits, and ``out_valid`` can go
+       metastable. Timing does not see the clear-to-output path.
+     - Serious
+     - Each reset pin is sampled by two plain flops of its own clock, and only
+       that timed output resets the domain (interface specification, Resets).
+     - ``scripts/check_reset_sync.py``: no flop of the RTL has an
+       asynchronous set or clear. Runs ``r7_core_reset`` and ``regs`` with
+       the new reset timing

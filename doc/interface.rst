@@ -152,7 +152,9 @@ The channelizer presents a sample by holding ``in_valid`` high for one
 backpressure, and every sample is taken. Samples of one channel must arrive in
 order, at most one per cycle in all. The input has no upper rate per channel,
 but the pool holds four channels at 40 Mb/s. Above that rate blocks can be
-abandoned, and their samples are counted in ``LOST``.
+abandoned, and their samples are counted in ``LOST``. A channel may stop at
+any time. Its unfinished block then keeps its pages and its settings bank
+until you flush the channel with ``FLUSH``.
 
 Sample output
 -------------
@@ -200,9 +202,13 @@ An access is a four-phase handshake on ``reg_clk``.
 An access takes about 6 ``reg_clk`` cycles when nothing holds it. A write to a
 per-block setting is held without acknowledge while blocks in flight still use
 the bank that it needs (see Per-block settings in the Japura-EQ
-specification), which can take up to about two blocks (60 us at 40 Mb/s).
-Every address acknowledges. An address not in the map reads 0 and ignores
-writes.
+specification), which takes up to about two blocks (60 us at 40 Mb/s). A write
+that is still held after 131,072 core cycles (124 us) is acknowledged without
+effect and sets ``rejected`` in ``STATUS``, so the port is never held longer.
+This happens only when a channel stops in the middle of a block, or when a
+channel runs below about 16 Mb/s. You then flush the stopped channel with
+``FLUSH``, clear ``rejected`` and repeat the write. Every address
+acknowledges. An address not in the map reads 0 and ignores writes.
 
 Register map
 ------------
@@ -267,12 +273,21 @@ core reset.
      - 3:0 ``miss_limit``
      - 0x3
      - Consecutive missed pilots that return a channel to the search (0 acts as 1)
+   * - 0x08
+     - ``FLUSH``
+     - WO, reads 0
+     - 3:0 flush
+     - 0
+     - Writing 1 to bit ``c`` flushes channel ``c`` (see Channel flush in the
+       Japura-EQ specification). Not banked, so never held
    * - 0x10
      - ``STATUS``
-     - RO
-     - 3:0 tracking, 7:4 searching
+     - RO, bit 8 write 1 to clear
+     - 3:0 tracking, 7:4 searching, 8 ``rejected``
      - 0x000000F0
-     - Per-channel state, bit ``c`` for channel ``c``
+     - Per-channel state, bit ``c`` for channel ``c``. ``rejected`` is set when
+       a held settings write is acknowledged without effect, and stays set
+       until you write 1 to it
    * - 0x11
      - ``LOST``
      - RO, clear on write
@@ -327,7 +342,17 @@ Where requests meet
      - The block binds the bank that was current before the write
    * - A settings write while blocks in flight use the other bank
      - The write is held without acknowledge until those blocks end. Cuts go
-       on meanwhile with the current bank
+       on meanwhile with the current bank. If the blocks have not ended after
+       131,072 core cycles, the write is acknowledged without effect and sets
+       ``rejected``
+   * - A held settings write whose bank becomes free in the cycle in which
+       its wait runs out
+     - The write is performed, and ``rejected`` is not set
+   * - A flush and a sample of the same channel in the same core cycle
+     - The sample belongs to the discarded block, also when it is the block's
+       last sample. The channel's next sample starts a search block
+   * - A flush and the end of the channel's search in the same core cycle
+     - The flush takes effect and the search result is dropped
    * - Two channels that need a page
      - A page is taken at the first sample of each page, and samples arrive
        one per cycle, so two requests never meet. Only a lack of pages
@@ -341,32 +366,57 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
-Each is asserted asynchronously at the pin and released through a two-flop
-synchronizer of its own clock, so each clock must run for at least two cycles
-after its reset rises before the domain is out of reset.
+Each pin is sampled on the rising edge of its own clock by a two-flop
+synchronizer without asynchronous clear, and only the synchronizer's output
+resets the domain. Both edges of a reset therefore take effect on a clock
+edge, two edges after the first edge that samples the new level of the pin.
+The clock must run for a reset to act. Hold each pin low for at least two
+cycles of its clock. The table counts the rising edges of the domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Domain
+   * - The first edge that samples the pin low, and the next edge
+     - Runs normally
+   * - From the second edge after the first edge that samples the pin low,
+       to the first edge after the first edge that samples the pin high
+     - In reset
+   * - From the second edge after the first edge that samples the pin high
+     - Runs normally
 
 Core reset alone
    While the core is in reset, ``in_valid`` is ignored, ``out_valid`` is low,
    and no register access is performed. The reset returns every channel to the
    search, frees the pool, clears the per-channel context flags and the tap
    store's slot flags, sets every setting to its default and clears every
-   counter. The register port keeps running. The core clears its acknowledge
-   flag and read-data hold in reset only while the request that it sees is
-   low. An access acknowledged before the reset therefore keeps ``reg_ack``
-   and ``reg_rdata`` until ``reg_req`` falls, and every other access is
-   performed once, in the first core cycle after the reset ends. A read that
-   meets a core reset returns either the value before the reset or the reset
-   value. A write that meets it is performed once, before or after the reset
-   (and a write performed before the reset is undone by it).
+   counter. In the two cycles before the core enters reset it runs normally,
+   so ``out_valid`` can still be high, and a sample with ``in_valid`` high is
+   taken and then discarded by the reset. The register port keeps running.
+   The core clears its acknowledge flag and read-data hold in reset only while
+   the request that it sees is low. An access that the core performed before
+   the reset therefore keeps ``reg_ack`` and ``reg_rdata`` until ``reg_req``
+   falls. An access that is waiting when the reset begins, or raised during
+   it, is performed once, in the first core cycle after the reset ends. A read
+   that meets a core reset returns either the value before the reset or the
+   reset value. A write that meets it is performed once, before or after the
+   reset (and a write performed before the reset is undone by it).
 
 Register-port reset alone
-   The register-port domain clears ``reg_ack`` and drops any captured request,
-   and the core keeps running. While the domain is in reset its request-edge
-   register follows ``reg_req``, so a request that is high when the reset
-   ends is ignored until it falls, and a request raised in the first
-   ``reg_clk`` cycle after the reset ends is accepted. An access that was
-   under way when the reset began may or may not have been performed. You
-   must lower ``reg_req`` and repeat it.
+   While the register-port domain is in reset, ``reg_ack`` is low and no
+   request is captured. The reset drops any captured request, and the core
+   keeps running. In the two ``reg_clk`` cycles before the domain enters
+   reset it runs normally, so ``reg_ack`` can still rise or stay high. An
+   access that was under way when the reset began may or may not have been
+   performed. If ``reg_req`` is high when the domain leaves reset, the port
+   waits until the core has dropped the acknowledge of the earlier access,
+   then captures the request and performs it, a second time if it was
+   performed before the reset. This holds for a request raised at any time,
+   also in the first ``reg_clk`` cycle after ``reg_rst_n`` rises, so you need
+   not know when the domain leaves reset. A write performed twice leaves the
+   registers as one write would, except that a write that clears a count or
+   sets the low mark does so again at the second write.
 
 Scan shift
 ----------

@@ -114,8 +114,8 @@ Scan
 ----
 
 After the floorplan, ``flow/scan_swap.tcl`` replaces every flop with its SDFH
-twin, except the first stage of each synchronizer and the two asynchronous
-flops of each reset synchronizer. After global placement,
+twin, except the first stage of each synchronizer, the reset synchronizers'
+included. After global placement,
 ``flow/scan_stitch.tcl`` orders the flops by location into eight chains from
 ``scan_in[c]`` to ``scan_out[c]``, balanced to within 10%. The chain that
 passes from ``clk`` flops to ``reg_clk`` flops has a lockup latch there.

@@ -115,10 +115,9 @@ The search computes ``P`` at all 2,048 offsets ``o = 0 .. 2047`` of the search
 block, in 64 passes of 32 lags (pass ``m`` covers ``o = 32 m .. 32 m + 31``).
 The strongest offset ``omax`` is the smallest ``o`` with the largest ``P``. If
 that ``P`` is below the detection threshold, the search has failed, and a new
-search block starts at the first sample that the channel receives after the
-search has finished. Note that the start of a new search block does depend on
-timing, because nothing is tracked yet. The pages of a failed search are
-released when the channel's next sample arrives.
+search block starts at sample ``S + 3072`` of the channel. The pages of a
+search block are released once its search has ended and all 2,304 samples of
+its nine pages have arrived.
 
 Otherwise, one more pass covers the offsets ``omax - 23 .. omax - 1`` (those
 at or above 0). The first path ``f`` is the smallest of these offsets whose
@@ -130,11 +129,23 @@ starts 8 samples before the first path, at the first pilot position at least
 ``B0 = S + f - 8 + 2048 n``, with the smallest ``n`` that gives
 ``B0 >= S + 3072``.
 
-Because the channel keeps counting samples during the search, ``B0`` does not
-depend on how long the search waited for other channels' correlations. Every
-search must finish before sample ``S + 3072`` of its channel arrives, with
-all four channels at 40 Mb/s. The search of a channel uses the settings bound
-at its search block's start.
+Because the channel keeps counting samples during the search, ``B0`` and the
+next search block's start do not depend on how long the search waited for
+other channels' correlations. Every search must finish before sample
+``S + 3072`` of its channel arrives, with all four channels at 40 Mb/s. A pass
+reads two samples per core cycle and takes about 100 cycles, while a channel
+at 40 Mb/s makes a new pass ready every 32 samples (424 cycles). Four channels
+that search together therefore keep up with their samples, and each search
+ends within about 2,500 cycles after its search block's last sample, while
+sample ``S + 3072`` arrives 13,568 cycles after it. Tracking correlations take
+priority over search passes, and the channels' passes are served in turn.
+
+Above the rated input a search can end after sample ``S + 3072``. The first
+tracked block then starts at the first sample ``S + f - 8 + 2048 n`` after the
+search has ended, and after a failed search the next search block starts at
+the first sample ``S + 1024 + 2048 n`` after it. The reference model does not
+cover this case. The search of a channel uses the settings bound at its search
+block's start.
 
 Tracking and loss of lock
 -------------------------
@@ -146,6 +157,32 @@ as 1), the channel returns to the search after that block. The miss count is
 cleared by a successful search and by the return to the search. The block is still
 equalized, and the next search block starts at the sample where the next
 tracked block would have started.
+
+Channel flush
+-------------
+
+A channel that stops in the middle of a block keeps that block's pages and its
+settings bank until you flush the channel, by writing 1 to its bit of the
+``FLUSH`` register (see the interface specification). A flush discards the
+channel's open block (a tracked block that has some but not all of its 2,048
+samples), or its search block and search, and returns the channel to the
+search. The channel's sample that arrives in the core cycle of the flush
+belongs to the discarded block, and the next sample starts a new search block.
+A flush of a channel that waits for its first tracked block, or for the next
+search block after a failed search, ends that wait in the same way. The
+reference model takes a flush as a channel sample index ``k``: the channel's
+first ``k`` samples arrived before it.
+
+A discarded block produces no output and is not counted in ``BLOCKS`` or
+``ABANDONED``. It frees its settings bank at once, and its pages once the
+blocks that became ready before it have been equalized. The channel's blocks
+that were complete before the flush are equalized as usual. A flush clears the
+channel's miss count and changes no saved state, with one exception: if the
+discarded block's solve has already written the channel's slot, the slot keeps
+those solved taps, and the next block of the channel that loads the slot with a
+missed pilot uses them. The reference model does not cover that block. A
+discarded block whose pilot was judged before the flush may be counted in
+``MISSED``.
 
 Tap solving
 -----------
@@ -297,7 +334,10 @@ that was current at its cut. A write to a setting is held, without
 acknowledge, while any block in flight uses the bank that is not current. It
 is then performed on a copy of the current bank in the other bank, and that
 bank becomes current. A block is in flight from its cut until its
-equalization ends (or, for a search block, until its search ends).
+equalization ends (or, for a search block, until its search ends), or until a
+flush discards it. A write that is still held after 131,072 core cycles is
+acknowledged without effect and sets the ``rejected`` flag of the ``STATUS``
+register, so a stopped channel cannot hold the register port.
 
 Saved channel state
 -------------------
@@ -307,7 +347,7 @@ reset. Per-channel context flags, in flops that are reset and never clock
 gated, mark it. The state is the delay line (the last ``NUM_TAPS - 2``
 samples of the block, which are all that bit 0 of the next block reaches),
 the refined taps (in the tap store) and the carrier state. A search
-does not clear it.
+or a flush does not clear it.
 
 Block buffer
 ------------

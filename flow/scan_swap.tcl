@@ -9,9 +9,9 @@ if {$scan_enable eq "NULL"} {
 
 # Swap each plain flop for its scan twin of the same drive
 # The kit's scan_replace crashes on this platform, so the swap is done here.
-# The twins have only QN, like the plain flops that synthesis maps to, and no
-# reset pin, so the asynchronous flops of the reset synchronizers stay plain.
-# So do the first stages of the two-flop synchronizers (register meta).
+# The twins have only QN, like the plain flops that synthesis maps to. The
+# first stage of every synchronizer (register meta), the reset synchronizers'
+# too, stays plain and out of the chains.
 set twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set swapped 0
 set kept 0

@@ -392,16 +392,19 @@ class Channel:
     schedule: list of (sample_index, Settings); a block or search block whose
     cut is at or after sample_index uses those settings.
     search_restart: function S -> first sample of the next search block
-    after a failed search at S. The default, S + 2175, holds when the channel
-    receives no sample between S + 2174 and the end of that search.
+    after a failed search at S. The specified restart is S + 3072, and a
+    generator may pass another to show that the outputs do not depend on it.
+    flushes: channel sample indices k of flushes, each taking effect after
+    the channel's first k samples.
     """
 
-    def __init__(self, samples, schedule=None, num_taps=SLOT_TAPS, search_restart=None):
+    def __init__(self, samples, schedule=None, num_taps=SLOT_TAPS, search_restart=None, flushes=None):
         self.samples = samples
         self.schedule = sorted(schedule or [(0, DEFAULT_SETTINGS)], key=lambda item: item[0])
         assert self.schedule[0][0] == 0
         self.num_taps = num_taps
-        self.search_restart = search_restart or (lambda start: start + SEARCH_STORED)
+        self.search_restart = search_restart or (lambda start: start + FIRST_BLOCK_DISTANCE)
+        self.flushes = sorted(flushes or [])
 
     def settings_at(self, index):
         return settings_at(self.schedule, index)
@@ -420,6 +423,15 @@ class Channel:
         position = 0
         blocks = 0
         missed = 0
+        flushes = list(self.flushes)
+
+        def take_flush(begin, end):
+            """Return the first flush at or after begin and before end, and drop the earlier ones."""
+            while flushes and flushes[0] < begin:
+                flushes.pop(0)
+            if flushes and flushes[0] < end:
+                return flushes.pop(0)
+            return None
 
         while True:
             if searching:
@@ -433,14 +445,35 @@ class Channel:
                 entry = {"kind": "search", "start": position, "omax": result["omax"],
                          "pmax": result["pmax"], "failed": result["failed"]}
                 if result["failed"]:
+                    following = self.search_restart(position)
+                else:
+                    entry["first"] = result["first"]
+                    entry["block_start"] = first_block_start(position, result["first"])
+                    following = entry["block_start"]
+
+                # A flush after the search block's start and before the next block discards the
+                # search and starts another
+                flush = take_flush(position + 1, following)
+                if flush is not None:
+                    entry["flushed"] = flush
                     log.append(entry)
-                    position = self.search_restart(position)
+                    position = flush
                     continue
-                entry["first"] = result["first"]
-                entry["block_start"] = first_block_start(position, result["first"])
                 log.append(entry)
-                position = entry["block_start"]
-                searching = False
+                position = following
+                if not result["failed"]:
+                    searching = False
+                    misses = 0
+                continue
+
+            # Discard a tracked block that a flush meets before it is complete
+            flush = take_flush(position, position + BLOCK_SAMPLES)
+            if flush is not None:
+                if flush > position:
+                    cuts.append(("block", position))
+                    log.append({"kind": "flushed", "start": position, "flush": flush})
+                position = flush
+                searching = True
                 misses = 0
                 continue
 
@@ -610,6 +643,14 @@ def selftest():
     trace = []
     outputs, state, refined = equalize_block(x_block, fours, unit_taps(), False, True, settings, trace=trace)
     check("theta of bits 0 to 3 across the carrier loop delay", [t["theta"] for t in trace[:4]], [0, 0, 65520, 65504])
+
+    # Check the search restart after a failed search and after a flush
+    silence = [(0, 0)] * (2 * FIRST_BLOCK_DISTANCE + SEARCH_STORED)
+    log = Channel(silence).run()[1]
+    check("failed searches restart at S + 3072", [e["start"] for e in log], [0, 3072, 6144])
+    log = Channel(silence, flushes=[1000]).run()[1]
+    check("a flush restarts the search", [(e["start"], e.get("flushed")) for e in log],
+          [(0, 1000), (1000, None), (4072, None)])
 
     print(f"selftest {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
     return failures == 0

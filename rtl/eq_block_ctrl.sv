@@ -33,6 +33,7 @@ module eq_block_ctrl
   input  settings_t   bank1,
   input  logic        current_bank,
   output logic [1:0]  bank_busy,
+  input  logic [3:0]  flush,
   output logic [3:0]  tracking,
   output logic [3:0]  searching,
   output logic        pilot_missed,
@@ -214,7 +215,7 @@ module eq_block_ctrl
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      pass_ready[c] = s_active[c] && !d_abandoned[s_desc[c]] && (s_words[c] >= s_need[c]);
+      pass_ready[c] = s_active[c] && !flush[c] && !d_abandoned[s_desc[c]] && (s_words[c] >= s_need[c]);
     end
     pass_any = 1'b0;
     pass_chan = '0;
@@ -345,6 +346,35 @@ module eq_block_ctrl
         fail_now[c] = 1'b1;
       end
       found_now[c] = back_result && (job_chan == 2'(c));
+      if (flush[c]) begin
+        fail_now[c] = 1'b0;
+        found_now[c] = 1'b0;
+      end
+    end
+  end
+
+  // Abandon a flushed channel's open blocks and its search at once. A block whose
+  // close arrives in this cycle was complete and stays. The input stage drops the
+  // channel's sample of this cycle, so no block of the channel is cut meanwhile.
+  logic [ND-1:0] flush_open;
+  logic [ND-1:0] flush_search;
+  logic [ND-1:0] search_owned;
+  logic [ND-1:0] orphan_done;
+
+  always_comb begin
+    for (int d = 0; d < ND; d++) begin
+      flush_open[d] = flush[d_chan[d]] && d_active[d] && !d_closed[d] && !(close_valid && (close_desc == 3'(d)) && !close_abandoned);
+      flush_search[d] = 1'b0;
+      search_owned[d] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (s_active[c] && (s_desc[c] == 3'(d))) begin
+          flush_search[d] = flush_search[d] || flush[c];
+          search_owned[d] = 1'b1;
+        end
+      end
+
+      // End a flushed search once no pass of it is running
+      orphan_done[d] = d_active[d] && d_search[d] && d_abandoned[d] && !d_search_done[d] && !search_owned[d] && !(corr_running && (job_desc == 3'(d)));
     end
   end
 
@@ -456,6 +486,14 @@ module eq_block_ctrl
               d_abandoned[d] <= 1'b1;
             end
           end
+          if (flush_open[d] || flush_search[d]) begin
+            d_closed[d] <= 1'b1;
+            d_abandoned[d] <= 1'b1;
+            d_inflight[d] <= 1'b0;
+          end
+          if (orphan_done[d]) begin
+            d_search_done[d] <= 1'b1;
+          end
           if (issue_track && (track_desc == 3'(d))) begin
             d_corr_issued[d] <= 1'b1;
           end
@@ -530,7 +568,7 @@ module eq_block_ctrl
               s_need[c] <= pass_better ? back_need_new : back_need_old;
             end
           end
-          if (fail_now[c] || found_now[c]) begin
+          if (fail_now[c] || found_now[c] || flush[c]) begin
             s_active[c] <= 1'b0;
           end
         end
@@ -578,6 +616,10 @@ module eq_block_ctrl
           end else begin
             miss_count[c] <= miss_next;
           end
+        end
+        if (flush[c]) begin
+          locked[c] <= 1'b0;
+          miss_count[c] <= '0;
         end
       end
     end
@@ -753,10 +795,12 @@ module eq_block_ctrl
     end
   end
 
-  // Check the job contract: a correlation ends after its start
+  // Check the job contract: a correlation ends after its start, and a flushed
+  // channel cuts no block in the cycle of its flush
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(corr_done && corr_start));
+      assert (!(cut_valid && flush[cut_chan]));
     end
   end
 

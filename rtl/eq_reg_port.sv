@@ -18,8 +18,7 @@ module eq_reg_port (
 );
 
   logic        reg_rst;
-  logic        req_prev;
-  logic        request_edge;
+  logic        capture;
   logic        cap_write;
   logic [7:0]  cap_addr;
   logic [31:0] cap_wdata;
@@ -32,26 +31,31 @@ module eq_reg_port (
     .rst      (reg_rst)
   );
 
-  // This flop follows reg_req in reset as well, so that a request held high
-  // across a reset is ignored until it falls and is never performed twice.
-  always_ff @(posedge reg_clk) begin
-    req_prev <= reg_req;
-  end
+  // Synchronize the core acknowledge. The synchronizer runs through a port
+  // reset, so that a request held across the reset waits until the core has
+  // dropped the acknowledge of the access that the reset cut short.
+  eq_sync u_ack_sync (
+    .clk(reg_clk),
+    .rst(1'b0),
+    .d  (ack_level),
+    .q  (ack_sync)
+  );
 
-  assign request_edge = reg_req && !req_prev;
+  // Capture a request when none is held and the last acknowledge is low
+  assign capture = reg_req && !req_level && !ack_sync && !reg_rst;
 
   // Hold the request level until reg_req falls
   always_ff @(posedge reg_clk) begin
     if (reg_rst || !reg_req) begin
       req_level <= 1'b0;
-    end else if (request_edge) begin
+    end else if (capture) begin
       req_level <= 1'b1;
     end
   end
 
   // Capture direction, address and data
   always_ff @(posedge reg_clk) begin
-    if (request_edge) begin
+    if (capture) begin
       cap_write <= reg_write;
       cap_addr  <= reg_addr;
       cap_wdata <= reg_wdata;
@@ -62,26 +66,19 @@ module eq_reg_port (
   assign req_addr  = cap_addr;
   assign req_wdata = cap_wdata;
 
-  // Synchronize the core acknowledge
-  eq_sync u_ack_sync (
-    .clk(reg_clk),
-    .rst(reg_rst),
-    .d  (ack_level),
-    .q  (ack_sync)
-  );
-
-  // Raise reg_ack one edge after the synchronized flag
+  // Raise reg_ack for the held request one edge after the synchronized flag,
+  // and lower it one edge after the flag falls
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (reg_rst || !ack_sync) begin
       reg_ack <= 1'b0;
-    end else begin
-      reg_ack <= ack_sync;
+    end else if (req_level) begin
+      reg_ack <= 1'b1;
     end
   end
 
   // Load the read data on the same edge, while the core holds it
   always_ff @(posedge reg_clk) begin
-    if (ack_sync && !reg_ack) begin
+    if (ack_sync && req_level && !reg_ack) begin
       reg_rdata <= rdata_hold;
     end
   end

@@ -15,6 +15,7 @@ module eq_regs
   output settings_t   bank1,
   output logic        current_bank,
   input  logic [1:0]  bank_busy,
+  output logic [3:0]  flush,
   input  logic [3:0]  tracking,
   input  logic [3:0]  searching,
   input  logic        lost_sample,
@@ -35,6 +36,7 @@ module eq_regs
   localparam logic [7:0] ADDR_MODULUS    = 8'h05;
   localparam logic [7:0] ADDR_CARRIER    = 8'h06;
   localparam logic [7:0] ADDR_TRACK      = 8'h07;
+  localparam logic [7:0] ADDR_FLUSH      = 8'h08;
   localparam logic [7:0] ADDR_STATUS     = 8'h10;
   localparam logic [7:0] ADDR_LOST       = 8'h11;
   localparam logic [7:0] ADDR_SOLVER_MAX = 8'h12;
@@ -44,6 +46,9 @@ module eq_regs
   localparam logic [7:0] ADDR_ABANDONED  = 8'h16;
 
   localparam logic [31:0] ID_VALUE = 32'h4A510001;
+
+  // A held settings write is rejected after 2^HOLD_BITS core cycles
+  localparam int HOLD_BITS = 17;
 
   // Settings after a core reset
   function automatic settings_t settings_default();
@@ -137,9 +142,14 @@ module eq_regs
   logic        req_sync;
   logic        settings_address;
   logic        write_held;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic        hold_expired;
   logic        perform;
   logic        perform_write;
   logic        settings_write_now;
+  logic        reject_now;
+  logic        rejected;
+  logic        clear_rejected;
   settings_t   current_settings;
   settings_t   written_settings;
   logic [31:0] read_value;
@@ -164,12 +174,24 @@ module eq_regs
     .q  (req_sync)
   );
 
-  // Decide the access
+  // Decide the access. A settings write that has waited for its bank too long
+  // is acknowledged without effect, so that a stopped channel cannot hold the port.
   assign settings_address = (req_addr >= ADDR_CORR) && (req_addr <= ADDR_TRACK);
   assign write_held = req_write && settings_address && bank_busy[!current_bank];
-  assign perform = req_sync && !ack_level && !rst && !write_held;
+  assign hold_expired = &hold_count;
+  assign perform = req_sync && !ack_level && !rst && (!write_held || hold_expired);
   assign perform_write = perform && req_write;
-  assign settings_write_now = perform_write && settings_address;
+  assign settings_write_now = perform_write && settings_address && !write_held;
+  assign reject_now = perform_write && write_held;
+
+  // Count the cycles that a settings write is held
+  always_ff @(posedge clk) begin
+    if (rst || !req_sync || ack_level || !write_held) begin
+      hold_count <= '0;
+    end else begin
+      hold_count <= hold_count + 1'b1;
+    end
+  end
 
   // Acknowledge flag, held through a core reset until the request falls
   always_ff @(posedge clk) begin
@@ -214,6 +236,30 @@ module eq_regs
   always_ff @(posedge clk) begin
     if (settings_write_now && !current_bank) begin
       bank1 <= written_settings;
+    end
+  end
+
+  // Flag a rejected settings write until software clears it
+  assign clear_rejected = perform_write && (req_addr == ADDR_STATUS) && req_wdata[8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rejected <= 1'b0;
+    end else if (reject_now) begin
+      rejected <= 1'b1;
+    end else if (clear_rejected) begin
+      rejected <= 1'b0;
+    end
+  end
+
+  // Flush channels
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush <= '0;
+    end else if (perform_write && (req_addr == ADDR_FLUSH)) begin
+      flush <= req_wdata[3:0];
+    end else begin
+      flush <= '0;
     end
   end
 
@@ -284,7 +330,7 @@ module eq_regs
         read_value = ID_VALUE;
       end
       ADDR_STATUS: begin
-        read_value = {24'd0, searching, tracking};
+        read_value = {23'd0, rejected, searching, tracking};
       end
       ADDR_LOST: begin
         read_value = lost_count;

@@ -6,21 +6,17 @@ module eq_reset_sync (
   output logic rst
 );
 
-  logic meta_n;
-  logic sync_n;
+  logic meta;
+  logic sync;
 
-  // Assert at once from the pin and release two edges later. These two flops
-  // keep their asynchronous clear, so they stay out of the scan chains.
-  always_ff @(posedge clk or negedge rst_n_pin) begin
-    if (!rst_n_pin) begin
-      meta_n <= 1'b0;
-      sync_n <= 1'b0;
-    end else begin
-      meta_n <= 1'b1;
-      sync_n <= meta_n;
-    end
+  // Sample the pin through two plain flops, so that the reset both asserts
+  // and releases on a clk edge and every flop that it reaches is timed
+  // against it. The clock must run for the reset to act.
+  always_ff @(posedge clk) begin
+    meta <= rst_n_pin;
+    sync <= meta;
   end
 
-  assign rst = !sync_n;
+  assign rst = !sync;
 
 endmodule

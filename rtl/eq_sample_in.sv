@@ -20,6 +20,7 @@ module eq_sample_in (
   input  logic [3:0]  search_fail,
   input  logic [10:0] search_phase,
   input  logic [3:0]  lose_lock,
+  input  logic [3:0]  flush,
 
   // block cut
   output logic        cut_valid,
@@ -88,6 +89,13 @@ module eq_sample_in (
   logic [5:0]  page [4];
   logic        dropping [4];
   logic        lose_pending [4];
+  logic        restart [4];
+
+  // Drop the sample of a channel that is flushed in this cycle, because it
+  // belongs to the discarded block
+  logic sample_taken;
+
+  assign sample_taken = sample_valid && !flush[sample_chan];
 
   // Select the state of the sample's channel
   mode_t       cur_mode;
@@ -116,12 +124,13 @@ module eq_sample_in (
   logic cut_ok;
 
   // In the search modes the counter runs from the search block's first
-  // sample, and the epoch counts its wraps up to 3.
+  // sample, and the epoch counts its wraps up to 3. After a failed search
+  // the wait ends in a new search block.
   assign far = cur_epoch[1] || (cur_epoch[0] && cur_position[10]);
   assign wait_done = (cur_mode == MODE_TRACK_WAIT) && far && (cur_position == phase[sample_chan]);
 
-  assign block_start = sample_valid && ((cur_mode == MODE_SEARCH_START) || ((cur_mode == MODE_TRACK) && (cur_position == 11'd0)) || wait_done);
-  assign start_search = (cur_mode == MODE_SEARCH_START) || ((cur_mode == MODE_TRACK) && lose_pending[sample_chan]);
+  assign block_start = sample_taken && ((cur_mode == MODE_SEARCH_START) || ((cur_mode == MODE_TRACK) && (cur_position == 11'd0)) || wait_done);
+  assign start_search = (cur_mode == MODE_SEARCH_START) || ((cur_mode == MODE_TRACK) && lose_pending[sample_chan]) || ((cur_mode == MODE_TRACK_WAIT) && restart[sample_chan]);
   assign cut_ok = desc_free && alloc_ok;
 
   // Request pages
@@ -133,7 +142,7 @@ module eq_sample_in (
 
   assign page_index = {cur_epoch[0], cur_position[10:8]};
   assign word_index = {cur_epoch[0], cur_position[10:2]};
-  assign page_start = sample_valid && cur_open && !block_start && (cur_position[7:0] == 8'd0);
+  assign page_start = sample_taken && cur_open && !block_start && (cur_position[7:0] == 8'd0);
   assign mid_fail = page_start && !alloc_ok;
   assign block_end = cur_open_search ? (cur_epoch[0] && (cur_position == 11'd255)) : (cur_position == 11'd2047);
 
@@ -153,7 +162,7 @@ module eq_sample_in (
   logic abandon_now;
   logic lost_now;
 
-  assign store_old = sample_valid && cur_open && !block_start && !mid_fail;
+  assign store_old = sample_taken && cur_open && !block_start && !mid_fail;
   assign write_now = store_old && (cur_position[1:0] == 2'd3);
   assign close_end = store_old && block_end;
   assign close_old = block_start && cur_open;
@@ -161,7 +170,7 @@ module eq_sample_in (
   // A search start that finds no room is retried with the next sample, so
   // it counts as one abandoned block however long it waits.
   assign abandon_now = mid_fail || (block_start && !cut_ok && !((cur_mode == MODE_SEARCH_START) && cur_dropping));
-  assign lost_now = mid_fail || (block_start && !cut_ok) || (sample_valid && !block_start && cur_dropping);
+  assign lost_now = mid_fail || (block_start && !cut_ok) || (sample_taken && !block_start && cur_dropping);
 
   // Advance the channel counters
   logic [10:0] next_position;
@@ -186,8 +195,15 @@ module eq_sample_in (
         open[c] <= 1'b0;
         dropping[c] <= 1'b0;
         lose_pending[c] <= 1'b0;
+        restart[c] <= 1'b0;
+      end else if (flush[c]) begin
+        mode[c] <= MODE_SEARCH_START;
+        open[c] <= 1'b0;
+        dropping[c] <= 1'b0;
+        lose_pending[c] <= 1'b0;
+        restart[c] <= 1'b0;
       end else begin
-        if (sample_valid && (sample_chan == 2'(c))) begin
+        if (sample_taken && (sample_chan == 2'(c))) begin
           position[c] <= next_position;
           epoch[c] <= next_epoch;
           if (block_start) begin
@@ -207,6 +223,7 @@ module eq_sample_in (
             end
             if (start_search) begin
               lose_pending[c] <= 1'b0;
+              restart[c] <= 1'b0;
             end
           end else begin
             if (mid_fail || close_end) begin
@@ -221,14 +238,18 @@ module eq_sample_in (
           end
         end
 
-        // Apply search results and loss of lock
+        // Apply search results and loss of lock. A failed search waits for
+        // sample S + 3072, where the counter reads 1024 in its second wrap.
         if (search_fail[c]) begin
-          mode[c] <= MODE_SEARCH_START;
+          mode[c] <= MODE_TRACK_WAIT;
+          phase[c] <= 11'd1024;
+          restart[c] <= 1'b1;
         end
         if (search_found[c]) begin
           mode[c] <= MODE_TRACK_WAIT;
           phase[c] <= search_phase;
           lose_pending[c] <= 1'b0;
+          restart[c] <= 1'b0;
         end
         if (lose_lock[c] && (mode[c] == MODE_TRACK)) begin
           lose_pending[c] <= 1'b1;
@@ -244,7 +265,7 @@ module eq_sample_in (
     logic pack_enable;
     logic pack_clk;
 
-    assign pack_enable = sample_valid && (sample_chan == 2'(c)) && (block_start || (cur_position[1:0] != 2'd3));
+    assign pack_enable = sample_taken && (sample_chan == 2'(c)) && (block_start || (cur_position[1:0] != 2'd3));
 
     eq_clock_gate u_gate (
       .clk        (clk),

@@ -74,6 +74,7 @@ module japura_eq
   settings_t   bank1;
   logic        current_bank;
   logic [1:0]  bank_busy;
+  logic [3:0]  flush;
   logic [3:0]  tracking;
   logic [3:0]  searching;
   logic        lost_sample;
@@ -97,6 +98,7 @@ module japura_eq
     .bank1          (bank1),
     .current_bank   (current_bank),
     .bank_busy      (bank_busy),
+    .flush          (flush),
     .tracking       (tracking),
     .searching      (searching),
     .lost_sample    (lost_sample),
@@ -148,6 +150,7 @@ module japura_eq
     .search_fail    (search_fail),
     .search_phase   (search_phase),
     .lose_lock      (lose_lock),
+    .flush          (flush),
     .cut_valid      (cut_valid),
     .cut_chan       (cut_chan),
     .cut_search     (cut_search),
@@ -272,6 +275,7 @@ module japura_eq
     .bank1           (bank1),
     .current_bank    (current_bank),
     .bank_busy       (bank_busy),
+    .flush           (flush),
     .tracking        (tracking),
     .searching       (searching),
     .pilot_missed    (pilot_missed),

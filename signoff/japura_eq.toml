@@ -43,7 +43,7 @@ reason = "acknowledge level from the core, two-flop synchronizer into reg_clk"
 scheme = "qualified"
 from = ["u_reg_port.req_write", "u_reg_port.req_addr", "u_reg_port.req_wdata"]
 modes = ["func", "shift"]
-reason = "direction, address and data held from the request edge until the acknowledge falls"
+reason = "direction, address and data loaded with the request level and held until the synchronized acknowledge has fallen"
 
 [[crossing]]
 scheme = "qualified"
@@ -56,7 +56,7 @@ reason = "read data held by the core from before the acknowledge rises until the
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, asserted at once and released through their synchronizers"
+reason = "outside reset pins, each sampled by a two-flop synchronizer of its own clock without asynchronous clear, which alone resets its domain"
 
 [[crossing]]
 scheme = "reset"
