@@ -26,7 +26,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
 
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	ci ci-signoff ci-flow model-check cts route gds views signoff clean
+	ci ci-signoff ci-flow model-check cts route gds views signoff own-checks clean
 
 all: place
 
@@ -61,6 +61,10 @@ check-floorplan-selftest: place
 		flow/config.mk > $(WORK_HOME)/config_broken.mk
 	! $(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb $(WORK_HOME)/config_broken.mk
 	@echo "check_floorplan failed on the broken settings, as it must"
+	SLVT_SHARE_LIMIT=1 $(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/config.mk \
+		> $(WORK_HOME)/check_slvt_broken.log || true
+	grep -q "^FAIL SLVT share" $(WORK_HOME)/check_slvt_broken.log
+	@echo "check_floorplan failed on a 1% SLVT limit, as it must"
 
 # Continuous integration
 ci:
@@ -90,8 +94,24 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# The sign-off command, then the project's own checks of the routed block
 signoff: gds
-	signoff run signoff/japura_eq.toml
+	signoff run signoff/japura_eq.toml || true
+	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/japura_eq.toml --release
+
+# Targets that the sign-off command does not measure
+own-checks: gds
+	$(CHECK_FLOORPLAN) $(RESULTS)/6_final.odb flow/config.mk
+	for corner in SS TT FF; do \
+		CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc \
+		CLOCK_SPEF=$(RESULTS)/6_final.spef $(if $(filter SS,$$corner),CLOCK_INSERTION_LIMIT=320) \
+			$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/report_clock.tcl \
+			> $(WORK_HOME)/clock_$$corner.log || exit 1; \
+		grep "^CLOCK" $(WORK_HOME)/clock_$$corner.log; \
+	done
+	scripts/sim_scan_shift.sh $(RESULTS)/6_final.odb
+	scripts/sim_four_state.sh
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -66,13 +66,17 @@ set_output_delay {*}$port_arrival -max 4000 $port_outputs
 set_output_delay {*}$port_arrival -min 0 $port_outputs
 
 # Reset pins
-# Bound rst_n to one core period into its synchronizer, which asserts at
-# once and releases on clk, and drop the hold check of this asynchronous pin.
+# Each reset pin is asynchronous and drives only the D pin of its
+# synchronizer's first stage, a plain flop that feeds nothing but the second
+# stage. Bound rst_n to one core period, so that the first stage samples a
+# change of the pin within two clk edges. Drop its hold check, because a
+# sample taken one edge early or late only moves the reset by one cycle.
+# The synchronizer's output reaches the core flops as an ordinary clk path.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound reg_rst_n to one register port period into its synchronizer, and
-# drop the hold check of this asynchronous pin.
+# Bound reg_rst_n to one register port period, and drop its hold check, for
+# the same reasons in reg_clk.
 set_max_delay 8000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -103,10 +107,11 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# In the flow alone scan_en is free, and its paths into reg_clk flops are
-# shift paths, which the shift mode times at 10 ns. Bound them at 40% of the
-# shift period, because the bound above would count clk's tree latency,
-# carried by scan_en's input delay, into them once the tree is built.
+# In the flow alone scan_en is free, and its paths are shift paths, which
+# the shift mode times at 10 ns and the functional mode holds at 0. Bound
+# them at 40% of the shift period, because the functional bound would count
+# clk's tree latency, carried by scan_en's input delay, into them once the
+# tree is built, and would have the flow size the scan_en tree for 943 ps.
 if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
-  set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en]
 }

@@ -80,6 +80,9 @@ foreach entry $::macro_clock_pins {
     [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 
+# Balance the gated branches against the ungated registers
+source flow/balance_gates.tcl
+
 # Keep the tree as built, before any repair, for the clock reports
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
@@ -89,6 +92,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 # Repair setup and hold, then legalize
+# Repair setup on the worst 30% of the failing endpoints only. The repair
+# after global routing takes all of them, with better parasitics.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup -repair_tns 30
+repair_timing_helper -hold
 detailed_placement

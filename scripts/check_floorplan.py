@@ -17,6 +17,8 @@ BAND_REACH_UM = 4.5
 CLOCK_PIN_X_UM = 125.0
 CLOCK_PIN_SLACK_UM = 5.0
 CHAINS = 8
+# The negative test lowers the SLVT limit through the environment.
+SLVT_SHARE = float(os.environ.get("SLVT_SHARE_LIMIT", "32.0"))
 CHAIN_BALANCE = 0.10
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 PIN_EDGES = {"in_": "west", "out_": "east", "reg_": "north", "scan_": "north", "clk": "south", "rst_n": "south"}
@@ -82,6 +84,24 @@ def check_utilization(block):
     report("utilization", low <= percent <= high, f"{percent:.1f}% of the core, {low:.0f}% to {high:.0f}% allowed")
     aspect = width / height
     report("aspect ratio", 1.35 <= aspect <= 1.45, f"core {width:.2f} x {height:.2f} um, {aspect:.3f}:1")
+
+
+def check_vt_share(block):
+    print("Checking the SLVT share", flush=True)
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or name.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        cells += 1
+        if name.endswith("_SL"):
+            slvt += 1
+    if cells == 0:
+        raise ValueError("no standard cells in the database")
+    percent = 100.0 * slvt / cells
+    report("SLVT share", percent <= SLVT_SHARE, f"{slvt} of {cells} cells ({percent:.1f}%), at most {SLVT_SHARE:.0f}%")
 
 
 def macro_boxes(block):
@@ -291,6 +311,7 @@ def main():
         block = db.getChip().getBlock()
         check_settings(settings)
         check_utilization(block)
+        check_vt_share(block)
         check_keepouts(block)
         check_pins(block)
         check_macros(block)

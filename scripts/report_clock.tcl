@@ -14,12 +14,14 @@ read_db $::env(CLOCK_ODB)
 read_sdc $::env(CLOCK_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Propagate the clocks before the estimate, which skips the nets of ideal clocks
+set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 # Report the latency of clk to every timed clock pin, the macros included
 sta::redirect_string_begin

@@ -1,0 +1,170 @@
+# Balance gated branches of the clk tree
+
+# The tree builder puts the clock gates on a short tree of their own and
+# gives the ungated registers a deeper one, so registers behind a gate are
+# clocked up to 70 ps early at SS. This step delays each gate's clock input
+# by a chain of buffers until its registers' mean arrival meets that of the
+# ungated registers. Gate enables then keep their margin as well.
+
+# Find the first clock gate above a clock pin, and the clock port at the root
+proc clock_branch {iterm} {
+  set gate ""
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gate]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $gate]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$gate eq "" && [string match "ICG*" $master]} {
+      set gate [$inst getName]
+    }
+    set input "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+        set input [$pin getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return [list "" $gate]
+    }
+    set net $input
+  }
+  return [list "" $gate]
+}
+
+# Mean rising arrival of the clk registers, per gate and ungated
+proc gate_arrivals {} {
+  set sums [dict create]
+  foreach entry $::balance_sinks {
+    lassign $entry pin gate
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set arrival [expr {[$path arrival] * 1e12}]
+    dict update sums $gate pair {
+      if {![info exists pair]} {
+        set pair {0.0 0}
+      }
+      lassign $pair total count
+      set pair [list [expr {$total + $arrival}] [expr {$count + 1}]]
+    }
+  }
+  set means [dict create]
+  dict for {gate pair} $sums {
+    lassign $pair total count
+    dict set means $gate [expr {$total / $count}]
+  }
+  return $means
+}
+
+# Put one buffer ahead of a gate's clock input
+proc delay_gate {gate} {
+  set inst [[ord::get_db_block] findInst $gate]
+  insert_buffer -buffer_cell $::balance_buffer -load_pins [dict get $::balance_gate_pins $gate] \
+    -buffer_name gate_delay_$::balance_count -net_name gate_delay_net_$::balance_count
+  incr ::balance_count
+  set net [[$inst findITerm CLK] getNet]
+  $net setSigType CLOCK
+  set buffer [[$net getFirstOutput] getInst]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set ::balance_buffer BUFx4_ASAP7_75t_L
+set ::balance_tolerance 6.0
+set ::balance_count 0
+
+# List the clk registers with their gates, and the gates' clock pins
+set ::balance_sinks {}
+set ::balance_gate_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    dict set ::balance_gate_pins [$inst getName] $pin
+    continue
+  }
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  lassign [clock_branch $iterm] root gate
+  if {$root ne "clk"} {
+    continue
+  }
+  lappend ::balance_sinks [list $pin $gate]
+}
+puts "Balancing [llength $::balance_sinks] clk registers"
+
+# Read the arrivals with the tree propagated
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_wns
+set before [gate_arrivals]
+set target [dict get $before ""]
+puts [format "Ungated registers: mean arrival %.1f ps" $target]
+dict for {gate mean} $before {
+  puts [format "Before: gate %s mean arrival %.1f ps" $gate $mean]
+}
+
+# Add one buffer to each early gate, and measure what it gives
+set late_gates {}
+dict for {gate mean} $before {
+  if {$gate ne "" && $mean < $target - $::balance_tolerance} {
+    lappend late_gates $gate
+  }
+}
+set added 0
+foreach gate $late_gates {
+  delay_gate $gate
+  incr added
+}
+estimate_parasitics -placement
+report_wns
+set after [gate_arrivals]
+set step 0.0
+foreach gate $late_gates {
+  set step [expr {$step + [dict get $after $gate] - [dict get $before $gate]}]
+}
+if {[llength $late_gates] > 0} {
+  set step [expr {$step / [llength $late_gates]}]
+}
+puts [format "One %s adds %.1f ps on average, on %d gates" $::balance_buffer $step [llength $late_gates]]
+
+# Add the rest of each chain, then correct by one buffer where needed
+foreach round {1 2} {
+  if {$step <= 1.0} {
+    break
+  }
+  set target [dict get $after ""]
+  set changed 0
+  foreach gate $late_gates {
+    set missing [expr {$target - [dict get $after $gate]}]
+    set count [expr {int(round($missing / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_gate $gate
+      incr added
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  report_wns
+  set after [gate_arrivals]
+}
+
+# Report the balance
+puts "Added $added buffers ahead of clock gates"
+dict for {gate mean} $after {
+  if {$gate eq ""} {
+    set gate "(ungated)"
+  }
+  puts [format "Gate %s: mean arrival %.1f ps" $gate $mean]
+}
