@@ -79,3 +79,33 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - 
      - "First clock tree trial"
+   * - ``p12d``
+     - ``309e1a4`` (LVT tree)
+     - clock tree, repair stopped
+     - -35.6
+     - 
+     - not read
+     - not run
+     - not run
+     - 
+     - "Clock tree with balanced gated branches"
+   * - ``p12e``
+     - ``309e1a4`` (before the scan_en bound)
+     - clock tree, repair stopped
+     - -56.0
+     - 
+     - not read
+     - not run
+     - not run
+     - 
+     - "Clock tree with balanced gated branches"
+   * - ``p12f``
+     - ``309e1a4``
+     - clock tree with setup and hold repair
+     - +0.014
+     - 0.0
+     - 15.0 (both corners, margin)
+     - not run
+     - not run
+     - 
+     - "Clock tree with balanced gated branches"

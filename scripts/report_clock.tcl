@@ -15,6 +15,11 @@ read_sdc $::env(CLOCK_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Read the tree without the constraints' OCV derates, which timing applies on
+# top of it and which would widen the latency report by 5% each way
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
 # Propagate the clocks before the estimate, which skips the nets of ideal clocks
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)]} {
