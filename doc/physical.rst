@@ -101,14 +101,24 @@ Clock tree
 ----------
 
 The ``clk`` pin sits on the south edge just east of the south buffer row,
-below the centroid of the flops. The tree is built with clock wires estimated on M5 and BUFx12f trunk buffers,
-with LVT first. The macros' clock pins are taken off before clock tree
-synthesis and hung on leaves of the register tree afterwards, so that there
-is one balanced tree. The budget at clock tree synthesis is 320 ps of
-insertion at SS and 80 ps of skew, the macros included, which leaves 30 ps of
-the 350 ps limit for routing. After the tree the constraints are read again
-(``flow/cts_post.tcl``), so that the port budgets count from the mean clock
-arrival at the registers, and setup and hold are repaired.
+below the centroid of the flops. The tree is built with clock wires estimated
+on M5 and SLVT buffers with a BUFx16f root, because the insertion delay sets
+the OCV window of every path. The macros' clock pins are taken off before
+clock tree synthesis and hung on ungated leaves of the register tree
+afterwards, so that there is one balanced tree.
+
+The tree builder puts the clock gates on a short tree of their own and does
+not count the gates' own trees when it balances, so registers behind a gate
+come out early. ``flow/balance_gates.tcl`` therefore puts a chain of BUFx4
+buffers ahead of each early gate's clock pin, until the mean arrival of its
+registers at SS meets that of the ungated registers.
+
+The budget at clock tree synthesis is 320 ps of insertion at SS and 80 ps of
+skew, the macros included, which leaves 30 ps of the 350 ps limit for
+routing. ``scripts/report_clock.tcl`` reads both without the 5% OCV derates,
+which timing applies on top of the tree. After the tree the constraints are
+read again (``flow/cts_post.tcl``), so that the port budgets count from the
+mean clock arrival at the registers, and setup and hold are repaired.
 
 Scan
 ----
