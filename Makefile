@@ -26,7 +26,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
 
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	ci ci-signoff ci-flow model-check cts route gds views signoff own-checks clean
+	ci ci-signoff ci-flow model-check reset-check directed cts route gds views signoff \
+	own-checks clean
 
 all: place
 
@@ -71,8 +72,20 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-signoff ci-flow
 
 # Model, bench and mutants, beside the flow
-ci-signoff: model-check
-	signoff run signoff/japura_eq.toml --only lock,design,bench,mutants -j 6 --out build/ci_signoff
+ci-signoff: model-check reset-check directed
+	signoff run signoff/japura_eq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci_signoff
+
+# No flop takes a reset without a clock edge, and the check fails on a
+# synchronizer with an asynchronous clear
+reset-check:
+	$(PYTHON) scripts/check_reset_sync.py
+	! $(PYTHON) scripts/check_reset_sync.py --work build/check_reset_sync_bad \
+		--files $$(ls rtl/*.sv | grep -v rtl/eq_reset_sync.sv) tests/bad/eq_reset_sync.sv
+	@echo "check_reset_sync failed on the asynchronous synchronizer, as it must"
+
+# Directed cases that run too long for the sign-off bench
+directed:
+	scripts/run_directed.sh
 
 # Reference model self-test and a replay of every committed case
 model-check:

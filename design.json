@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 22,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

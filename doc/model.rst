@@ -88,9 +88,9 @@ Saved channel state sections itself, so you pass the channel's saved
 list as ``trace``, one entry per bit is appended with ``y``, ``e``, the phase
 in use, the phase detector output and the integrator.
 
-``Channel(samples, schedule, num_taps, search_restart).run()`` runs one
-channel from its first sample after a core reset and returns the outputs, a
-log and a summary. The schedule is a list of ``(sample_index, Settings)``. A
+``Channel(samples, schedule, num_taps, search_restart, flushes).run()`` runs
+one channel from its first sample after a core reset and returns the outputs,
+a log and a summary. The schedule is a list of ``(sample_index, Settings)``. A
 block or search block whose first sample is at or after ``sample_index`` uses
 those settings. The log holds one entry per search (start, strongest offset,
 power, failed, first path, first block start), per equalized block (start,
@@ -100,10 +100,18 @@ miss count) and per block that the stream ends inside after its correlation.
 The summary counts the blocks equalized and the missed pilots, and lists every
 cut.
 
-The start of a new search after a failed one depends on timing. The model
-takes it from ``search_restart``, and by default starts the new search block
-at ``S + 2175``. That is exact when the channel sends no sample between its
-sample ``S + 2174`` and the end of the search.
+A failed search is followed by a new search block at ``S + 3072``, as the
+Frame search section specifies. You can pass another rule as
+``search_restart`` (a function of ``S``) to show that the outputs do not
+depend on it.
+
+``flushes`` lists channel sample indices ``k``. At each of them, the block or
+search left open after the channel's first ``k`` samples is discarded, and the
+channel searches again from sample ``k``. A flush also ends a wait for the
+first tracked block or for the next search block. The entry of a discarded
+search carries the flush index as ``flushed``. A discarded tracked block is
+logged as an entry of kind ``flushed`` with its start and the flush index,
+and it produces no output.
 
 Test signals
 ------------
@@ -179,8 +187,8 @@ rules keep the expected outputs independent of the RTL's latencies:
   default.
 - A failed search is followed by 6,000 cycles without a sample of that
   channel after its sample ``S + 2175``. The generator also runs the model
-  with the next search starting 1 and 40 samples later and checks that the
-  outputs do not change.
+  with the next search block starting at ``S + 2176`` and ``S + 2215``
+  instead of ``S + 3072``, and checks that the outputs do not change.
 - A single channel is fed no faster than one sample every 3 cycles, so that
   its search finishes before sample ``S + 3072``, and the filter, which needs
   2 cycles per sample, keeps up.
@@ -188,8 +196,10 @@ rules keep the expected outputs independent of the RTL's latencies:
 The generator estimates the RTL's timing to check the cases and to count
 their cycles. It assumes a correlation job of 96 cycles with tracking jobs
 first, a solve of 2,000 cycles, 4,156 cycles per equalized block, and that a
-page is freed every 512 cycles of equalization. The estimate is not part of
-the model, and it reports the fewest free pages, the margin of every search
+page is freed every 512 cycles of equalization. It leaves out the tracked
+blocks that a flush discards, and counts a search that a flush discards as a
+whole search, which overstates its pages and passes. The estimate is not part
+of the model, and it reports the fewest free pages, the margin of every search
 against sample ``S + 3072`` and, for ``r4_slot``, the solve's end against the
 previous block's write-back.
 

@@ -40,7 +40,11 @@ Clocks, resets and sampling
 and 8,000 ps have no common factor, the phase of ``reg_clk`` against ``clk``
 repeats only every 943 ``reg_clk`` cycles, so successive register accesses
 meet the core clock at different phases. Both resets are asserted from time 0
-for 10 core cycles and released between clock edges.
+until three ``reg_clk`` edges and then 10 core cycles have passed, and are
+released between clock edges. Every later ``rst_n`` pulse lasts at least 10
+core cycles and every ``reg_rst_n`` pulse three ``reg_clk`` cycles (24 ns),
+more than the two cycles of its clock that the interface specification asks
+for.
 
 The bench changes every input at a falling edge of its clock and samples every
 output at a falling edge. The design samples its inputs and launches its
@@ -61,14 +65,14 @@ its count line says. It then works as follows:
    in ``regs.memh`` carries the value that it must return, compared through
    the register's field mask.
 3. At a core reset event it pulses ``rst_n`` for 10 core cycles. It offers a
-   sample with ``in_valid`` high in every cycle of the reset and in the two
-   synchronizer cycles after it, and the core must ignore all of them. It
+   sample with ``in_valid`` high in every cycle from the fall of ``rst_n`` to
+   two cycles after its rise, and the core must discard all of them. It
    drives the next real sample in the first core cycle out of reset, whatever
    the case's gap.
 4. At a register port reset event it waits until no access is under way,
-   pulses ``reg_rst_n`` for 10 core cycles, and reads ``ID`` in the first
-   ``reg_clk`` cycle after the port leaves reset. The samples go on, and the
-   outputs must not change.
+   pulses ``reg_rst_n`` for three ``reg_clk`` cycles, and reads ``ID`` in the
+   first ``reg_clk`` cycle after the port leaves reset. The samples go on, and
+   the outputs must not change.
 5. It compares each channel's outputs in order with ``exp<c>.memh``. After a
    core reset, what arrived before it is compared as a prefix, and the outputs
    after it must match ``exp<c>_after.memh`` in full.
@@ -110,8 +114,10 @@ Checks in every run
      - Rule
    * - Core reset
      - ``out_valid`` is low after every rising edge at which the core domain
-       is in reset, which includes the two synchronizer edges after ``rst_n``
-       rises
+       is in reset. The bench follows the synchronizer of the interface
+       specification: the domain is in reset from the second edge after the
+       first edge that samples ``rst_n`` low, to the first edge after the
+       first edge that samples it high
    * - Block structure
      - A block is 1,024 bits of one channel, its first bit has
        ``out_block_start``, and no other channel's bit falls inside it
@@ -127,7 +133,7 @@ Checks in every run
        while ``reg_ack`` is high after a read
    * - Register port reset
      - ``reg_ack`` is low after every rising edge at which the register port
-       domain is in reset
+       domain is in reset, counted by ``reg_clk`` edges in the same way
    * - Unknown values
      - After the first reset, ``out_valid``, ``out_block_start``, ``out_chan``
        and ``reg_ack`` are never X or Z, and neither are ``out_i`` and
@@ -195,8 +201,8 @@ Runs
      - Block structure, ``LOST`` and ``ABANDONED`` above 0, low mark 0
      - 
    * - ``regs``
-     - The register port and both resets, idle or with a single channel of
-       zero samples
+     - The register port and both resets, idle or with light traffic: zero
+       samples on up to three channels and a pilot stream on one
      - See the next section
      - R6
 
@@ -209,7 +215,7 @@ The ``regs`` run takes these steps in order:
 2. It writes four patterns to every setting, reads them back through the
    field masks, and checks that the bound bits of ``CMA`` read 0 and that
    ``ID`` and ``STATUS`` ignore writes. It then writes the defaults back.
-3. It writes all ones to each of the 241 unmapped addresses and reads 0 from
+3. It writes all ones to each of the 240 unmapped addresses and reads 0 from
    each, and then finds every mapped register unchanged.
 4. It writes each clear-on-write counter and ``POOL`` in idle and reads them
    back.
@@ -219,14 +225,16 @@ The ``regs`` run takes these steps in order:
    the search block holds, so its acknowledge must not come before the 2,175
    samples of the search block have been driven. Both values must then read
    back.
-6. It fills five search blocks, each after a core reset, and writes ``POOL``
+6. It stops a channel in the middle of a block while a settings write needs
+   that block's bank, as described below.
+7. It fills five search blocks, each after a core reset, and writes ``POOL``
    near eight page boundaries of each, 40 writes in all. The samples across a
    boundary are delayed by one more cycle at each write, which sweeps the page
    allocation across the write. While a block fills, pages are only taken, so
    after each write the low mark must equal the free count. A design that let
    the write land after a page taken in the same cycle would leave the low
    mark one above the free count.
-7. It sweeps a 10-cycle ``rst_n`` pulse across a read and then across a write
+8. It sweeps a 10-cycle ``rst_n`` pulse across a read and then across a write
    of ``MODULUS``, from 12 ns before the request to 52 ns after it, in
    100 ps steps. Every access must be acknowledged exactly once, and
    ``reg_ack`` must stay high until ``reg_req`` falls. A read returns the value
@@ -234,19 +242,99 @@ The ``regs`` run takes these steps in order:
    reset if it was acknowledged before the reset began, and the default if the
    reset ended before the request rose. A write reads back as written or as the
    default, with the same two strict cases reversed.
-8. It sweeps a 10-cycle ``reg_rst_n`` pulse across a read and across a write
-   in the same way. A request that is still high when the port leaves reset
-   must not be acknowledged. The bench then lowers it and repeats the access,
-   as the interface asks. A request raised after the port has left reset must
-   complete. The core keeps its settings throughout.
 9. It raises a write and then a read during a 64-cycle core reset. Neither
    may be acknowledged before the reset ends. The write must take effect, and
    the read must return the default, because both are performed after the
    reset.
-10. It raises a read in the first ``reg_clk`` cycle after a register port
-    reset, which must complete, and a write one cycle earlier, which must be
-    ignored until it is lowered and repeated.
-11. After a last core reset it reads every register at its default again.
+10. It raises a read at the falling edge after the register port has left
+    reset, which must complete. It then releases ``reg_rst_n`` between two
+    ``reg_clk`` edges and raises a request at the next falling edge, so that
+    the first edge that samples ``reg_rst_n`` high also samples ``reg_req``
+    high, while the synchronizer still holds the port in reset. It does this
+    for a write, for a write one edge later, and for a read, and holds each
+    request until ``reg_ack`` rises. Each must be acknowledged within 24
+    ``reg_clk`` cycles, the writes must read back as written and the read must
+    return the value before the reset.
+11. It sweeps a three-cycle ``reg_rst_n`` pulse across a read and across a
+    write in the same way as in step 8. The bench holds every request until
+    ``reg_ack`` rises, so every access must be acknowledged exactly once,
+    whether before the reset or after the port has left it. A read must return
+    the value of ``MODULUS``, and a write must read back as written. The core
+    keeps its settings throughout.
+12. It flushes channel 1 during its search, alone and while the first
+    blocks of all four channels wait for the filter, as described below.
+13. After a last core reset it reads every register at its default again.
+
+Stopped channel
+^^^^^^^^^^^^^^^
+
+Step 6 checks that a channel that stops in the middle of a block does not
+hold the register port, and that ``FLUSH`` frees it.
+
+1. After a core reset, channel 2 receives a pilot stream at one sample every
+   3 cycles: the pilot of the Japura-EQ specification at amplitude 40 from
+   sample 1,032 every 2,048 samples, and random QPSK data at amplitude 20
+   between the pilots. Its blocks therefore start at samples
+   1,024 + 2,048 k. Once its first block has started to leave, the channel
+   stops at the next multiple of 2,048 samples, halfway through a block.
+2. A step-size write to ``CMA`` must be acknowledged within 24 ``reg_clk``
+   cycles, because no block uses the other bank.
+3. Channels 0, 1 and 3 then receive zero samples in turn, one every 5 cycles,
+   and cut search blocks with the new bank. After 300 of these samples a
+   loop-gain write to ``CARRIER`` needs the bank of the stopped block. It must
+   be acknowledged no earlier than 131,072 core cycles after the request rose
+   and at most 24 ``reg_clk`` cycles later, that is between 15,451 and
+   15,475 ``reg_clk`` cycles at 0.943 ns. ``STATUS`` must then show
+   ``rejected`` and channel 2 tracking, and ``CARRIER`` must keep its value.
+4. The bench clears ``rejected``, flushes channel 2 through ``FLUSH``, and
+   reads ``STATUS`` with ``rejected`` clear and channel 2 searching. The
+   repeated write must be acknowledged within 24 ``reg_clk`` cycles and read
+   back, and ``STATUS`` must read 0xF0.
+5. It flushes the other three channels, whose search blocks are unfinished,
+   and 1,000 cycles later ``POOL`` must show all 40 pages free.
+6. Channel 2 resumes its stream and must deliver a complete block within
+   16,384 samples.
+
+If an acknowledge does not come in time, the bench reports it, lowers the
+request, resets both domains and goes on with step 7.
+
+Flushed search
+^^^^^^^^^^^^^^
+
+Step 12 checks that a flush during a search gives back the search block's
+pages, also while the pool is full, and that the channel searches again from
+the flush.
+
+1. After a core reset, channel 1 receives the pilot stream of step 6 at one
+   sample per cycle. After 1,200 samples, while its search block is being
+   stored, ``POOL`` must show 35 pages free and ``STATUS`` must read 0xF0.
+   The bench flushes the channel, ``STATUS`` must still read 0xF0, and
+   1,000 cycles later ``POOL`` must show all 40 pages free.
+2. The channel's next 2,304 samples fill the nine pages of its new search
+   block, and the bench repeats the reads and the flush, with 31 pages free
+   before the flush. At this rate a pass becomes ready every 32 cycles and
+   takes about 100, so the search still runs. Its block holds a pilot, so
+   ``STATUS`` would show the channel tracking had the search ended.
+3. After another core reset, each channel in turn sends the 2,304 samples of
+   its search block at one sample every 3 cycles, and then the four channels
+   send the rest of their first blocks round robin at one sample per cycle.
+   The four first blocks start at sample 3,072 and end in consecutive
+   cycles, the pool's worst case, and ``STATUS`` must read 0x0F.
+4. The bench flushes channel 1 between two blocks. Channels 0, 2 and 3 each
+   send the first sample of their next block, and channel 1 then sends 300
+   samples of a new search block, while the first blocks still wait for the
+   filter. Seven blocks are in flight when that search block is cut.
+   ``STATUS`` must read 0x2D. The bench flushes channel 1 in its
+   search and the other channels in their open blocks, and ``STATUS`` must
+   read 0xF0.
+5. Channel 1 alone resumes at one sample every 3 cycles while the filter
+   drains. It must search again from the flush after its sample 5,420, so
+   its next block starts at sample 9,216, the first block start at least
+   3,072 samples after the flush. That block must leave complete, with the
+   timing check of the case runs. ``STATUS`` must then read 0xD2,
+   ``BLOCKS`` must read 5 (the four first blocks and this one) and
+   ``ABANDONED`` 0. After a last flush of channel 1, ``POOL`` must show all
+   40 pages free.
 
 Figures
 -------
@@ -286,14 +374,234 @@ cycles per second, so it runs outside CI. Run it
 with ``--skip-reset`` to leave out the initial resets, which must make it
 fail. It then fails within seconds, on ``out_chan``.
 
+Scan shift simulation
+---------------------
+
+``scripts/sim_scan_shift.sh`` shifts a pattern through every scan chain of a
+placed or routed database. It writes the database's netlist with OpenROAD,
+builds the cell models from the kit's TT Liberty files with Yosys
+(``read_liberty`` without ``-lib``), and simulates the netlist with Verilator.
+Yosys cannot read the state table of the integrated clock gate, so
+``tb/asap7_clock_gate_model.sv`` stands in for it. The SRAM macros use the
+models in ``models/``.
+
+.. code-block:: sh
+
+   scripts/sim_scan_shift.sh [--break-link CHAIN] [DATABASE]
+
+``DATABASE`` defaults to ``build/p12c/results/asap7/japura_eq/base/3_place.odb``.
+The script first traces each chain in the netlist from ``scan_in[c]``
+through buffers, inverters, the SI and QN pins of the scan flops and the
+lockup latch to ``scan_out[c]``. The kit's scan flop has only QN, so a chain
+with an odd number of flops inverts. The trace fails on any of these:
+
+- a fork, a loop, or a chain that does not end at its own ``scan_out``
+- a scan flop in no chain, or a plain flop that is not a synchronizer flop
+- a synchronizer first stage in a chain
+- an SE pin that is not driven from ``scan_en``
+- a change of clock without a lockup latch, or a lockup latch on a different
+  clock from the flop before it
+- chain lengths more than 10% apart
+
+The testbench ``scripts/scan_shift/scan_shift_tb.sv`` holds ``scan_en``,
+``rst_n`` and ``reg_rst_n`` high and every other input low, and runs ``clk``
+and ``reg_clk`` in phase at 10 ns, as the shift mode's constraints describe.
+Every flop starts at a random value. The bench shifts a pseudo-random pattern
+into all eight chains for twice the longest chain plus 64 cycles. For each
+chain it compares every bit of ``scan_out[c]`` from the traced length on with
+the pattern delayed by that length, inverted if the chain inverts, and it
+searches for the shortest delay at which the chain shows the pattern, which
+must equal the traced length. The run passes when the trace passes and all
+eight chains print ``PASS``. The last line is ``sim_scan_shift: PASS`` or
+``sim_scan_shift: FAIL``, and a failure exits with a non-zero status. The
+files go to ``build/scan_shift`` (or ``$SCAN_OUT``).
+
+On the placed database of run ``p12c`` (commit ``4c3573d``) the trace and the
+simulation agree on every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clocks
+     - Inverts
+     - Result
+   * - 0 to 3
+     - 1,338 each
+     - ``clk``
+     - No
+     - Pass
+   * - 4
+     - 1,337
+     - ``clk``
+     - Yes
+     - Pass
+   * - 5 and 6
+     - 1,338 each
+     - ``clk``
+     - No
+     - Pass
+   * - 7
+     - 1,338
+     - 1,261 on ``clk``, the lockup latch, 77 on ``reg_clk``
+     - No
+     - Pass
+
+The chains hold all 10,703 scan flops and are 0.1% apart in length, within
+the 10% balance. Outside them are the first stages of the request and
+acknowledge synchronizers and the four flops of the two reset synchronizers.
+The only clock crossing is the one in chain 7, and it has its lockup latch.
+The latch takes its clock from the last ``clk`` flop, which is behind the
+clock gate ``u_filter.gen_phase_gate[3].u_gate``. The gate is open while
+``scan_en`` is high, so the latch is transparent in every low phase of
+``clk`` during shift. Note also that ``scan_out[7]`` is launched by a
+``reg_clk`` flop, while the shift constraints give every ``scan_out`` its
+output delay from ``clk``.
+
+The run took 5 minutes 4 seconds on a shared machine, with Verilator on two
+threads. Of that, Verilator's build took 288 s, with the C++ compiled without
+optimization, which more than halves the build. The shift itself takes about
+1 s. The script runs outside CI.
+
+``--break-link 3`` ties low the SI pin of the middle flop of chain 3 in a copy
+of the netlist and simulates the copy against the trace of the original. The
+run then fails on chain 3 alone, with 628 of 1,402 bits wrong and the pattern
+at no delay, and exits with status 1.
+
+The simulation has no delays, so it says nothing of shift timing, which the
+shift mode's setup and hold checks cover. It does not simulate a capture
+cycle, and Verilator has no unknown values.
+
+Directed cases
+--------------
+
+``scripts/run_directed.sh`` builds the testbench with Verilator into
+``build/directed`` and runs cases that take too long for the sign-off bench,
+each as a case run with ``+test=NAME``. With no argument it runs
+``search_together``. It prints the bench's progress lines, and it exits with a
+non-zero status unless every run ends with ``BENCH PASS`` and prints no
+``BENCH ERROR``. It is not part of CI.
+
+``search_together`` covers four channels that search at the same time. The
+``workload`` run already starts four channels at 40 Mb/s together, with their
+search blocks ending within 10 cycles of each other and their first blocks at
+sample 3,072. ``search_together`` tightens this and adds a common fade:
+
+- Each channel sends one sample every 13.25 cycles on average, one sample of
+  each channel in four consecutive cycles, so the four search blocks end in
+  four consecutive cycles.
+- The first path of every channel is at sample 1,032, so the first tracked
+  block starts at sample 3,072, the earliest that the search rule allows.
+- Pilots 2 to 4 are sent as zeros. Every channel misses three pilots and
+  searches again from sample 11,264, while the filter still equalizes the
+  four missed blocks.
+- Channel 3 also misses the pilot of that search block, so its search fails
+  and it searches again from sample 14,336 (``S + 3072``), with three
+  tracking correlations of the other channels inside its search.
+
+The run compares every channel's outputs with the model from its first block,
+checks the first block timing, ``BLOCKS`` and ``MISSED``, and reads
+``STATUS`` 1,000 samples into the first two searches (0xF0) and 8 samples
+before sample ``S + 3072`` of every search, by which every search that
+succeeds must have ended: 0x0F after the first search, 0x87 while channel 3
+waits for its next search block, and 0x0F after that search. It takes
+289,000 core cycles, about 3 s.
+
+Reset structure check
+---------------------
+
+A reset pin that reaches a flop's asynchronous clear or set is not timed, so
+a reset that asserts close to a clock edge can reach some flops of a register
+before that edge and others after it. ``scripts/check_reset_sync.py``
+elaborates the RTL with Yosys (``read_slang`` of ``rtl/*.sv``,
+``hierarchy -top japura_eq``, ``proc``), with the kit's sequential cells and
+the two SRAM macros read as black boxes. It lists every flop and latch with an
+asynchronous set, clear or load (``$adff``, ``$adffe``, ``$aldff``,
+``$aldffe``, ``$dffsr``, ``$dffsre``, ``$adlatch``, ``$dlatchsr``, ``$sr``,
+and kit cells with a clear or preset pin), with the signal on that pin, and
+fails if there is one. It also fails if Yosys fails, finds a flop type that
+the script does not know, or finds no flop at all. It writes the elaborated
+netlist into ``build/check_reset_sync``.
+
+.. code-block:: sh
+
+   python3 scripts/check_reset_sync.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - Commit ``fe77d4f``, whose reset synchronizers assert from the pin
+     - Fails on four ``$aldff`` cells, the two flops of each synchronizer,
+       loaded from ``rst_n`` and ``reg_rst_n``
+   * - Both synchronizers sampling the pin through two plain flops
+     - Passes, with 675 flop and latch cells and none asynchronous
+
+Checks for the second design review
+-----------------------------------
+
+A second review of the design found four faults. Each has a check, which was
+first run on commit ``fe77d4f``, before the design was changed for them. The
+figures come from ``signoff run signoff/japura_eq.toml --only bench``,
+``scripts/run_directed.sh`` and ``scripts/check_reset_sync.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 26 22
+
+   * - Finding
+     - Check
+     - On ``fe77d4f``
+     - With the fixes
+   * - A channel that stops in the middle of a block holds a settings write,
+       and with it the register port, until a reset
+     - ``regs``, step 6 (stopped channel)
+     - Fails: the loop-gain write is not acknowledged within 15,475
+       ``reg_clk`` cycles
+     - Passes: rejected after 15,454 ``reg_clk`` cycles, performed after
+       the flush, and channel 2 completes a block 6,494 samples after it
+   * - Four channels that search together miss their first block
+     - ``search_together`` (directed) and ``workload``
+     - Both pass, so the fault does not occur in this RTL, where a pass takes
+       about 100 cycles (Japura-EQ specification, Frame search)
+     - Both pass
+   * - A request raised while the register port's synchronizer still holds
+       it in reset is never performed
+     - ``regs``, steps 10 and 11
+     - Fails: a write raised in the first ``reg_clk`` cycle after
+       ``reg_rst_n`` rises is never acknowledged and ``MODULUS`` keeps its
+       old value. In the sweep, a read held across the reset is never
+       acknowledged
+     - Passes: acknowledged after 5 or 6 ``reg_clk`` cycles and performed.
+       In the sweep, 240 accesses are acknowledged before the reset and 400
+       after it
+   * - An asynchronous reset assertion reaches synchronously reset flops
+       untimed
+     - ``scripts/check_reset_sync.py``
+     - Fails on four ``$aldff`` cells
+     - Passes
+
+With the reset synchronizers of ``fe77d4f``, ``r7_core_reset`` and
+``r11_lock`` also fail, on ``out_chan`` dropping to 0 in the first edge of a
+core reset. The interface specification now has the core run normally at the
+first two edges that sample ``rst_n`` low.
+
 Run time
 --------
 
-With Verilator 5.046 the twelve runs take about 25 s of processor time
-together, on a machine shared with other jobs. The ``regs`` run takes about
-5.5 s of it, mostly in the reset sweeps, and the ``r11_lock`` run with its
-second case about 3.3 s. The time moves with the RTL and with the load, so
-measure it again after large changes, against the 40 s that sign-off aims at.
+With Verilator 5.046 the twelve runs take 36.6 to 38.8 s together
+(sign-off's ``rtl_simulation_s``), measured twice with
+``signoff run signoff/japura_eq.toml --only bench -j 2`` on a machine with
+five to twelve of its 15 cores busy with other jobs. The ``regs`` run
+simulates 717 us and takes 9.5 to 9.8 s of it, mostly in the reset sweeps and
+in the 124 us wait of the rejected write. Step 12 takes 65 us of that, most
+of it in the four searches and the first blocks. The ``r11_lock`` run with
+its second case takes 4.5 to 5.0 s. The same runs took 30.6 s before the
+stopped-channel step was added, with less load. The time moves with the RTL
+and with the load, so measure it again after large changes, against the 40 s
+that sign-off aims at.
 
 What the bench cannot check
 ---------------------------
@@ -305,8 +613,13 @@ Some rules cannot be checked exactly from the ports:
   the event one cycle per write instead and checks the outcome of each.
 - A write performed twice leaves the same value as one performed once. The
   reset sweeps check the acknowledge and the value read back.
-- The interface does not say when a failed search gives its pages back. The
-  ``POOL`` sweep therefore starts every search block after a core reset.
+- The ``POOL`` sweep starts every search block after a core reset, so that
+  no page of an earlier search block comes back during the sweep.
+- The bench cannot see when a search ends. ``search_together`` reads
+  ``STATUS`` 8 samples before each search's deadline instead, and a late
+  search also moves the first block, which the bit-exact comparison finds.
+- A rejected settings write is checked against its 131,072-cycle wait within
+  the handshake's 24 ``reg_clk`` cycles, not to the core cycle.
 - Register bits outside the named fields are not checked, except the bound
   bits of ``CMA``.
 - That the solver and the filter never interleave on one tap slot is checked

@@ -5,8 +5,9 @@ import math
 import os
 import sys
 
-from japura_model import (BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS, SEARCH_STORED, SETTING_NAMES, NUM_TAPS, SLOT_TAPS,
-                          TRACK_WINDOW, Channel, Settings, first_block_start, settings_at)
+from japura_model import (BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS, FIRST_BLOCK_DISTANCE, PATH_LEAD, SEARCH_STORED,
+                          SETTING_NAMES, NUM_TAPS, SLOT_TAPS, TRACK_WINDOW, Channel, Settings, first_block_start,
+                          settings_at)
 from channel import TestSignal, measure_block
 
 CYCLES_40MBPS = 13.25
@@ -142,7 +143,7 @@ def estimate_timing(stream, segments):
                         break
                     search["passes"].append(ready)
                 searches.append(search)
-            else:
+            elif entry["kind"] in ("block", "partial"):
                 start = entry["start"]
                 ready = arrival(start + TRACK_WINDOW)
                 last = arrival(start + BLOCK_SAMPLES - 1)
@@ -593,6 +594,63 @@ def build_overload(options):
     return case
 
 
+
+def index_with_samples(stream, count, channels=None):
+    """Return the first global sample index at which each of the channels has received count samples."""
+    return max(stream.prefix[channel].index(count) for channel in (channels or stream.prefix))
+
+
+def build_search_together(options):
+    case = Case("search_together", "Four channels at 40 Mb/s whose search blocks end in four consecutive cycles,"
+                " after the core reset and again after a common fade")
+
+    # Put the first path where the first tracked block starts as early as the search rule allows
+    first_pilot = (FIRST_BLOCK_DISTANCE + PATH_LEAD) % BLOCK_SAMPLES
+    first_block = first_block_start(0, first_pilot)
+    first_pilot_index = (first_block + PATH_LEAD - first_pilot) // BLOCK_SAMPLES
+
+    # Blank the pilots of the blocks after the first, so that every channel returns to the search together.
+    # Channel 3 also misses the pilot of that search block, so its search fails and restarts at S + 3072.
+    misses = max(CASE_SETTINGS.miss_limit, 1)
+    faded = tuple(first_pilot_index + k for k in range(1, misses + 1))
+    research = first_block + (misses + 1) * BLOCK_SAMPLES
+    restart = research + FIRST_BLOCK_DISTANCE
+    pilot_at = {c: first_pilot + (first_pilot_index + misses + 1) * BLOCK_SAMPLES for c in range(3)}
+    pilot_at[3] = first_pilot + BLOCK_SAMPLES * -(-(restart - first_pilot) // BLOCK_SAMPLES)
+    blank = {c: faded for c in range(3)}
+    blank[3] = faded + (first_pilot_index + misses + 1,)
+    second_start = {c: research for c in range(3)}
+    second_start[3] = restart
+    blocks = options.blocks.get("search_together", 2)
+    second_block = {c: first_block_start(second_start[c], pilot_at[c] - second_start[c]) for c in range(4)}
+    lengths = {c: second_block[c] + blocks * BLOCK_SAMPLES + 40 for c in range(4)}
+    signals = {c: TestSignal(lengths[c], 1400 + c, first_pilot=first_pilot, paths=MILD_PATHS[c],
+                             offset_hz=CARRIER_OFFSETS_HZ[c], noise=NOISE, blank_pilots=blank[c]) for c in range(4)}
+
+    # Send one sample of each channel in four consecutive cycles, every 13.25 cycles on average
+    case.stream = Stream(signals, {c: paced(float(c), [(lengths[c], CYCLES_40MBPS)]) for c in range(4)})
+    case.configure(CASE_SETTINGS)
+    case.expected_first = {c: first_block for c in range(4)}
+
+    # Read STATUS while the channels search, and 8 samples before each search's deadline at S + 3072
+    stream = case.stream
+    case.reads.append((index_with_samples(stream, 1000), 0x10, 0x000000F0))
+    case.reads.append((index_with_samples(stream, FIRST_BLOCK_DISTANCE - 8), 0x10, 0x0000000F))
+    case.reads.append((index_with_samples(stream, research + 1000), 0x10, 0x000000F0))
+    case.reads.append((index_with_samples(stream, restart - 8), 0x10, 0x00000087))
+    case.reads.append((index_with_samples(stream, restart + FIRST_BLOCK_DISTANCE - 8, [3]), 0x10, 0x0000000F))
+    case.notes.append("The first path of every channel is at sample %d, so the first tracked block starts at sample"
+                      " %d, the earliest that the search rule allows. Pilots %s are sent as zeros, so every channel"
+                      " misses %d pilots and searches again from sample %d. Channels 0 to 2 start their next block at"
+                      " sample %d. Pilot %d of channel 3 is also sent as zeros, so its search fails, and it searches"
+                      " again from sample %d, with its next block at sample %d."
+                      % (first_pilot, first_block, ", ".join(str(k) for k in faded), misses, research,
+                         second_block[0], blank[3][-1], restart, second_block[3]))
+    case.notes.append("STATUS is read 1,000 samples into the first two searches and 8 samples before sample S + %d"
+                      " of each search." % FIRST_BLOCK_DISTANCE)
+    return case
+
+
 # Case runs
 
 def quality_rows(signal, log, outputs, schedule):
@@ -963,6 +1021,7 @@ def main():
         ("r11_lock", build_r11_lock),
         ("r11_lock_ch3", build_r11_lock_ch3),
         ("overload", build_overload),
+        ("search_together", build_search_together),
     ]
     wanted = set(filter(None, options.cases.split(",")))
     total = 0

@@ -3,10 +3,14 @@ include = "signoff/japura_eq.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; a trial run elsewhere is judged with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/japura_eq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/japura_eq/base/6_final.odb"
-gds = "build/flow/results/asap7/japura_eq/base/6_final.gds"
+synth = "$work/results/asap7/japura_eq/base/1_2_yosys.v"
+odb = "$work/results/asap7/japura_eq/base/6_final.odb"
+gds = "$work/results/asap7/japura_eq/base/6_final.gds"
 
 # Modes
 [[mode]]

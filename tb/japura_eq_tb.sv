@@ -17,6 +17,7 @@ module japura_eq_tb;
   localparam real REG_PERIOD_NS = 8.0;
   localparam real REG_PHASE_NS = 3.217;
   localparam int RESET_CYCLES = 10;
+  localparam int REGISTER_RESET_CYCLES = 3;
   localparam int LONG_RESET_CYCLES = 64;
 
   // Waiting limits
@@ -29,8 +30,34 @@ module japura_eq_tb;
   localparam int DRAIN_CYCLES = 8192;
   localparam int QUIET_LIMIT = 20000;
 
+  // Stopped channel in the register run. A settings write still held after HELD_WRITE_CYCLES core cycles
+  // is acknowledged without effect and sets STATUS_REJECTED.
+  localparam int HELD_WRITE_CYCLES = 131072;
+  localparam int STATUS_REJECTED = 8;
+  localparam int STOPPED_CHANNEL = 2;
+  localparam int ACQUIRE_LIMIT = 16384;
+  localparam int STOPPED_SETTLE_CYCLES = 6000;
+  localparam int TRAFFIC_LEAD_SAMPLES = 300;
+  localparam int FLUSH_SETTLE_CYCLES = 1000;
+
+  // Flushed searches in the register run
+  localparam int FLUSHED_CHANNEL = 1;
+  localparam int FLUSH_EARLY_SAMPLES = 1200;
+  localparam int LOADED_SEARCH_SAMPLES = 300;
+  localparam int SEARCH_PAGES = 9;
+  localparam int FIRST_BLOCK_DISTANCE = 3072;
+
+  // Pilot stream of the register run, with the first path at sample 1032
+  localparam int PILOT_FIRST = 1032;
+  localparam int PILOT_SAMPLES = 128;
+  localparam int PILOT_AMPLITUDE = 40;
+  localparam int DATA_AMPLITUDE = 20;
+  localparam logic [127:0] PILOT_I = 128'hdf820c92d3b0b881a36a0cc9fdf4d8ad;
+  localparam logic [127:0] PILOT_Q = 128'ha8ff88d4361a13ffb8da30cf86428b42;
+
   // Block structure
   localparam int BLOCK_BITS = 1024;
+  localparam int BLOCK_SAMPLES = 2048;
   localparam int PAGE_SAMPLES = 256;
   localparam int SEARCH_STORED_SAMPLES = 2175;
   localparam int NUM_PAGES = 40;
@@ -50,6 +77,7 @@ module japura_eq_tb;
   localparam logic [7:0] ADDR_MODULUS = 8'h05;
   localparam logic [7:0] ADDR_CARRIER = 8'h06;
   localparam logic [7:0] ADDR_TRACK = 8'h07;
+  localparam logic [7:0] ADDR_FLUSH = 8'h08;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam logic [7:0] ADDR_LOST = 8'h11;
   localparam logic [7:0] ADDR_SOLVER_MAX = 8'h12;
@@ -180,9 +208,11 @@ module japura_eq_tb;
   int longest_solve = 0;
 
   // Reset tracking
-  int core_release_edges = 0;
+  bit core_sync_first = 1'b0;
+  bit core_sync_second = 1'b0;
   bit core_in_reset = 1'b0;
-  int register_release_edges = 0;
+  bit register_sync_first = 1'b0;
+  bit register_sync_second = 1'b0;
   bit register_in_reset = 1'b0;
   real core_reset_fall_ns;
   real core_reset_rise_ns;
@@ -201,6 +231,10 @@ module japura_eq_tb;
   real request_ns;
   real ack_ns;
   int ack_wait;
+
+  // Register run traffic
+  logic [15:0] data_lfsr [0:3] = '{16'hACE1, 16'h1D2B, 16'h5A3C, 16'hB7E9};
+  bit traffic_on = 1'b0;
 
   int error_count = 0;
 
@@ -235,7 +269,7 @@ module japura_eq_tb;
 
   // Register map tables
   function automatic bit is_mapped(input logic [7:0] address);
-    return address <= ADDR_TRACK || (address >= ADDR_STATUS && address <= ADDR_ABANDONED);
+    return address <= ADDR_FLUSH || (address >= ADDR_STATUS && address <= ADDR_ABANDONED);
   endfunction
 
   function automatic logic [31:0] default_value(input logic [7:0] address);
@@ -265,7 +299,7 @@ module japura_eq_tb;
       ADDR_MODULUS: return 32'h00FFFFFF;
       ADDR_CARRIER: return 32'h00001F1F;
       ADDR_TRACK: return 32'h0000000F;
-      ADDR_STATUS: return 32'h000000FF;
+      ADDR_STATUS: return 32'h000001FF;
       ADDR_SOLVER_MAX: return 32'h0000FFFF;
       ADDR_POOL: return 32'h00003F3F;
       default: return 32'hFFFFFFFF;
@@ -307,16 +341,13 @@ module japura_eq_tb;
     $finish;
   endtask
 
-  // Core domain reset, which lasts two edges past the rise of rst_n
+  // Core domain reset. Like the two-flop synchronizer, the domain is in reset from the second edge after the
+  // first edge that samples rst_n low, to the first edge after the first edge that samples it high.
   always @(posedge clk) begin
     cycle = cycle + 1;
-    if (rst_n !== 1'b1) begin
-      core_in_reset = 1'b1;
-      core_release_edges = 0;
-    end else if (core_in_reset) begin
-      core_release_edges = core_release_edges + 1;
-      core_in_reset = core_release_edges <= 2;
-    end
+    core_in_reset = !core_sync_second;
+    core_sync_second = core_sync_first;
+    core_sync_first = rst_n === 1'b1;
   end
 
   // Watchdog
@@ -477,16 +508,12 @@ module japura_eq_tb;
     end
   endtask
 
-  // Register port domain reset, which lasts two edges past the rise of reg_rst_n
+  // Register port domain reset, timed like the core domain's by reg_clk edges
   always @(posedge reg_clk) begin
     request_at_edge = reg_req;
-    if (reg_rst_n !== 1'b1) begin
-      register_in_reset = 1'b1;
-      register_release_edges = 0;
-    end else if (register_in_reset) begin
-      register_release_edges = register_release_edges + 1;
-      register_in_reset = register_release_edges <= 2;
-    end
+    register_in_reset = !register_sync_second;
+    register_sync_second = register_sync_first;
+    register_sync_first = reg_rst_n === 1'b1;
   end
 
   // Register port handshake monitor, sampling between edges
@@ -618,7 +645,7 @@ module japura_eq_tb;
   task automatic pulse_register_reset(input int cycles);
     reg_rst_n = 1'b0;
     register_reset_fall_ns = $realtime;
-    #(cycles * period_ns);
+    #(cycles * REG_PERIOD_NS);
     reg_rst_n = 1'b1;
     register_reset_rise_ns = $realtime;
     @(posedge reg_clk);
@@ -643,6 +670,7 @@ module japura_eq_tb;
   task automatic apply_initial_resets();
     rst_n = skip_reset;
     reg_rst_n = skip_reset;
+    repeat (REGISTER_RESET_CYCLES) @(posedge reg_clk);
     repeat (RESET_CYCLES) @(posedge clk);
     #(0.3 * period_ns);
     rst_n = 1'b1;
@@ -942,7 +970,7 @@ module japura_eq_tb;
     drive_idle(1);
     @(posedge clk);
     #(0.3 * period_ns);
-    pulse_register_reset(RESET_CYCLES);
+    pulse_register_reset(REGISTER_RESET_CYCLES);
 
     // Read ID in the first reg_clk cycle after the port leaves reset
     raise_request(1'b0, ADDR_ID, 32'h0);
@@ -1318,6 +1346,344 @@ module japura_eq_tb;
     expect_register(ADDR_CARRIER, 32'h00000805, "held write");
   endtask
 
+  // Register run: pilot stream with random QPSK data between the pilots
+  task automatic drive_pilot_sample(input logic [1:0] channel, input int spacing);
+    int index;
+    int position;
+    logic [7:0] sample_i;
+    logic [7:0] sample_q;
+
+    index = channel_samples[channel];
+    position = (index + BLOCK_SAMPLES - PILOT_FIRST % BLOCK_SAMPLES) % BLOCK_SAMPLES;
+    if (index >= PILOT_FIRST && position < PILOT_SAMPLES) begin
+      sample_i = PILOT_I[position] ? 8'(-PILOT_AMPLITUDE) : 8'(PILOT_AMPLITUDE);
+      sample_q = PILOT_Q[position] ? 8'(-PILOT_AMPLITUDE) : 8'(PILOT_AMPLITUDE);
+    end else begin
+      repeat (2) begin
+        data_lfsr[channel] = {data_lfsr[channel][14:0],
+                              data_lfsr[channel][15] ^ data_lfsr[channel][13] ^ data_lfsr[channel][12] ^ data_lfsr[channel][10]};
+      end
+      sample_i = data_lfsr[channel][0] ? 8'(-DATA_AMPLITUDE) : 8'(DATA_AMPLITUDE);
+      sample_q = data_lfsr[channel][1] ? 8'(-DATA_AMPLITUDE) : 8'(DATA_AMPLITUDE);
+    end
+    drive_sample(channel, sample_i, sample_q);
+    drive_idle(spacing - 1);
+  endtask
+
+  // Register run: zero samples on channels 0, 1 and 3 in turn until traffic_on falls
+  task automatic drive_other_channels();
+    int turn;
+
+    turn = 0;
+    while (traffic_on) begin
+      drive_sample(2'(turn == STOPPED_CHANNEL ? 3 : turn), 8'h00, 8'h00);
+      drive_idle(4);
+      turn = (turn + 1) % 3;
+    end
+    drive_idle(1);
+  endtask
+
+  // Register run: give up on a hung access. Both resets clear the port and the core, and the handshake
+  // monitor is paused, because the core may still answer the dropped request.
+  task automatic recover_register_port();
+    reg_req = 1'b0;
+    register_judged = 1'b0;
+    drive_idle(1);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (REGISTER_RESET_CYCLES) @(posedge reg_clk);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) await_release();
+    previous_ack = reg_ack;
+    register_judged = 1'b1;
+    register_busy = 1'b0;
+  endtask
+
+  // Register run: a channel that stops in mid-block must not hold the register port
+  task automatic check_stopped_channel();
+    logic [31:0] value;
+    bit acknowledged;
+    int stop_sample;
+    int hold_wait;
+    int shortest_hold;
+    int blocks_before;
+    int resume_sample;
+
+    $display("tb: regs: channel %0d stops in mid-block, and a settings write needs its bank", STOPPED_CHANNEL);
+    reset_core_quietly();
+    clear_case_state();
+
+    // Acquire the channel, then stop it halfway through the block after its first output block.
+    // Its blocks start 8 samples before a pilot, at samples 1024 + 2048 k.
+    while (blocks_started[STOPPED_CHANNEL] == 0 && channel_samples[STOPPED_CHANNEL] < ACQUIRE_LIMIT) begin
+      drive_pilot_sample(2'(STOPPED_CHANNEL), 3);
+    end
+    if (blocks_started[STOPPED_CHANNEL] == 0) begin
+      drive_idle(1);
+      report_error($sformatf("channel %0d gave no block within %0d samples of a pilot stream",
+                             STOPPED_CHANNEL, ACQUIRE_LIMIT));
+      return;
+    end
+    stop_sample = (channel_samples[STOPPED_CHANNEL] / BLOCK_SAMPLES + 1) * BLOCK_SAMPLES;
+    while (channel_samples[STOPPED_CHANNEL] < stop_sample) begin
+      drive_pilot_sample(2'(STOPPED_CHANNEL), 3);
+    end
+    drive_idle(STOPPED_SETTLE_CYCLES);
+    $display("tb: regs: channel %0d gave its first block after %0d samples and stopped after %0d",
+             STOPPED_CHANNEL, first_start_samples[STOPPED_CHANNEL], stop_sample);
+
+    // Write the step size, which goes to the bank that no block uses
+    register_access(1'b1, ADDR_CMA, 32'h00000015, ACK_LIMIT, value, acknowledged);
+    if (!acknowledged) begin
+      report_error($sformatf("a step-size write with the other bank unused was not acknowledged within %0d reg_clk cycles",
+                             ACK_LIMIT));
+      recover_register_port();
+      return;
+    end
+
+    // Let the other channels cut blocks with it, then write a loop gain, which needs the stopped channel's bank.
+    // The write must be answered once its wait runs out, neither earlier nor much later.
+    shortest_hold = int'($ceil(HELD_WRITE_CYCLES * period_ns / REG_PERIOD_NS));
+    traffic_on = 1'b1;
+    fork
+      drive_other_channels();
+      begin
+        while (samples_driven < stop_sample + TRAFFIC_LEAD_SAMPLES) begin
+          @(posedge reg_clk);
+        end
+        register_access(1'b1, ADDR_CARRIER, 32'h0000110A, shortest_hold + ACK_LIMIT, value, acknowledged);
+        hold_wait = ack_wait;
+        traffic_on = 1'b0;
+      end
+    join
+    if (!acknowledged) begin
+      report_error($sformatf("a loop-gain write that needs the bank of stopped channel %0d was not acknowledged within %0d reg_clk cycles",
+                             STOPPED_CHANNEL, shortest_hold + ACK_LIMIT));
+      recover_register_port();
+      return;
+    end
+    $display("tb: regs: the loop-gain write was acknowledged after %0d reg_clk cycles, %0d at the least",
+             hold_wait, shortest_hold);
+    if (hold_wait < shortest_hold) begin
+      report_error($sformatf("a held loop-gain write was answered after %0d reg_clk cycles, before %0d core cycles had passed",
+                             hold_wait, HELD_WRITE_CYCLES));
+    end
+
+    // Check that the write had no effect, and that the port still serves status reads
+    register_read(ADDR_STATUS, value);
+    if (value[STATUS_REJECTED] !== 1'b1 || value[STOPPED_CHANNEL] !== 1'b1) begin
+      report_error($sformatf("STATUS reads %h after a rejected write, with channel %0d stopped in a tracked block",
+                             value, STOPPED_CHANNEL));
+    end
+    expect_register(ADDR_CARRIER, default_value(ADDR_CARRIER), "CARRIER after a rejected write");
+
+    // Clear the flag, flush the stopped channel and repeat the write, which must now be performed at once
+    register_write(ADDR_STATUS, 32'h1 << STATUS_REJECTED);
+    register_write(ADDR_FLUSH, 32'h1 << STOPPED_CHANNEL);
+    register_read(ADDR_STATUS, value);
+    if (value[STATUS_REJECTED] !== 1'b0 || value[STOPPED_CHANNEL] !== 1'b0 || value[4 + STOPPED_CHANNEL] !== 1'b1) begin
+      report_error($sformatf("STATUS reads %h after clearing rejected and flushing channel %0d", value, STOPPED_CHANNEL));
+    end
+    register_access(1'b1, ADDR_CARRIER, 32'h0000110A, ACK_LIMIT, value, acknowledged);
+    if (!acknowledged) begin
+      report_error($sformatf("the loop-gain write repeated after the flush was not acknowledged within %0d reg_clk cycles",
+                             ACK_LIMIT));
+      recover_register_port();
+      return;
+    end
+    expect_register(ADDR_CARRIER, 32'h0000110A, "CARRIER repeated after the flush");
+    expect_register(ADDR_STATUS, 32'h000000F0, "STATUS after the repeated write, with every channel searching");
+
+    // Flush the other channels' search blocks, after which every page must be free again
+    register_write(ADDR_FLUSH, 32'hF & ~(32'h1 << STOPPED_CHANNEL));
+    drive_idle(FLUSH_SETTLE_CYCLES);
+    register_read(ADDR_POOL, value);
+    if (int'(value[5:0]) != NUM_PAGES) begin
+      report_error($sformatf("POOL reads %0d free pages after every channel was flushed, not %0d", value[5:0], NUM_PAGES));
+    end
+
+    // Resume the stopped channel, which must search again and give a complete block
+    blocks_before = blocks_started[STOPPED_CHANNEL];
+    resume_sample = channel_samples[STOPPED_CHANNEL];
+    while (!(blocks_started[STOPPED_CHANNEL] > blocks_before && block_channel == STOPPED_CHANNEL && block_bits == BLOCK_BITS)
+           && channel_samples[STOPPED_CHANNEL] < resume_sample + ACQUIRE_LIMIT) begin
+      drive_pilot_sample(2'(STOPPED_CHANNEL), 3);
+    end
+    drive_idle(1);
+    if (blocks_started[STOPPED_CHANNEL] == blocks_before) begin
+      report_error($sformatf("channel %0d gave no block within %0d samples after its flush", STOPPED_CHANNEL, ACQUIRE_LIMIT));
+    end else if (block_bits != BLOCK_BITS) begin
+      report_error($sformatf("channel %0d's block after its flush did not complete within %0d samples",
+                             STOPPED_CHANNEL, ACQUIRE_LIMIT));
+    end else begin
+      $display("tb: regs: channel %0d resumed and completed a block %0d samples after its flush",
+               STOPPED_CHANNEL, channel_samples[STOPPED_CHANNEL] - resume_sample);
+    end
+  endtask
+
+  // Register run: flush a channel while it searches, after checking that its search block holds its pages
+  // and that its search has not ended
+  task automatic flush_search(input int stored, input string when_text);
+    logic [31:0] value;
+    int pages;
+
+    pages = (stored + PAGE_SAMPLES - 1) / PAGE_SAMPLES;
+    register_read(ADDR_POOL, value);
+    if (int'(value[5:0]) != NUM_PAGES - pages) begin
+      report_error($sformatf("POOL reads %0d free pages before the flush %s, not %0d", value[5:0], when_text,
+                             NUM_PAGES - pages));
+    end
+    expect_register(ADDR_STATUS, 32'h000000F0, $sformatf("STATUS before the flush %s", when_text));
+    register_write(ADDR_FLUSH, 32'h1 << FLUSHED_CHANNEL);
+    expect_register(ADDR_STATUS, 32'h000000F0, $sformatf("STATUS after the flush %s", when_text));
+
+    // With no other block in the pool, the discarded search block gives all its pages back
+    drive_idle(FLUSH_SETTLE_CYCLES);
+    register_read(ADDR_POOL, value);
+    if (int'(value[5:0]) != NUM_PAGES) begin
+      report_error($sformatf("POOL reads %0d free pages %0d cycles after the flush %s, not %0d", value[5:0],
+                             FLUSH_SETTLE_CYCLES, when_text, NUM_PAGES));
+    end
+    $display("tb: regs: channel %0d flushed %s, after %0d of its samples", FLUSHED_CHANNEL, when_text,
+             channel_samples[FLUSHED_CHANNEL]);
+  endtask
+
+  // Register run: a channel flushed in its search must give back its pages at once
+  task automatic check_flush_in_search();
+    int search_start;
+    int stored;
+
+    $display("tb: regs: channel %0d flushed while it searches alone", FLUSHED_CHANNEL);
+    reset_core_quietly();
+    clear_case_state();
+
+    // Flush while the search block is being stored
+    while (channel_samples[FLUSHED_CHANNEL] < FLUSH_EARLY_SAMPLES) begin
+      drive_pilot_sample(2'(FLUSHED_CHANNEL), 1);
+    end
+    drive_idle(1);
+    flush_search(FLUSH_EARLY_SAMPLES, "while its search block is stored");
+
+    // Flush once the search block and its extra page are stored. At one sample per cycle a pass becomes
+    // ready every 32 cycles and takes about 100, so the search still runs. The block holds a pilot, so
+    // STATUS would show the channel tracking had the search ended.
+    search_start = channel_samples[FLUSHED_CHANNEL];
+    stored = SEARCH_PAGES * PAGE_SAMPLES;
+    while (channel_samples[FLUSHED_CHANNEL] < search_start + stored) begin
+      drive_pilot_sample(2'(FLUSHED_CHANNEL), 1);
+    end
+    drive_idle(1);
+    flush_search(stored, "after its search block was stored");
+  endtask
+
+  // First block start for a search from a channel sample index, with the pilot stream's first path
+  function automatic int pilot_block_start(input int search_start);
+    int start;
+
+    start = PILOT_FIRST - 8;
+    while (start < search_start + FIRST_BLOCK_DISTANCE) begin
+      start = start + BLOCK_SAMPLES;
+    end
+    return start;
+  endfunction
+
+  // Register run: flush a channel in its search while the first blocks of all four channels wait for the
+  // filter. The four blocks end in consecutive cycles, the pool's worst case. Channel 1 is flushed between
+  // blocks, and its search block is cut after the other channels' next blocks, with seven blocks in flight.
+  task automatic check_flush_under_load();
+    int channel;
+    int search_start;
+    int first_block;
+    int start_samples;
+    logic [31:0] value;
+
+    $display("tb: regs: channel %0d flushed in its search while four blocks wait for the filter", FLUSHED_CHANNEL);
+    reset_core_quietly();
+    clear_case_state();
+
+    // Search one channel at a time, at one sample every 3 cycles so that the correlator keeps up
+    for (channel = 0; channel < 4; channel++) begin
+      while (channel_samples[channel] < SEARCH_PAGES * PAGE_SAMPLES) begin
+        drive_pilot_sample(2'(channel), 3);
+      end
+    end
+
+    // Send the rest of every channel's first block round robin at one sample per cycle
+    first_block = pilot_block_start(0);
+    while (channel_samples[3] < first_block + BLOCK_SAMPLES) begin
+      for (channel = 0; channel < 4; channel++) begin
+        drive_pilot_sample(2'(channel), 1);
+      end
+    end
+    drive_idle(1);
+    expect_register(ADDR_STATUS, 32'h0000000F, "STATUS with every channel tracking");
+
+    // Return channel 1 to the search between blocks, and cut the other channels' next blocks first
+    register_write(ADDR_FLUSH, 32'h1 << FLUSHED_CHANNEL);
+    for (channel = 0; channel < 4; channel++) begin
+      if (channel != FLUSHED_CHANNEL) begin
+        drive_pilot_sample(2'(channel), 1);
+      end
+    end
+    search_start = channel_samples[FLUSHED_CHANNEL];
+    while (channel_samples[FLUSHED_CHANNEL] < search_start + LOADED_SEARCH_SAMPLES) begin
+      drive_pilot_sample(2'(FLUSHED_CHANNEL), 1);
+    end
+    drive_idle(1);
+    expect_register(ADDR_STATUS, 32'h0000000F ^ (32'h11 << FLUSHED_CHANNEL), "STATUS with channel 1 searching");
+
+    // Flush its search, then the other channels' open blocks
+    register_write(ADDR_FLUSH, 32'h1 << FLUSHED_CHANNEL);
+    register_write(ADDR_FLUSH, 32'hF & ~(32'h1 << FLUSHED_CHANNEL));
+    expect_register(ADDR_STATUS, 32'h000000F0, "STATUS after every channel was flushed");
+    $display("tb: regs: channel %0d flushed after %0d samples of its search block, the other channels in their next blocks",
+             FLUSHED_CHANNEL, LOADED_SEARCH_SAMPLES);
+
+    // Send channel 1 alone at one sample every 3 cycles while the filter drains. It searches again from the
+    // flush and must give its next block at the first block start at least 3,072 samples after it.
+    search_start = channel_samples[FLUSHED_CHANNEL];
+    first_block = pilot_block_start(search_start);
+    start_samples = 0;
+    while (!(blocks_started[FLUSHED_CHANNEL] == 2 && block_channel == FLUSHED_CHANNEL && block_bits == BLOCK_BITS)
+           && channel_samples[FLUSHED_CHANNEL] < search_start + ACQUIRE_LIMIT) begin
+      drive_pilot_sample(2'(FLUSHED_CHANNEL), 3);
+      if (start_samples == 0 && blocks_started[FLUSHED_CHANNEL] == 2) begin
+        start_samples = channel_samples[FLUSHED_CHANNEL];
+      end
+    end
+    drive_idle(1);
+    if (blocks_started[FLUSHED_CHANNEL] != 2 || block_bits != BLOCK_BITS) begin
+      report_error($sformatf("channel %0d gave %0d blocks, not a complete one after its first, within %0d samples after its flush",
+                             FLUSHED_CHANNEL, blocks_started[FLUSHED_CHANNEL], ACQUIRE_LIMIT));
+      return;
+    end
+    if (start_samples < first_block + BLOCK_SAMPLES || start_samples >= first_block + 2 * BLOCK_SAMPLES) begin
+      report_error($sformatf("channel %0d, flushed after %0d samples, started its next block after %0d, outside %0d to %0d for a block at %0d",
+                             FLUSHED_CHANNEL, search_start, start_samples, first_block + BLOCK_SAMPLES,
+                             first_block + 2 * BLOCK_SAMPLES - 1, first_block));
+    end
+    $display("tb: regs: channel %0d searched again from sample %0d, and its block at %0d left after %0d of its samples",
+             FLUSHED_CHANNEL, search_start, first_block, start_samples);
+
+    // Count the four first blocks and channel 1's new block, none of the discarded ones and no abandoned one
+    expect_register(ADDR_STATUS, 32'h000000F0 ^ (32'h11 << FLUSHED_CHANNEL), "STATUS once channel 1 has locked again");
+    expect_register(ADDR_BLOCKS, 32'd5, "BLOCKS after four first blocks, three discarded blocks and one more block");
+    expect_register(ADDR_ABANDONED, 32'd0, "ABANDONED after the flushes");
+
+    // Flush channel 1's open block, after which every page must be free
+    register_write(ADDR_FLUSH, 32'h1 << FLUSHED_CHANNEL);
+    drive_idle(FLUSH_SETTLE_CYCLES);
+    register_read(ADDR_POOL, value);
+    if (int'(value[5:0]) != NUM_PAGES) begin
+      report_error($sformatf("POOL reads %0d free pages after the last flush, not %0d", value[5:0], NUM_PAGES));
+    end
+  endtask
+
   // Register run: low-mark writes swept across page allocations. Each search block starts after a core
   // reset, because the interface does not say when a failed search gives its pages back.
   task automatic check_pool_write_race();
@@ -1481,14 +1847,13 @@ module japura_eq_tb;
     logic [31:0] value;
     bit acknowledged;
     bit acked_before_reset;
-    bit request_after_release;
-    int count_held;
-    int count_done;
+    int count_before;
+    int count_after;
 
     $display("tb: regs: register port reset swept across a %s in %0d steps of %0.1f ns",
              access_name(write), SWEEP_STEPS, SWEEP_STEP_NS);
-    count_held = 0;
-    count_done = 0;
+    count_before = 0;
+    count_after = 0;
     old_value = 32'h000A5A5A;
     register_write(ADDR_MODULUS, old_value);
     for (step = 0; step < SWEEP_STEPS; step++) begin
@@ -1501,7 +1866,7 @@ module japura_eq_tb;
       fork
         begin
           #(1.5 * REG_PERIOD_NS + offset_ns);
-          pulse_register_reset(RESET_CYCLES);
+          pulse_register_reset(REGISTER_RESET_CYCLES);
         end
         begin
           @(posedge reg_clk);
@@ -1513,43 +1878,35 @@ module japura_eq_tb;
       join
       await_release();
 
-      // Classify the outcome
+      // A request still high when the port leaves reset is performed then
       acked_before_reset = acknowledged && ack_ns < register_reset_fall_ns;
-      request_after_release = request_ns > register_release_ns;
-      if (acked_before_reset || request_after_release) begin
-        count_done = count_done + 1;
-        if (!acknowledged) begin
-          report_error($sformatf("register port reset %0.3f ns from the request: a request raised after the reset ended was ignored",
-                                 offset_ns));
-        end else if (!write && value !== old_value) begin
-          report_error($sformatf("register port reset %0.3f ns from a read: it returned %h, not %h", offset_ns, value, old_value));
-        end
+      if (acked_before_reset) begin
+        count_before = count_before + 1;
       end else begin
-        count_held = count_held + 1;
-        if (acknowledged) begin
-          report_error($sformatf("register port reset %0.3f ns from the request: a request held high across the reset was acknowledged (request %0.3f, reset %0.3f to %0.3f, released %0.3f, acknowledged %0.3f)",
-                                 offset_ns, request_ns, register_reset_fall_ns, register_reset_rise_ns,
-                                 register_release_ns, ack_ns));
-        end
+        count_after = count_after + 1;
+      end
+      if (!acknowledged) begin
+        report_error($sformatf("register port reset %0.3f ns from a %s: the request, held high, was not acknowledged within 12 reg_clk cycles after the port left reset (request %0.3f, reset %0.3f to %0.3f, released %0.3f)",
+                               offset_ns, access_name(write), request_ns, register_reset_fall_ns,
+                               register_reset_rise_ns, register_release_ns));
 
-        // Repeat the access as the interface asks
+        // Repeat the access, so that the checks below still apply
         if (write) begin
           register_write(ADDR_MODULUS, written);
         end else begin
           register_read(ADDR_MODULUS, value);
-          if (value !== old_value) begin
-            report_error($sformatf("register port reset %0.3f ns from a read: the repeated read returned %h, not %h",
-                                   offset_ns, value, old_value));
-          end
         end
       end
+      if (!write && value !== old_value) begin
+        report_error($sformatf("register port reset %0.3f ns from a read: it returned %h, not %h", offset_ns, value, old_value));
+      end
 
-      // Check that the core kept the setting
+      // Check that the core kept the setting, or took the written one
       if (write) begin
         expect_register(ADDR_MODULUS, written, $sformatf("register port reset %0.3f ns from a write", offset_ns));
       end
     end
-    $display("tb: regs: accesses completed %0d, held across the reset and repeated %0d", count_done, count_held);
+    $display("tb: regs: accesses acknowledged before the reset %0d, after it %0d", count_before, count_after);
   endtask
 
   // Register run: accesses in the first cycle after each reset
@@ -1599,7 +1956,7 @@ module japura_eq_tb;
     // A request raised at the edge that ends the reset is accepted
     @(posedge reg_clk);
     #(2.0);
-    pulse_register_reset(RESET_CYCLES);
+    pulse_register_reset(REGISTER_RESET_CYCLES);
     raise_request(1'b0, ADDR_ID, 32'h0);
     await_ack(ACK_LIMIT, acknowledged);
     value = reg_rdata;
@@ -1610,22 +1967,47 @@ module japura_eq_tb;
       report_error($sformatf("a read raised in the first reg_clk cycle after a register port reset returned %h", value));
     end
 
-    // A request raised one edge earlier is still high when the reset ends, so it is ignored
+    // A request raised while the synchronizer still holds the port in reset is performed once it leaves reset
+    check_request_in_release(1'b1, 0);
+    check_request_in_release(1'b1, 1);
+    check_request_in_release(1'b0, 0);
+  endtask
+
+  // Register run: release reg_rst_n between edges, then raise a request at the falling edge before the first
+  // reg_clk edge after the release, or one edge later, and hold it as the handshake requires
+  task automatic check_request_in_release(input bit write, input int edges);
+    logic [31:0] written;
+    logic [31:0] value;
+    bit acknowledged;
+    string context_text;
+
+    written = 32'h00066000 + edges;
+    register_write(ADDR_MODULUS, 32'h000A5A5A);
+    context_text = $sformatf("a %s raised %0d reg_clk edges after reg_rst_n rose", access_name(write), edges);
+    $display("tb: regs: %s, before the port left reset", context_text);
     @(posedge reg_clk);
     #(2.0);
     reg_rst_n = 1'b0;
     register_reset_fall_ns = $realtime;
-    #(RESET_CYCLES * period_ns);
+    #(REGISTER_RESET_CYCLES * REG_PERIOD_NS);
     reg_rst_n = 1'b1;
-    @(posedge reg_clk);
-    raise_request(1'b1, ADDR_MODULUS, 32'h00055555);
-    await_ack(2 * ACK_LIMIT, acknowledged);
+    register_reset_rise_ns = $realtime;
+    repeat (edges) @(posedge reg_clk);
+    raise_request(write, ADDR_MODULUS, written);
+    await_ack(ACK_LIMIT, acknowledged);
+    value = reg_rdata;
     drop_request();
-    if (acknowledged) begin
-      report_error("a request raised before a register port reset ended was acknowledged without falling first");
+    if (!acknowledged) begin
+      report_error($sformatf("%s was not acknowledged within %0d reg_clk cycles", context_text, ACK_LIMIT));
+    end else begin
+      $display("tb: regs: %s acknowledged after %0d reg_clk cycles", context_text, ack_wait);
+      if (!write && value !== 32'h000A5A5A) begin
+        report_error($sformatf("%s returned %h, not %h", context_text, value, 32'h000A5A5A));
+      end
     end
-    register_write(ADDR_MODULUS, 32'h00055555);
-    expect_register(ADDR_MODULUS, 32'h00055555, "write repeated after a register port reset");
+    if (write) begin
+      expect_register(ADDR_MODULUS, written, context_text);
+    end
   endtask
 
   task automatic run_registers();
@@ -1635,14 +2017,17 @@ module japura_eq_tb;
     check_address_space();
     check_counter_writes();
     check_held_write();
+    check_stopped_channel();
     check_pool_write_race();
     reset_core_quietly();
     sweep_core_reset(1'b0);
     sweep_core_reset(1'b1);
-    sweep_register_reset(1'b0);
-    sweep_register_reset(1'b1);
     check_access_after_core_reset();
     check_access_after_register_reset();
+    sweep_register_reset(1'b0);
+    sweep_register_reset(1'b1);
+    check_flush_in_search();
+    check_flush_under_load();
     reset_core_quietly();
     check_defaults("default after a core reset");
     print_figures(1'b0);
