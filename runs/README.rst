@@ -109,3 +109,13 @@ router's count, and area the standard-cell area in um2 without macros.
      - not run
      - 
      - "Clock tree with balanced gated branches"
+   * - ``p12f`` routing
+     - ``309e1a4``
+     - global route with repair; detailed route stopped at 60% of its first pass
+     - -11.2 (global route)
+     - -0.037
+     - 15.0 (both corners, margin)
+     - 0
+     - 10,862 open at 60% of the first pass
+     - 
+     - "Trial routing of the p12c placement"
