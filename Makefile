@@ -123,6 +123,10 @@ own-checks: gds
 			> $(WORK_HOME)/clock_$$corner.log || exit 1; \
 		grep "^CLOCK" $(WORK_HOME)/clock_$$corner.log; \
 	done
+	LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SDC=$(RESULTS)/6_final.sdc LOOP_SPEF=$(RESULTS)/6_final.spef \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/report_loops.tcl \
+		> $(WORK_HOME)/loops.log || { grep "^LOOP" $(WORK_HOME)/loops.log; exit 1; }
+	grep "^LOOP" $(WORK_HOME)/loops.log
 	scripts/sim_scan_shift.sh $(RESULTS)/6_final.odb
 	scripts/sim_four_state.sh
 

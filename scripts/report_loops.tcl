@@ -12,7 +12,14 @@ read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
 read_db $::env(LOOP_ODB)
 read_sdc $::env(LOOP_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Read the routed parasitics, with the built tree, or estimate from placement
+if {[info exists ::env(LOOP_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(LOOP_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Report the worst path into a group of registers
 proc worst_into {label from_pattern to_pattern} {

@@ -12,7 +12,14 @@ read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
 read_db $::env(TIMING_ODB)
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Read the routed parasitics, with the built tree, or estimate from placement
+if {[info exists ::env(TIMING_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Summarize setup and hold
 report_worst_slack -max
