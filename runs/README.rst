@@ -119,3 +119,13 @@ router's count, and area the standard-cell area in um2 without macros.
      - 10,862 open at 60% of the first pass
      - 
      - "Trial routing of the p12c placement"
+   * - ``p13``
+     - ``309e1a4`` (RTL freeze ``fd9e2e2``)
+     - GDS and the whole sign-off run
+     - -19.9 (routed, SPEF)
+     - -0.050
+     - met in every mode and corner
+     - 0
+     - 0
+     - 
+     - "First full pass on the frozen RTL"
