@@ -145,6 +145,34 @@ Classes of miss, and the fix each needs:
   7: the stitch must end every chain on a ``clk`` flop, or the constraints
   must time that port from ``reg_clk``.
 
-Hold is met in every mode and corner, and the placement, grid, macro,
-routing, LVS, structure, equivalence, power and IR checks pass. The static
-drop is 2.09% on VDD and 2.31% on VSS, within 3%.
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 1576 of 10876 registers' next states differ from the RTL: u_filter.delay[1][0], ...
+         note: 328 registers of the RTL have no partner: u_carrier.rotate_sum_i[1], ..., u_filter.delay[5][14] and 323 more
+         note: 313 registers of the final netlist have no partner: scan_lockup_latch, u_filter.delay[0][16], ...
+   SIGNOFF FAIL japura_eq (not signed off): 23 passed; failed: rtl, crossings, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=14058 wire_length_um=5.1994e+05 power_mw=107.86 setup_slack_ns=-0.019897
+   hold_slack_ns=0.001679 ...
+
+- RTL against the final netlist: the bits of unpacked arrays (the filter's
+  delay line and context samples, among others) are named by one flat index
+  in the flow's netlist and by word and bit in the RTL, so 328 and 313
+  registers have no partner and the random-cycle comparison diverges from
+  them. The bench passes on the synthesized and the final netlist (gatesim,
+  24 of 24), and the final netlist is proved equal to the synthesized one.
+  Which side must change has not been settled.
+
+Hold is met in every mode and corner (1.7 ps worst), and the placement,
+grid, macro, routing, DRC, LVS, structure, equivalence, gate-level
+simulation, mutants, coverage, power and IR checks pass. Power on the
+workload is 107.9 mW at TT, and the static drop is 2.09% on VDD and 2.31% on
+VSS, within 3%. The run took 39 minutes at 14 jobs, and wrote its main
+figures to ``runs/signoff.csv`` (``--record``).
+
+The project's own checks on the routed database: ``scripts/check_floorplan.py``
+passed all 16 items (56.8% utilization, 7,010 of 104,761 cells SLVT, 6.7%),
+and ``scripts/sim_scan_shift.sh`` traced all eight chains on it. The
+four-state run (``scripts/sim_four_state.sh``, 10 minutes) passed on the
+frozen RTL. ``make signoff`` and ``make views`` have not been run as whole
+targets: the stages of this run were started one by one, and the views
+script has only run on a clock-tree database.

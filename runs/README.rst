@@ -5,6 +5,8 @@ Each row is one run of the flow. Slack is the worst setup slack at SS in ps,
 TNS in ns and hold the worst hold slack at FF in ps (at placement, with ideal
 clocks and placement parasitics). Overflow is global-routing overflow, DRC the
 router's count, and area the standard-cell area in um2 without macros.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
+written by ``signoff run --record``, against which later runs are compared.
 
 .. list-table::
    :header-rows: 1

@@ -29,9 +29,9 @@ runs are recorded in `runs/`.
 | Solver cycles per block | at most 6,000 | 1,291 worst | bench, `workload` |
 | Lost samples at 4 x 40 Mb/s | 0 | 0 | bench, `workload` |
 | Cells | about 50,000, ceiling 100,000 | 89,693 logic cells at synthesis (97,046 with buffers) | `p13` |
-| Starting utilization | 54% | 54.1% placed | `p13` |
+| Starting utilization | 54% | 54.1% placed, 56.8% routed | `p13` |
 | Aspect ratio | about 1.4:1 | 1.40:1 | `p13` |
-| SLVT share | at most 32% of cells | 5.0% placed | `p13`, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 6.7% routed (7,010 of 104,761 cells) | `p13`, `scripts/check_floorplan.py` |
 | Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | `p13`, `scripts/sim_scan_shift.sh` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | `signoff --only coverage` |
@@ -39,6 +39,7 @@ runs are recorded in `runs/`.
 | Clock insertion, skew routed, every corner | 350 ps and 80 ps | 312 ps and 81.5 ps at SS (TT 251 and 73, FF 221 and 71) | `p13`, `scripts/report_clock.tcl` |
 | Static IR drop | 3% per rail | 2.09% on VDD, 2.31% on VSS | `p13`, `signoff run` |
 | Setup and hold, every mode and corner, routed | met | setup misses at SS in func by 19.9 ps; hold met in both modes at every corner | `p13`, `signoff run` |
+| Power, workload at TT | none set | 107.9 mW | `p13`, `signoff run` |
 
 ## Using the repository
 
@@ -115,8 +116,11 @@ Open:
 - the routed design is not signed off: `signoff/pending` lists setup at SS
   (6 endpoints, -19.9 ps), slew on 21 scan-enable pins, three scan outputs
   without port buffers, the clock-pin slew of the core reset synchronizer at
-  TT, and a crossing into `scan_out[7]` from the `reg_clk` flop that ends
-  chain 7 (run record "First full pass on the frozen RTL");
+  TT, a crossing into `scan_out[7]` from the `reg_clk` flop that ends
+  chain 7, and the RTL check's 1,576 registers whose next states differ,
+  next to 328 and 313 registers that it could not pair (run record "First
+  full pass on the frozen RTL"). The whole run gave SIGNOFF FAIL with 23
+  checks passed, DRC, LVS, IR and hold among them;
 - clock skew at SS after routing is 81.5 ps against 80 ps;
 - clock insertion at SS after the tree is 338 ps against review finding
   R10's 320 ps: two buffer macros share one leaf 24.5 um away;
