@@ -171,7 +171,8 @@ figures to ``runs/signoff.csv`` (``--record``).
 
 The project's own checks on the routed database: ``scripts/check_floorplan.py``
 passed all 16 items (56.8% utilization, 7,010 of 104,761 cells SLVT, 6.7%),
-and ``scripts/sim_scan_shift.sh`` traced all eight chains on it. The
+and ``scripts/sim_scan_shift.sh`` passed on it (all eight chains shift
+the pattern after their traced length, 5 minutes). The
 four-state run (``scripts/sim_four_state.sh``, 10 minutes) passed on the
 frozen RTL. ``make signoff`` and ``make views`` have not been run as whole
 targets: the stages of this run were started one by one, and the views
