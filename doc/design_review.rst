@@ -71,7 +71,8 @@ runs' results are in the runs table and in the README.
        least 300 ps of SS setup slack in the base revision.
      - ``scripts/report_loops.tcl`` on every placed and routed database, and
        ``scripts/eco_trial.sh``, the trial of the bound on the error unit
-       (run record "Early trial of the constant-modulus bound")
+       (run records "Early trial of the constant-modulus bound" and, on the
+       routed database, "First full pass on the frozen RTL")
    * - R6
      - A read performed at 3.8 ns with ``rst_n`` at 4.0 ns gave a short
        acknowledge, caught by ``reg_clk`` in some phases. A register-port reset
@@ -122,7 +123,8 @@ runs' results are in the runs table and in the README.
        are hung on register-tree leaves after the tree.
      - ``scripts/report_clock.tcl`` after the tree: insertion at most 320 ps
        at SS and skew within 80 ps with the macro pins, and the hold-buffer
-       count (run record "First clock tree trial")
+       count (run records "First clock tree trial", "Clock tree with
+       balanced gated branches" and "First full pass on the frozen RTL")
    * - R11
      - A missed pilot. Bits 0 to 4 of the next block differed between a
        continuous and a drained reading of the loops.
