@@ -174,6 +174,9 @@ passed all 16 items (56.8% utilization, 7,010 of 104,761 cells SLVT, 6.7%),
 and ``scripts/sim_scan_shift.sh`` passed on it (all eight chains shift
 the pattern after their traced length, 5 minutes). The
 four-state run (``scripts/sim_four_state.sh``, 10 minutes) passed on the
-frozen RTL. ``make signoff`` and ``make views`` have not been run as whole
-targets: the stages of this run were started one by one, and the views
-script has only run on a clock-tree database.
+frozen RTL. ``make -o gds views`` wrote every hand-off view of the routed database in
+9 minutes, one corner per session. Those sessions, which read the
+constraints without port drivers, gave a worst setup slack of -19.9 ps at
+SS, and a worst hold slack of -3.9 ps at FF, which the sign-off run, with
+its port drivers, reads as met (1.7 ps). ``make signoff`` has not been run
+as a whole target: the stages of this run were started one by one.

@@ -63,7 +63,7 @@ checkout to GDS, runs the sign-off command and then `make own-checks`: the
 floorplan, scan and SLVT check on the routed database, clock insertion and
 skew at SS, TT and FF, the loop and reserved-stage slack, the scan shift
 simulation and the four-state run. `make views` writes the hand-off views
-into `build/flow/views`. The first full pass ran its stages one by one, at 6
+into `build/flow/views`; on run `p13` it took 9 minutes. The first full pass ran its stages one by one, at 6
 threads up to global routing and 12 from detailed routing on (run record
 "First full pass on the frozen RTL").
 
