@@ -1195,8 +1195,8 @@ if {$added + $moved > 400} {
 # Route the changed nets again
 # A new cell can take the access points of its neighbours' pins, and the
 # router then stops with DRT-1231 on a net it kept, so the wires of every
-# cell within 1 um of a changed cell are taken up as well. A failed route
-# is tried once more with every cell within 4 um.
+# cell within 1 um of a changed cell are taken up as well. A route that
+# stops on a pin's access is tried again as flow/eco_route.tcl describes.
 proc neighbour_nets {insts reach} {
   set block [ord::get_db_block]
   set row [expr {int(0.27 * [$block getDefUnits])}]
@@ -1280,19 +1280,10 @@ if {[info exists ::env(ECO_DETAILED_ROUTE)] && !$::env(ECO_DETAILED_ROUTE)} {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_bound_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  set wider [neighbour_nets $changed_insts [expr {int(4.0 * [$block getDefUnits])}]]
-  puts "ECO: detailed route failed ($message), again with [dict size $wider] nets within 4 um taken up"
-  dict for {name net} $wider {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route {*}$route_args
-}
+source [file join [file dirname [info script]] .. flow eco_route.tcl]
+eco_detailed_route $route_args
 if {[repair_antennas]} {
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_bound_eco_antennas.log
 

@@ -158,8 +158,9 @@ puts "ECO cells: $added added, $removed removed, $resized resized, $moved moved,
 # Route the changed nets again
 # A resized or new cell can take the access points of its neighbours'
 # pins, and the router then stops with DRT-1231 on a net it kept. The wires
-# of every cell within NEAR um of a changed cell are taken up as well, and a
-# failed route is tried once more with a wider reach.
+# of every cell within 1 um of a changed cell are taken up as well, and a
+# route that stops on a pin's access is tried again as flow/eco_route.tcl
+# describes.
 proc neighbour_nets {insts reach} {
   set block [ord::get_db_block]
   set row [expr {int(0.27 * [$block getDefUnits])}]
@@ -214,14 +215,10 @@ set reroute [dict merge $changed_nets [neighbour_nets $changed_insts [expr {int(
 puts "ECO: [dict size $reroute] nets rerouted with the neighbours' within 1 um"
 destroy_wires $reroute
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  set reroute [neighbour_nets $changed_insts [expr {int(4.0 * $dbu)}]]
-  puts "ECO: detailed route failed ($message), again with [dict size $reroute] nets within 4 um taken up"
-  destroy_wires $reroute
-  detailed_route {*}$route_args
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route $route_args
 if {[repair_antennas]} {
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
 
