@@ -31,7 +31,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
 
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	ci ci-signoff ci-flow ci-early model-check reset-check directed cts route route-eco gds views signoff \
+	ci ci-signoff ci-flow ci-early model-check reset-check directed cts route route-eco gds views signoff record \
 	own-checks own-checks-eco own-checks-run own-checks-eco-run clean
 
 all: place
@@ -168,7 +168,7 @@ signoff: gds eco-gds pin-table
 		> $(ECO_FLOW)/own_checks.log 2>&1 & own_eco=$$!; \
 	$(STAGE) signoff-eco signoff run signoff/japura_eq_eco.toml --release -j $(SIGNOFF_JOBS) \
 		--out $(ECO_FLOW)/signoff > $(ECO_FLOW)/signoff.log 2>&1 & eco=$$!; \
-	$(STAGE) signoff signoff run signoff/japura_eq.toml -D work=$(WORK_HOME) --release --record \
+	$(STAGE) signoff signoff run signoff/japura_eq.toml -D work=$(WORK_HOME) --release \
 		-j $(SIGNOFF_JOBS) --out $(WORK_HOME)/signoff || status=1; \
 	wait $$eco || status=1; \
 	cat $(ECO_FLOW)/signoff.log; \
@@ -176,6 +176,14 @@ signoff: gds eco-gds pin-table
 	wait $$own_eco || status=1; \
 	cat $(WORK_HOME)/own_checks.log $(ECO_FLOW)/own_checks.log; \
 	exit $$status
+
+# The record of the main figures
+# A release run compares its figures with runs/signoff.csv and cannot write
+# it. After a change that moves them, this run of its own on the built
+# design writes the file, which is then committed.
+record:
+	$(STAGE) signoff-record signoff run signoff/japura_eq.toml -D work=$(WORK_HOME) --record \
+		-j $(SIGNOFF_JOBS) --out $(WORK_HOME)/signoff_record
 
 # Targets that the sign-off command does not measure
 # Every check runs, and the target fails at the end if any failed.
