@@ -191,6 +191,7 @@ CHECK_RESULTS ?= $(FINAL)
 CHECK_LOGS ?= $(WORK_HOME)
 CHECK_TREE ?= $(RESULTS)/4_1_tree.odb
 CHECK_SOURCE ?= .
+LOOP_RESERVED_MIN ?= 300
 
 own-checks: gds
 	$(MAKE) --no-print-directory own-checks-run
@@ -202,7 +203,7 @@ own-checks-eco: eco-gds
 # repair is the base revision's
 own-checks-eco-run:
 	$(MAKE) --no-print-directory own-checks-run CHECK_RESULTS=$(ECO_RESULTS) CHECK_LOGS=$(ECO_FLOW) \
-		CHECK_TREE= CHECK_SOURCE=$(ECO_SRC)
+		CHECK_TREE= CHECK_SOURCE=$(ECO_SRC) LOOP_RESERVED_MIN=0
 
 own-checks-run:
 	status=0; \
@@ -220,7 +221,7 @@ own-checks-run:
 			> $(CHECK_LOGS)/clock_tree_SS.log || status=1; \
 		grep "^CLOCK" $(CHECK_LOGS)/clock_tree_SS.log; \
 	fi; \
-	LOOP_ODB=$(CHECK_RESULTS)/6_final.odb LOOP_SDC=$(CHECK_RESULTS)/6_final.sdc \
+	LOOP_RESERVED_MIN=$(LOOP_RESERVED_MIN) LOOP_ODB=$(CHECK_RESULTS)/6_final.odb LOOP_SDC=$(CHECK_RESULTS)/6_final.sdc \
 		LOOP_SPEF=$(CHECK_RESULTS)/6_final.spef \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/report_loops.tcl \
 		> $(CHECK_LOGS)/loops.log || status=1; \

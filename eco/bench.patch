@@ -60,7 +60,7 @@ Testbench of the ECO revision
 +    if ($value$plusargs("then=%s", chained)) begin
 +      while (chained.len() > 0) begin
 +        position = 0;
-+        while (position < chained.len() && chained.getc(position) != ",") begin
++        while (position < chained.len() && chained[position] != ",") begin
 +          position = position + 1;
 +        end
 +        next_case = chained.substr(0, position - 1);

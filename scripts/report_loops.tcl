@@ -47,8 +47,12 @@ worst_into carrier_loop {u_carrier.*} {u_carrier.*}
 worst_into derotator {u_carrier.*} {u_carrier.*rotate*}
 
 # Hold the reserved stage to its margin for the bound change
-if {$reserved < 300.0} {
-  puts "LOOP reserved_stage FAIL: $reserved ps is under the 300 ps kept for the bound"
+# The base revision keeps 300 ps there for the bound (review finding R5).
+# In the ECO revision the bound fills the stage, which must then only meet
+# setup: LOOP_RESERVED_MIN is 0 there.
+set reserved_min [expr {[info exists ::env(LOOP_RESERVED_MIN)] ? $::env(LOOP_RESERVED_MIN) : 300.0}]
+if {$reserved < $reserved_min} {
+  puts "LOOP reserved_stage FAIL: $reserved ps is under the $reserved_min ps kept for the bound"
   exit 1
 }
 puts "LOOP reserved_stage PASS"
