@@ -2,15 +2,16 @@ name,figure,value
 japura_eq,bench_cycles_per_bit,4
 japura_eq,bench_lost_samples,0
 japura_eq,bench_solver_cycles,1291
-japura_eq,cell_area_um2,14128.7
+japura_eq,cell_area_um2,13701.8
 japura_eq,core_area_um2,37727.9
 japura_eq,die_area_um2,39448.6
 japura_eq,excepted_endpoints,1794
 japura_eq,exceptions,24
-japura_eq,hold_slack_ns,-0.049869
+japura_eq,hold_slack_ns,0.00155
 japura_eq,max_delays_ns,20.829
 japura_eq,period_ns,0.943
-japura_eq,setup_slack_ns,-0.028982
-japura_eq,synth_cells,96893
+japura_eq,power_mw,107.929
+japura_eq,setup_slack_ns,0.002928
+japura_eq,synth_cells,97034
 japura_eq,timed_endpoints,44716
-japura_eq,wire_length_um,522945
+japura_eq,wire_length_um,516630
