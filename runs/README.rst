@@ -171,3 +171,13 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      - 
      - "Second full pass"
+   * - ``p15``
+     - ``1130ca9``, clean checkout, ``make signoff``
+     - GDS of both revisions and their sign-off runs
+     - +2.9 (routed, sign-off)
+     - 0
+     - +7.0 (FF; +1.6 at SS)
+     - 0
+     - 0
+     - 13,701.8
+     - "Closing pass on a clean checkout"
