@@ -10,8 +10,10 @@ ports and registers are specified in the Japura-EQ interface specification.
 
 The block is not signed off. Every figure below names the run that made it.
 Run ``p13`` is the first full pass to GDS (run record "First full pass on
-the frozen RTL") and ``p14`` the second (run record "Second full pass"),
-and the open items are listed in the README.
+the frozen RTL"), ``p14`` the second (run record "Second full pass") and
+``p15`` the closing pass, ``make signoff`` on a clean checkout (run record
+"Closing pass on a clean checkout"); the open items are listed in the
+README.
 
 Clocks
 ------
@@ -28,7 +30,7 @@ Liberty views give for ``clk``.
 is on the north edge.
 
 The insertion delays below were read by ``scripts/report_clock.tcl`` on the
-routed database of run ``p14`` with its extracted parasitics, without the
+routed database of run ``p15`` (base revision) with its extracted parasitics, without the
 OCV derates. The first columns cover every clock pin of ``clk``, the macros'
 included. The port registers are the registers that the sample inputs
 reach and that drive the sample outputs, and for ``reg_clk`` the register
@@ -44,25 +46,27 @@ port's registers.
      - ``clk`` to the output registers
      - ``reg_clk`` to the port registers
    * - SS
-     - 230.7 to 296.7 ps
-     - 66.0 ps
-     - 267.1 to 290.5 ps (19)
-     - 260.0 to 267.3 ps (28)
-     - 61.5 to 65.9 ps (75)
+     - 231.1 to 298.0 ps
+     - 67.0 ps
+     - 261.6 to 271.7 ps (19)
+     - 261.9 to 263.4 ps (28)
+     - 63.0 to 67.8 ps (75)
    * - TT
-     - 175.4 to 233.3 ps
-     - 57.9 ps
-     - 208.7 to 233.3 ps
-     - 201.6 to 209.2 ps
-     - 46.2 to 50.6 ps
+     - 178.0 to 234.0 ps
+     - 56.0 ps
+     - 202.0 to 212.4 ps
+     - 203.9 to 205.5 ps
+     - 47.4 to 52.1 ps
    * - FF
-     - 147.2 to 206.0 ps
-     - 58.8 ps
-     - 180.3 to 206.0 ps
-     - 172.5 to 180.7 ps
-     - 38.5 to 43.1 ps
+     - 151.3 to 204.3 ps
+     - 52.9 ps
+     - 172.3 to 183.0 ps
+     - 175.3 to 177.0 ps
+     - 39.7 to 44.5 ps
 
-Run ``p14`` meets the specification's 350 ps and 80 ps at every corner.
+Run ``p15`` meets the specification's 350 ps and 80 ps at every corner. The
+ECO revision keeps the tree; its latest pin at SS reads 299.3 ps (skew
+68.2 ps), and TT and FF are unchanged.
 Because the macros' Liberty view is typical only (see Memories), the share
 of the macro clock pins in these figures is an estimate.
 
@@ -155,23 +159,27 @@ synchronizer.
      - Chains
      - Flops in each chain
      - Flops in all
-   * - ``p13``
+   * - ``p15``, base revision
      - 8
      - 1,341 or 1,342
      - 10,730
+   * - ``p15``, ECO revision
+     - 8
+     - 1,341 to 1,346
+     - 10,736
 
 ``flow/scan_stitch.tcl`` cuts the flops into eight strips by location after
-global placement, so the length of each chain and its order come from the
-build. Chain 7 also carries the register port's ``reg_clk`` flops, with a
-lockup latch (``scan_lockup_latch``) where it passes between the two clocks.
-Each flop passes its inverted output (``QN``) to the next one, so a bit
-leaves ``scan_out[c]`` inverted once for every flop it passed. No scan
+global placement and keeps the flops of each clock gate together, so the
+length of each chain and its order come from the build. Chain 7 starts with
+the register port's ``reg_clk`` flops, passes a lockup latch
+(``scan_lockup_latch``) and ends on ``clk`` flops, so every ``scan_out`` is
+launched from ``clk`` as the constraints time it. Every scan port has a
+buffer. Each flop passes its inverted output (``QN``) to the next one, so a
+bit leaves ``scan_out[c]`` inverted once for every flop it passed. No scan
 description file is written. The order of each chain is read from the
 netlist of the hand-off views, as ``scripts/sim_scan_shift.sh`` does, which
-shifted a pattern through all eight chains of run ``p13``. In that run chain
-7 ended on a ``reg_clk`` flop, so ``scan_out[7]`` was launched from
-``reg_clk`` while the constraints time it from ``clk``, and three scan
-outputs had no port buffer. Both are open items in ``signoff/pending``.
+shifted a pattern through all eight chains of both revisions of run
+``p15``. The ECO revision's six new flops joined chains 5 and 6.
 
 Pins and power
 --------------
@@ -220,7 +228,7 @@ no more than what the block leaves.
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (run ``p13``)
+     - Drop inside the block (run ``p15``)
      - Left for the chip's grid
    * - ``VDD``
      - 2.09%
