@@ -72,9 +72,12 @@ runs' results are in the runs table and in the README.
      - ``scripts/report_loops.tcl`` on every placed and routed database, and
        ``scripts/eco_trial.sh``, the trial of the bound on the error unit
        (run records "Early trial of the constant-modulus bound" and, on the
-       routed database, "First full pass on the frozen RTL" and "Second full
-       pass", 717.4 ps); the bound itself on the routed base database in
-       "Physical ECO trial of the constant-modulus bound"
+       routed database, "First full pass on the frozen RTL", "Second full
+       pass", 717.4 ps, and "Closing pass on a clean checkout", 717.2 ps);
+       the bound itself on the routed base database in "Physical ECO trial
+       of the constant-modulus bound" and in run ``p15``, where the ECO
+       revision's stage keeps 54.1 ps and the tap loop 2.9 ps, as in the
+       base revision
    * - R6
      - A read performed at 3.8 ns with ``rst_n`` at 4.0 ns gave a short
        acknowledge, caught by ``reg_clk`` in some phases. A register-port reset
@@ -127,10 +130,12 @@ runs' results are in the runs table and in the README.
        at SS and skew within 80 ps with the macro pins, and the hold-buffer
        count (run records "First clock tree trial", "Clock tree with
        balanced gated branches", "First full pass on the frozen RTL",
-       "Scan stage and clock tree rework" and "Second full pass"; 323.7 ps
-       in ``p14``, 316.6 ps in ``d14h``), and ``make own-checks``, which
-       holds the tree to 320 ps before repair and to 350 ps routed at every
-       corner
+       "Scan stage and clock tree rework", "Second full pass" and "Closing
+       pass on a clean checkout"; 323.7 ps in ``p14``, 316.6 ps in
+       ``d14h``, 320.4 ps in ``p15``, which misses the 320 ps by 0.37 ps and
+       stays open), and ``make own-checks``, which holds the tree to 320 ps
+       before repair and to 350 ps routed at every corner (``p15`` routed:
+       298.0, 234.0 and 204.3 ps, skew 67.0, 56.0 and 52.9 ps)
    * - R11
      - A missed pilot. Bits 0 to 4 of the next block differed between a
        continuous and a drained reading of the loops.
