@@ -603,7 +603,9 @@ and proves those merges and constants on the RTL by induction in the same
 run. A counterexample, a time-out or a Yosys error fails it, and ``make
 rtl-standin-selftest`` shows it failing on a netlist with one gate of
 ``part[0][0]`` changed. On the final database of run ``p14`` it passed 98
-of 98 in 172 s. ``tests/cases/rtl_check_idle_solver`` reproduces the
+of 98 in 172 s, and on the base revision's final database of run ``p15``
+98 of 98 again, within ``make signoff``. It has not been run on the ECO
+revision, whose ``rtl`` check reports the same 98 registers. ``tests/cases/rtl_check_idle_solver`` reproduces the
 multiplier's misjudgement on the solver alone, and
 ``tests/cases/rtl_check_constant_lane``, the smallest case tried for the
 pair sums, passes the check, so the pair sums are not shown to be a fault
