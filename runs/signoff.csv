@@ -15,3 +15,20 @@ japura_eq,setup_slack_ns,0.002928
 japura_eq,synth_cells,97034
 japura_eq,timed_endpoints,44716
 japura_eq,wire_length_um,516630
+japura_eq_eco,bench_cycles_per_bit,4
+japura_eq_eco,bench_lost_samples,0
+japura_eq_eco,bench_solver_cycles,1291
+japura_eq_eco,cell_area_um2,13719.4
+japura_eq_eco,core_area_um2,37727.9
+japura_eq_eco,die_area_um2,39448.6
+japura_eq_eco,eco_cells_added_or_moved,276
+japura_eq_eco,excepted_endpoints,1818
+japura_eq_eco,exceptions,24
+japura_eq_eco,hold_slack_ns,0.003274
+japura_eq_eco,max_delays_ns,20.829
+japura_eq_eco,period_ns,0.943
+japura_eq_eco,power_mw,107.944
+japura_eq_eco,setup_slack_ns,0.002895
+japura_eq_eco,synth_cells,96922
+japura_eq_eco,timed_endpoints,44740
+japura_eq_eco,wire_length_um,519667
