@@ -219,3 +219,34 @@ fills 4 GCells to 100% and none beyond, mean 55.6%. The most crowded GCells
 lie in the vertical channel between buffer macros 2 and 3 (7 and 8 in the
 north row), where the buffer's logic sits, and in a horizontal band under
 the north row of macros.
+
+Release runs on the same build
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Wall time
+     - Verdict
+   * - ``signoff run signoff/japura_eq.toml --release``
+     - ``3291e4a``
+     - 3,201 s
+     - SIGNOFF FAIL, 29 passed; failed: ``rtl`` (98 registers, its row);
+       record 18 of 18
+   * - ``signoff run signoff/japura_eq_eco.toml --release``
+     - ``195b967``
+     - 3,328 s
+     - SIGNOFF FAIL, 29 passed; failed: ``rtl`` (the same 98 registers, its
+       row); record 19 of 19
+   * - ``make own-checks-eco-run``
+     - ``3291e4a``
+     - 831 s
+     - every check passed: reserved stage 54.1 ps against 0 ps, four-state
+       BENCH PASS, all 8 chains shift
+   * - ``make views`` (both revisions)
+     - ``195b967``
+     - about 35 min at 2 threads
+     - every view written; SS setup 2.93 ps and hold 1.55 ps in the base
+       revision's views, as in sign-off
