@@ -247,6 +247,6 @@ Release runs on the same build
        BENCH PASS, all 8 chains shift
    * - ``make views`` (both revisions)
      - ``195b967``
-     - about 35 min at 2 threads
+     - about 33 min at 2 threads (22:17 to 22:50)
      - every view written; SS setup 2.93 ps and hold 1.55 ps in the base
        revision's views, as in sign-off
