@@ -230,6 +230,8 @@ own-checks-run:
 	SIM_SOURCE=$(CHECK_SOURCE) SIM_OUT=$(CHECK_LOGS)/four_state scripts/sim_four_state.sh || status=1; \
 	if [ "$(CHECK_SOURCE)" = "." ]; then \
 		$(MAKE) --no-print-directory rtl-standin RTL_STANDIN_ODB=$(CHECK_RESULTS)/6_final.odb || status=1; \
+	else \
+		$(MAKE) --no-print-directory rtl-standin-eco || status=1; \
 	fi; \
 	echo "own-checks: $(CHECK_RESULTS), exit $$status"; \
 	exit $$status

@@ -38,7 +38,7 @@ esac
 # Prove the registers
 # One yosys process on one thread; every proof has its own time limit, and the
 # whole run stops after 15 minutes.
-echo "check_rtl_registers: proving $netlist against the RTL of design.json"
+echo "check_rtl_registers: proving $netlist against the RTL of ${RTL_REGISTERS_DESIGN:-design.json}"
 rm -f "$out/prove.log"
 status=0
 RTL_REGISTERS_NETLIST=$netlist RTL_REGISTERS_OUT=$out RTL_REGISTERS_MUTATE=$self_test \
@@ -56,7 +56,10 @@ elif [ "$status" -ne 0 ]; then
 fi
 if [ "$self_test" -eq 1 ]; then
   grep -q "^check_rtl_registers: self-test: changed " "$out/prove.log" || fail "the self-test changed no gate"
-  grep -q "^check_rtl_registers: FAIL  u_solver.u_multiplier.part\[0\]: FAIL, 1 of 19 bits not proved: u_solver.u_multiplier.part\[0\]\[0\] (FAIL)" "$out/prove.log" \
+  # The changed gate may feed more bits of part[0] than bit 0: in the netlist
+  # of run p15 it fed bits 0 and 2
+  grep "^check_rtl_registers: FAIL  u_solver.u_multiplier.part\[0\]: FAIL, [0-9]* of 19 bits not proved: " "$out/prove.log" \
+    | grep -qF "u_solver.u_multiplier.part[0][0] (FAIL)" \
     || fail "the changed gate of part[0][0] was not caught"
   [ "$(grep -c "^check_rtl_registers: PASS  u_" "$out/prove.log")" -eq 11 ] \
     || fail "the self-test left groups other than part[0] unproved"

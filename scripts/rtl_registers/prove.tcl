@@ -94,9 +94,21 @@ report "reading the RTL"
 read_liberty -lib $platform/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty -lib $platform/fakeram7_64x28.lib
 read_liberty -lib $platform/fakeram_256x64.lib
-set design [open design.json]
-set files [regexp -all -inline {rtl/[A-Za-z0-9_]+\.sv} [read $design]]
+# The ECO revision's design file names its patched copy of the RTL
+set design_file [expr {[info exists ::env(RTL_REGISTERS_DESIGN)] ? $::env(RTL_REGISTERS_DESIGN) : "design.json"}]
+set design [open $design_file]
+set files {}
+foreach {quoted file} [regexp -all -inline {"([^"]*\.sv)"} [read $design]] {
+  if {[regexp {(^|/)rtl/[A-Za-z0-9_]+\.sv$} $file]} {
+    lappend files $file
+  }
+}
 close $design
+if {[llength $files] == 0} {
+  report "FAIL  no RTL file named in $design_file"
+  exit 1
+}
+report "reading [llength $files] RTL files of $design_file"
 read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top japura_eq {*}$files
 hierarchy -top japura_eq
 scratchpad -set flatten.separator .
