@@ -602,14 +602,52 @@ registers are read as one and the constant registers hold their values,
 and proves those merges and constants on the RTL by induction in the same
 run. A counterexample, a time-out or a Yosys error fails it, and ``make
 rtl-standin-selftest`` shows it failing on a netlist with one gate of
-``part[0][0]`` changed. On the final database of run ``p14`` it passed 98
-of 98 in 172 s, and on the base revision's final database of run ``p15``
-98 of 98 again, within ``make signoff``. It has not been run on the ECO
-revision, whose ``rtl`` check reports the same 98 registers. ``tests/cases/rtl_check_idle_solver`` reproduces the
-multiplier's misjudgement on the solver alone, and
-``tests/cases/rtl_check_constant_lane``, the smallest case tried for the
-pair sums, passes the check, so the pair sums are not shown to be a fault
-of the command.
+``part[0][0]`` changed (in ``p15``'s synthesized netlist that gate feeds
+bits 0 and 2 of ``part[0]``, and the self-test, which first asked for bit 0
+alone, now asks for bit 0 among the failing bits; it passed so on ``p15``'s
+netlist in 216 s). On the final database of run ``p14`` it passed 98 of 98
+in 172 s, and on the base revision's final database of run ``p15`` 98 of 98
+again, within ``make signoff``. ``make rtl-standin-eco`` runs the same
+proof on the ECO revision's final database against the ECO revision's
+patched RTL (its design file names the RTL); on ``p15``'s ECO database it
+passed 98 of 98 in 156 s, and ``make signoff`` now runs it among the ECO
+revision's own checks. A design file that names no RTL fails it.
+
+``tests/cases/rtl_check_idle_solver`` reproduces the multiplier's
+misjudgement on the solver alone. The pair sums are not shown to be a fault
+of the command. These cases were tried, each with the flow's synthesis and
+``signoff run --only rtl`` (signoff 1.6d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it holds
+     - ``rtl``
+   * - ``tests/cases/rtl_check_constant_lane``
+     - two lanes and one pair sum
+     - pass
+   * - ``tests/cases/rtl_check_hard_pair``
+     - the same, with the pair sum loaded under the parity of a 16 x 16
+       product, so that its 25 bits rest on the random runs
+     - pass, 6 of 6 items, 25 points on random cycles
+   * - ``tests/cases/rtl_check_filter``
+     - the whole filter at twelve taps
+     - pass, 5 of 5 items, every register proved
+   * - ``tests/cases/rtl_check_idle_filter``
+     - the filter with its job start made rare (32 start bits all high; 16
+       gave the same)
+     - pass, 5 of 5 items
+   * - ``make rtl-check-synth``: the block's sign-off configuration on the
+       synthesized netlist of ``p15`` (``1_2_yosys.v`` and ``1_synth.odb``)
+     - the block before placement, scan and repair
+     - fail, the same 98 registers, in 434 s and, by the make target, 508 s
+
+So the layout does not cause the finding, and the filter alone does not
+show it; what in the rest of the block brings it out is not known. The
+block reports ``update_sum[0]`` of every lane, which synthesis drops as a
+constant, as a register of the RTL without a partner, and none of the cases
+does.
 
 Run time
 --------
