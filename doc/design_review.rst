@@ -132,10 +132,13 @@ runs' results are in the runs table and in the README.
        balanced gated branches", "First full pass on the frozen RTL",
        "Scan stage and clock tree rework", "Second full pass" and "Closing
        pass on a clean checkout"; 323.7 ps in ``p14``, 316.6 ps in
-       ``d14h``, 320.4 ps in ``p15``, which misses the 320 ps by 0.37 ps and
-       stays open), and ``make own-checks``, which holds the tree to 320 ps
-       before repair and to 350 ps routed at every corner (``p15`` routed:
-       298.0, 234.0 and 204.3 ps, skew 67.0, 56.0 and 52.9 ps)
+       ``d14h``, 320.4 ps in ``p15`` and in ``p16``, which misses the 320 ps
+       by 0.37 ps and stays open; record "Release run on a clean checkout"
+       reads the tail of the ungated register tree as the cause, with
+       ``scripts/report_clock_tail.tcl``), and ``make own-checks``, which
+       holds the tree to 320 ps before repair and to 350 ps routed at every
+       corner (``p15`` and ``p16`` routed: 298.0, 234.0 and 204.3 ps, skew
+       67.0, 56.0 and 52.9 ps)
    * - R11
      - A missed pilot. Bits 0 to 4 of the next block differed between a
        continuous and a drained reading of the loops.

@@ -181,3 +181,14 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      - 13,701.8
      - "Closing pass on a clean checkout"
+   * - ``p16``
+     - ``195b967`` (``v1.0``), clean checkout, ``make signoff``
+     - GDS of both revisions and their sign-off runs; same databases as
+       ``p15``
+     - +2.9 (routed, sign-off)
+     - 0
+     - +7.0 (FF; +1.6 at SS)
+     - 0
+     - 0
+     - 13,701.8
+     - "Release run on a clean checkout"

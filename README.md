@@ -11,8 +11,8 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off: in the closing run, `make signoff` on a clean
-checkout (run `p15`, commit `1130ca9`, record "Closing pass on a clean
+The block is not signed off: in `make signoff` of release 1.0 on a clean
+checkout (run `p16`, commit `195b967`, record "Release run on a clean
 checkout"), both revisions meet timing, hold, the electrical limits, DRC,
 LVS, power and IR at sign-off, and one check is open in each, the `rtl`
 check's 98 registers, whose row in `signoff/pending` gives its figure and
@@ -20,7 +20,10 @@ cause; among the project's own checks, the clock after the tree is 0.37 ps
 over review finding R10's 320 ps. The release section gives the verdicts.
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
-that made its figure; `p15` ran at commit `1130ca9`.
+that made its figure. `p15` ran at commit `1130ca9` (record "Closing pass
+on a clean checkout"); `p16` rebuilt its final databases and netlists byte
+for byte, and its sign-off runs and own checks gave every figure below
+again.
 
 | Target | Limit | Base revision | ECO revision | Run and check |
 |---|---|---|---|---|
@@ -77,8 +80,10 @@ checkout to GDS, writes the pin table, and runs `signoff run --release` on
 each revision beside the project's own checks: the floorplan, scan and SLVT
 check, clock insertion and skew at SS, TT and FF and at SS after the tree,
 the loop and reserved-stage slack, the scan shift simulation, the
-four-state run and, for the base revision, the register proof that stands
-in for part of the `rtl` check. `make record` writes `runs/signoff.csv`,
+four-state run and the register proof that stands in for part of the
+`rtl` check (`make rtl-standin`, and `make rtl-standin-eco` for the ECO
+revision). `make rtl-check-synth` runs the `rtl` check on the synthesized
+netlist alone. `make record` writes `runs/signoff.csv`,
 the main figures that every release run compares with, from the built
 design in a run of its own; run it and commit the file after a change that
 moves them. Every stage pins its threads (10, and 12
@@ -145,19 +150,17 @@ Open:
 - the block is not signed off. In each revision the `rtl` check reports 98
   registers whose next states differ from the RTL; the 92 multiplier bits
   are reproduced as a fault of the command on a small case, the six
-  pair-sum bits are not, and `make rtl-standin` proves all 98 equal to the
-  RTL on the base revision's final netlist (not run on the ECO revision's).
-  The rows in `signoff/pending` give the figures and causes;
-- clock insertion after the tree is 320.4 ps at SS in `p15`, 0.37 ps over
-  review finding R10's 320 ps (323.7 ps in `p14`); routed insertion is
-  298.0 ps against 350 ps. The own check fails and stays in;
-- `p15` was `make signoff` at commit `1130ca9`, whose sign-off stage
-  stopped on two faults of the project, not of the design: `signoff run
-  --release --record`, which the command refuses, and an ECO bench patch
-  that Icarus could not compile. Both are fixed, and the sign-off runs and
-  the ECO revision's own checks were made again on the same build at the
-  release commit (release section). A `make signoff` of that commit on a
-  clean checkout, as one target, has not yet been run;
+  pair-sum bits are not (the synthesized netlist shows them, and four
+  smaller cases, the whole filter among them, pass; the verification
+  document lists them), and `make rtl-standin` and `make rtl-standin-eco`
+  prove all 98 equal to the RTL on each revision's final netlist. The rows
+  in `signoff/pending` give the figures and causes;
+- clock insertion after the tree is 320.4 ps at SS in `p15` and `p16`,
+  0.37 ps over review finding R10's 320 ps (323.7 ps in `p14`); routed
+  insertion is 298.0 ps against 350 ps. The latest pins sit at the tail of
+  the ungated register tree (record "Release run on a clean checkout"); a
+  fix changes the tree and has not been tried. The own check fails and
+  stays in;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - a settings write held by a stopped channel still stalls the register port
@@ -170,26 +173,28 @@ off: both revisions give SIGNOFF FAIL under the release bars, and the only
 check that fails in either is `rtl`, whose rows in `signoff/pending` give
 the figure and cause (98 registers; see Open).
 
-Its build is run `p15`: `make signoff` as one target on a clean checkout of
-commit `1130ca9`, whose RTL, constraints, flow and ECO scripts equal the
-release's (record "Closing pass on a clean checkout"). The commits between
-them changed only what the build does not read: the Makefile's sign-off
-recipe (a release run may not write the record; `make record`), the loop
-check's bar for the ECO revision's reserved stage, the ECO bench patch,
-which Icarus could not compile, `signoff/pending` and `runs/signoff.csv`.
-The sign-off stage of `p15` itself stopped on the first two of those, so
-the sign-off runs below were made again on `p15`'s build at the release's
-sign-off files:
+Its run is `p16`: `make signoff` as one target on a fresh clone of
+`195b967` with an empty `build/`, from 23:30 to 04:00 (record "Release run
+on a clean checkout"). It built both revisions to GDS in 3 h 37 min, with
+the same final databases and netlists as `p15`, and ran:
 
-| Revision | Command | Commit | Verdict |
-|---|---|---|---|
-| Base | `signoff run signoff/japura_eq.toml --release` | `3291e4a` (the release's files but the ECO rows of `runs/signoff.csv`) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); record 18 of 18 |
-| ECO | `signoff run signoff/japura_eq_eco.toml --release` | `195b967` | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); record 19 of 19, frozen table and the 400-cell goal passed |
-| Base, own checks | `make own-checks-run`, in `p15`'s `make signoff` | `1130ca9` | all pass but the clock after the tree, 320.4 ps against 320 ps |
-| ECO, own checks | `make own-checks-eco-run` | `3291e4a` | all pass |
+| Revision | Command | Verdict |
+|---|---|---|
+| Base | `signoff run signoff/japura_eq.toml --release` (3,096 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); record 18 of 18 |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` (3,216 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); record 19 of 19, frozen table and the 400-cell goal passed |
+| Base, own checks | `make own-checks-run` (1,014 s) | all pass but the clock after the tree, 320.4 ps against 320 ps |
+| ECO, own checks | `make own-checks-eco-run` (798 s) | all pass |
 
-`make views` wrote both revisions' hand-off views from `p15`'s build at
-`195b967`; their SS figures equal the sign-off run's (setup 2.93 ps, hold
-1.55 ps in the base revision). A `make signoff` of the release commit on a
-clean checkout, as one target, has not been run: the next one closes that
-gap.
+`make signoff` therefore exits with an error. `make views` wrote both
+revisions' hand-off views from `p15`'s build, whose databases `p16`
+repeated; their SS figures equal the sign-off run's (setup 2.93 ps, hold
+1.55 ps in the base revision).
+
+The commits after the release change no input of the build: they add the
+register proof of the ECO revision to its own checks (`make
+rtl-standin-eco`, 98 of 98 on the same ECO database), a register proof
+self-test that accepts the changed gate failing more than one bit, the rtl
+check on the
+synthesized netlist (`make rtl-check-synth`) and the smaller cases of that
+check, `scripts/report_clock_tail.tcl`, the rows in `signoff/pending` and
+the documents.
