@@ -606,8 +606,8 @@ rtl-standin-selftest`` shows it failing on a netlist with one gate of
 bits 0 and 2 of ``part[0]``, and the self-test, which first asked for bit 0
 alone, now asks for bit 0 among the failing bits; it passed so on ``p15``'s
 netlist in 216 s). On the final database of run ``p14`` it passed 98 of 98
-in 172 s, and on the base revision's final database of run ``p15`` 98 of 98
-again, within ``make signoff``. ``make rtl-standin-eco`` runs the same
+in 172 s, and on the base revision's final database of runs ``p15`` and
+``p16`` 98 of 98 again (166 s in ``p16``), within ``make signoff``. ``make rtl-standin-eco`` runs the same
 proof on the ECO revision's final database against the ECO revision's
 patched RTL (its design file names the RTL); on ``p15``'s ECO database it
 passed 98 of 98 in 156 s, and ``make signoff`` now runs it among the ECO

@@ -180,3 +180,10 @@ synthesis):
 
 None reproduces the six bits, so they stay in the row as not shown to be a
 fault of the command. The verification document lists the cases.
+
+Pictures
+--------
+
+The unit and congestion pictures in ``doc/images`` were drawn from
+``p15``'s final database, which ``p16`` rebuilt byte for byte, so they were
+not drawn again.
