@@ -811,10 +811,11 @@ utilization).
 Run times
 ^^^^^^^^^
 
-The last full run was made on commit ``56e89a5`` from a fresh clone with an
+The last full run was made on commit ``8677d85`` from a fresh clone with an
 empty ``HOME`` (``env -i HOME= PATH=$PATH FLOW_HOME=$FLOW_HOME .ci/run``), on
-a machine whose load average stood between 15 and 20 on its 15 cores. It
-took 982 s and ended with ``ci: 5 passed, 1 failed``.
+a machine with no other jobs. It took 1,067 s and ended with ``ci: 6
+passed, 0 failed``. The start times follow from the order in which
+``.ci/run`` starts the steps.
 
 .. list-table::
    :header-rows: 1
@@ -823,32 +824,33 @@ took 982 s and ended with ``ci: 5 passed, 1 failed``.
    * - Step
      - Start (s)
      - Time (s)
-     - Parts and result
+     - Result
    * - ``flow``
      - 0
-     - 802
-     - Synthesis 346 (ABC 234), floorplan 67, placement 357 (global
-       placement 104, detailed placement 170 with 98 in its checks),
-       floorplan checks 32. Passed
+     - 841
+     - Passed
    * - ``model-check``
      - 0
-     - 10
-     - Failed: the replay takes every folder in ``tests/cases`` for a case,
-       and ``rtl_check_idle_solver`` holds no ``stim.memh``
+     - 15
+     - Passed
    * - ``reset-check``
      - 0
      - 10
      - Passed
    * - ``directed``
      - 10
-     - 70
+     - 80
      - Passed
    * - ``signoff``
-     - 80
-     - 752
-     - Bench 120, coverage 125 and mutants 748, side by side. Passed
+     - 90
+     - 826
+     - Passed
    * - ``early``
-     - 832
+     - 916
      - 150
-     - Passed. The lock check had no locked limits beside the clone to
-       compare, and was not applicable
+     - Passed
+
+An earlier run, on commit ``56e89a5`` on a machine with a load average of
+15 to 20, took 982 s and failed ``model-check``, whose replay then took
+every folder in ``tests/cases`` for a case; the replay now leaves out
+folders that are not cases.
