@@ -813,7 +813,8 @@ Run times
 
 The last full run was made on commit ``8677d85`` from a fresh clone with an
 empty ``HOME`` (``env -i HOME= PATH=$PATH FLOW_HOME=$FLOW_HOME .ci/run``), on
-a machine with no other jobs. It took 1,067 s and ended with ``ci: 6
+a machine where two OpenROAD sessions of 4 threads ran beside it for a few
+minutes. It took 1,067 s and ended with ``ci: 6
 passed, 0 failed``. The start times follow from the order in which
 ``.ci/run`` starts the steps.
 

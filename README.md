@@ -64,8 +64,7 @@ directed case `search_together`, `signoff run signoff/japura_eq.toml --only
 lock,design,bench,coverage,mutants` followed by the ECO revision's bench,
 and `signoff run --early` on the placed database. It ends with
 `ci: 6 passed, 0 failed`. A clean clone of commit `8677d85` took 17.8
-minutes with an empty `HOME`, on a machine without other jobs (the
-verification document gives the steps).
+minutes with an empty `HOME` (the verification document gives the steps).
 
 `make place`, `make cts`, `make route` and `make gds` run the flow into
 `build/flow`. After routing, `make route-eco` extracts the routed database,
