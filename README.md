@@ -144,6 +144,8 @@ Closed:
   order, outline and clock tree passing;
 - synthesis that names every register as the RTL reads it, and an own
   proof of the registers that the `rtl` check misjudges;
+- `make signoff` of release 1.0 as one target on a clean checkout (run
+  `p16`), which rebuilt `p15`'s databases and repeated its verdicts;
 - CI within its 20-minute aim.
 
 Open:
