@@ -232,11 +232,20 @@ pulls to its pin, is moved to such a sibling beside it, because the long
 wire would slow the clock edge at its pin. Leaf buffers whose clock pins
 still read more than 62 ps of slew at SS are upsized.
 
+The tree builder places its root buffers near the middle of the core, so
+the ``clk`` port's driver (the constraints' BUFx4) drove about 80 um of wire
+to the two roots of the tree: 20 fF, a 90 ps edge and 38 ps at SS, which
+every clock pin carried (run ``p16``). ``flow/cts_post.tcl`` therefore puts a
+BUFx12f at the pin that drives both roots, which takes about 12 ps off
+every arrival at SS and leaves the balance of the branches as it was (on
+``p16``'s tree: latest pin 320.4 ps to 308.3 ps, skew 64.6 ps to 63.8 ps).
+
 The tree builder puts the clock gates on a short tree of their own and does
 not count the gates' own trees when it balances, so registers behind a gate
 come out early, and a few gates deep in the gate tree come out late.
 ``flow/balance_gates.tcl`` first moves every gate whose latest register is
-over the ceiling (330 ps at SS with the 5% derate) one level up the gate
+over the ceiling (26 ps after the ungated registers' mean arrival at SS,
+with the 5% derate) one level up the gate
 tree. It then puts a chain of BUFx4 buffers ahead of each early gate's clock
 pin, until the mean arrival of its registers at SS meets that of the
 ungated registers. Last, it skews whole gated branches for setup: a gate
@@ -244,7 +253,10 @@ whose registers capture short of slack and launch with room gets one more
 buffer, and one whose registers launch short and capture with room moves
 one level up. Each gate moves at most once, only while the side it takes
 from keeps more slack than the side it helps, and only while its registers
-stay between the floor (280 ps) and the ceiling.
+stay between the floor (24 ps before the ungated registers' mean arrival)
+and the ceiling. Both limits count from that mean, so that they keep their
+place in the tree when the whole tree moves; in run ``p16`` they stood at
+330 ps and 280 ps, with the mean at 303.6 ps.
 
 The budget at clock tree synthesis is 320 ps of insertion at SS and 80 ps of
 skew, the macros included, which leaves 30 ps of the 350 ps limit for

@@ -153,7 +153,13 @@ proc advance_gate {gate} {
   return 1
 }
 
-set advance_limit [expr {[info exists ::env(CLOCK_ADVANCE_LIMIT)] ? $::env(CLOCK_ADVANCE_LIMIT) : 330.0}]
+# The limits below count from the ungated registers' mean arrival, so that
+# they keep their place in the tree when the whole tree moves: the clock
+# port's buffer takes about 12 ps off every arrival. In run p16 the mean was
+# 303.6 ps here, and the limits stood at 330 ps and 280 ps.
+set ungated_mean $target
+set advance_limit [expr {[info exists ::env(CLOCK_ADVANCE_LIMIT)] ? $::env(CLOCK_ADVANCE_LIMIT) : $ungated_mean + 26.0}]
+puts [format "Advance limit %.1f ps" $advance_limit]
 set advanced 0
 dict for {gate latest} [gate_latest] {
   if {$gate ne "" && $latest > $advance_limit && [advance_gate $gate]} {
@@ -276,9 +282,9 @@ foreach pattern {*/D */QN */Q} table {::balance_data_pins ::balance_output_pins 
 }
 
 set skew_step [expr {$step > 1.0 ? $step : 25.0}]
-set skew_ceiling [expr {[info exists ::env(CLOCK_SKEW_CEILING)] ? $::env(CLOCK_SKEW_CEILING) : 330.0}]
-
-set skew_floor [expr {[info exists ::env(CLOCK_SKEW_FLOOR)] ? $::env(CLOCK_SKEW_FLOOR) : 280.0}]
+set skew_ceiling [expr {[info exists ::env(CLOCK_SKEW_CEILING)] ? $::env(CLOCK_SKEW_CEILING) : $ungated_mean + 26.0}]
+set skew_floor [expr {[info exists ::env(CLOCK_SKEW_FLOOR)] ? $::env(CLOCK_SKEW_FLOOR) : $ungated_mean - 24.0}]
+puts [format "Skew ceiling %.1f ps, floor %.1f ps" $skew_ceiling $skew_floor]
 
 # Earliest and latest rising arrival of each gate's registers
 proc gate_range {} {

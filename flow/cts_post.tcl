@@ -189,6 +189,44 @@ foreach leaf $leaves {
 }
 puts "Far sinks: $far_buffers leaf buffers added"
 
+# Buffer the clk port at its pin
+# The tree builder places its root buffers at the middle of the core, so
+# the port's driver (the constraints' BUFx4) drives about 80 um of wire to
+# the two tree roots: 20 fF, a 90 ps edge and 38 ps at SS, which every clock
+# pin carries. A BUFx12f at the pin takes that wire, and the tree arrives
+# about 12 ps earlier at SS everywhere (run p16's tree: 320.4 ps to 308.3 ps
+# latest, skew 64.6 ps to 63.8 ps), with the balance of its branches kept.
+proc buffer_clock_port {port_name master_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $master "${port_name}_port_buffer"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tree_net [odb::dbNet_create $block "${port_name}_port_net"]
+  $tree_net setSigType CLOCK
+  set rule [$port_net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $tree_net setNonDefaultRule $rule
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm Y] connect $tree_net
+  [$buffer findITerm A] connect $port_net
+  puts [format "Clock port %s: %s at its pin drives the %d tree roots" $port_name $master_name [llength $loads]]
+}
+buffer_clock_port clk BUFx12f_ASAP7_75t_SL
+
 # Upsize tree buffers whose clock pins see slow edges
 # Sign-off holds clock-pin slew to 60 ps at TT, which is about 80 ps at SS.
 # A leaf whose sinks read more than CLOCK_SLEW_TARGET ps here, with placement
