@@ -594,8 +594,10 @@ Register proof beside the rtl check
 The sign-off command's ``rtl`` check reports 98 registers whose next
 states differ from the RTL: 91 bits of the solver multiplier's partial
 products, ``product[30]`` and the sign bits ``pair_sum[0..5][24]`` of the
-filter. Synthesis merged registers with identical next states and replaced
-registers that always load a constant, which the check does not follow.
+filter. Two smaller cases below show both parts of that finding to be
+faults of the check. Synthesis merged registers with identical next states
+and replaced registers that always load a constant, and the proof below
+states both explicitly.
 ``scripts/check_rtl_registers.sh`` (``make rtl-standin``) proves every one
 of the 98 equal to the RTL on a given netlist or database, once the merged
 registers are read as one and the constant registers hold their values,
@@ -614,8 +616,17 @@ passed 98 of 98 in 156 s, and ``make signoff`` now runs it among the ECO
 revision's own checks. A design file that names no RTL fails it.
 
 ``tests/cases/rtl_check_idle_solver`` reproduces the multiplier's
-misjudgement on the solver alone. The pair sums are not shown to be a fault
-of the command. These cases were tried, each with the flow's synthesis and
+misjudgement on the solver alone. ``tests/cases/rtl_check_held_filter``
+reproduces the pair sums': the block's configuration holds every clock
+gate's test enable (``scan_en``) at 0 under ``[[inserted]]``, and with the
+enable held the check reports the pair sums' top bits as different, while
+the same netlist against the same RTL with the enable free has every
+register proved. Holding an input at 0 only narrows what is compared, so
+the finding is a fault of the check. On the block, the rtl check of the
+synthesized netlist of ``p16`` with ``scan_en`` free (the block's
+configuration without ``[[inserted]]``, written by hand into the build
+folder) reports the 92 multiplier registers alone, in 466 s: the six pair
+sums are proved. These cases were tried, each with the flow's synthesis and
 ``signoff run --only rtl`` (signoff 1.6d):
 
 .. list-table::
@@ -630,24 +641,42 @@ of the command. These cases were tried, each with the flow's synthesis and
    * - ``tests/cases/rtl_check_hard_pair``
      - the same, with the pair sum loaded under the parity of a 16 x 16
        product, so that its 25 bits rest on the random runs
-     - pass, 6 of 6 items, 25 points on random cycles
+     - pass, 6 of 6 items, 25 points on random cycles; pass with the test
+       enable held at 0 as well (100 s)
+   * - ``tests/cases/rtl_check_constant_mix``
+     - two lanes and one pair sum beside a register on the ungated clock
+       whose top bits synthesis keeps as flip-flops tied low, as it keeps the
+       block controller's ``job_range[26..31]``
+     - pass, 5 of 5 items; pass with the test enable held at 0 as well
    * - ``tests/cases/rtl_check_filter``
      - the whole filter at twelve taps
-     - pass, 5 of 5 items, every register proved
+     - pass, 5 of 5 items, every register proved; with the test enable held
+       at 0 (the case's configuration with ``[[inserted]]`` added, in the
+       build folder): fail, ``pair_sum[0..5][24]`` differ, the block's six
+       bits (94 s)
    * - ``tests/cases/rtl_check_idle_filter``
      - the filter with its job start made rare (32 start bits all high; 16
        gave the same)
      - pass, 5 of 5 items
+   * - ``tests/cases/rtl_check_held_filter``
+     - the filter alone at four taps, with the test enable held at 0
+       (``check.toml``) and free (``check_free.toml``)
+     - held: fail, ``pair_sum[0][24]`` and ``pair_sum[1][24]`` differ (40 s);
+       free: pass, 1,990 of 1,990 registers proved (28 s)
    * - ``make rtl-check-synth``: the block's sign-off configuration on the
        synthesized netlist of ``p15`` (``1_2_yosys.v`` and ``1_synth.odb``)
      - the block before placement, scan and repair
      - fail, the same 98 registers, in 434 s and, by the make target, 508 s
+   * - The same on ``p16``'s synthesized netlist with ``scan_en`` free
+     - the block with the clock gates' test enable free
+     - fail, the 92 multiplier registers alone (466 s)
 
-So the layout does not cause the finding, and the filter alone does not
-show it; what in the rest of the block brings it out is not known. The
-block reports ``update_sum[0]`` of every lane, which synthesis drops as a
-constant, as a register of the RTL without a partner, and none of the cases
-does.
+So the layout does not cause the finding, both parts of it are faults of
+the check, and the rows in ``signoff/pending`` start with ``tool:``. Both
+the block and the filter cases report ``update_sum[0]`` of every lane, which
+synthesis drops as a constant, as a register of the RTL without a partner
+(the filter cases list them in ``points.txt`` only; the block's report
+names them too); the lane-pair cases, held or free, pass with it.
 
 Run time
 --------
