@@ -5,10 +5,20 @@
 # On a database that was routed once and read back, the detailed router
 # can stop with DRT-1231 (a pin without an access point) on a net that the
 # patch did not touch; runs p14 and e3 stopped so on the same flop pin.
-# The router's message names the pin. Its cell's nets and the nets of every
-# cell within ECO_RETRY_REACH um (1 um unless set) lose their wires as well,
-# and the route runs again, at most ECO_ROUTE_TRIES times in all (3 unless
-# set). Any other failure, or the last, stops the stage.
+# In run p17 the repair's route stopped so three times, each at the start
+# of the router's third iteration (about 38 minutes in) and each on another
+# flop pin of a net that kept its wires, although the nets of every cell
+# within 1 um of the last pin had been taken up before each retry. That
+# iteration rips up every net in the windows around the remaining
+# violations, and the router then needs the access points of pins on nets
+# it kept, which a route that starts from kept wires had not computed
+# there. So, after a stop on a pin's access, the first ECO_ROUTE_TRIES - 2
+# retries (none unless set) take up the wires of that pin's cell and of
+# every cell within ECO_RETRY_REACH um (1 um unless set), and the last
+# try takes up every signal wire and routes the whole block again along
+# its global-route guides, which the database keeps for every net; every
+# pin then gets its access points. ECO_ROUTE_TRIES is 2 unless set. Any
+# other failure, or a stop on the last try, stops the stage.
 
 proc eco_cells_nets {insts reach_um} {
   set block [ord::get_db_block]
@@ -38,7 +48,7 @@ proc eco_cells_nets {insts reach_um} {
 }
 
 proc eco_detailed_route {route_args} {
-  set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 3}]
+  set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 2}]
   set reach [expr {[info exists ::env(ECO_RETRY_REACH)] ? $::env(ECO_RETRY_REACH) : 1.0}]
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $tries} {incr attempt} {
@@ -57,6 +67,39 @@ proc eco_detailed_route {route_args} {
     }
     if {$attempt == $tries} {
       error "ECO route: attempt $attempt of $tries failed after $seconds s ($message) on [join [lsort -unique [lmap {line pin} $pins {set pin}]] {, }]"
+    }
+    if {$attempt == $tries - 1} {
+      # The last try: every signal net is routed again along its guides
+      set destroyed 0
+      set guided 0
+      set nets 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+          continue
+        }
+        incr nets
+        if {[llength [$net getGuides]] > 0} {
+          incr guided
+        }
+      }
+      if {$guided < $nets} {
+        error "ECO route: only $guided of $nets routed signal nets keep a global-route guide, so the block cannot be routed again whole"
+      }
+      foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr destroyed
+        }
+      }
+      puts "ECO route: attempt $attempt of $tries stopped after $seconds s with $message on\
+        [join [lsort -unique [lmap {line pin} $pins {set pin}]] {, }]; every signal wire taken up\
+        ($destroyed of $nets nets, all with guides), the last try routes the whole block"
+      continue
     }
     set insts {}
     set names {}
