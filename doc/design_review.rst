@@ -133,9 +133,13 @@ runs' results are in the runs table and in the README.
        "Scan stage and clock tree rework", "Second full pass" and "Closing
        pass on a clean checkout"; 323.7 ps in ``p14``, 316.6 ps in
        ``d14h``, 320.4 ps in ``p15`` and in ``p16``, which misses the 320 ps
-       by 0.37 ps and stays open; record "Release run on a clean checkout"
-       reads the tail of the ungated register tree as the cause, with
-       ``scripts/report_clock_tail.tcl``), and ``make own-checks``, which
+       by 0.37 ps; record "Release run on a clean checkout" reads the tail
+       of the ungated register tree with ``scripts/report_clock_tail.tcl``,
+       and record "Clock port buffer on a clean checkout" finds 38 ps at SS
+       in the ``clk`` port's driver, which every pin carries: with a buffer
+       at the pin, ``p17`` reads 308.3 ps and skew 63.8 ps, and 294.5 ps
+       routed at SS before its repair; ``p17`` has no sign-off run, so
+       release 1.0's 320.4 ps stands), and ``make own-checks``, which
        holds the tree to 320 ps before repair and to 350 ps routed at every
        corner (``p15`` and ``p16`` routed: 298.0, 234.0 and 204.3 ps, skew
        67.0, 56.0 and 52.9 ps)

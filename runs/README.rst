@@ -192,3 +192,36 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      - 13,701.8
      - "Release run on a clean checkout"
+   * - ``p17-cts-a``
+     - ``e1996cb`` with the clock port's buffer (uncommitted trial), on
+       ``p16``'s placement
+     - clock tree with its repair
+     - -17.6 (after the tree's repair)
+     - -0.071
+     - 15.0 (margin)
+     - not run
+     - not run
+     -
+     - "Clock port buffer on a clean checkout"
+   * - ``p17-cts-b``
+     - the same with the balance limits counted from the ungated mean
+       (committed as ``5aa936b``)
+     - global route with repair
+     - -15.3 (global route)
+     - -0.099
+     - 15.0 (margin)
+     - 0
+     - not run
+     -
+     - "Clock port buffer on a clean checkout"
+   * - ``p17``
+     - ``5aa936b``, clean checkout, ``make signoff``
+     - routed; repair of the routed database stopped three times by
+       DRT-1231, run stopped before the ECO revision
+     - -3.8 (routed, the flow's extraction)
+     - 
+     - +1.8 (both corners, the flow's extraction)
+     - 0
+     - 0
+     -
+     - "Clock port buffer on a clean checkout"

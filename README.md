@@ -15,9 +15,15 @@ The block is not signed off: in `make signoff` of release 1.0 on a clean
 checkout (run `p16`, commit `195b967`, record "Release run on a clean
 checkout"), both revisions meet timing, hold, the electrical limits, DRC,
 LVS, power and IR at sign-off, and one check is open in each, the `rtl`
-check's 98 registers, whose row in `signoff/pending` gives its figure and
-cause; among the project's own checks, the clock after the tree is 0.37 ps
-over review finding R10's 320 ps. The release section gives the verdicts.
+check's 98 registers, whose rows in `signoff/pending` start with `tool:`:
+smaller cases show both parts of that finding to be faults of the command,
+and the project's register proof stands in. Among the project's own checks,
+release 1.0's clock after the tree is 0.37 ps over review finding R10's
+320 ps. The flow since buffers the `clk` port at its pin, and run `p17`
+(commit `5aa936b`, a clean checkout) met R10 with 308.3 ps, but its repair
+of the routed database stopped on the router's DRT-1231 and the run was
+stopped before sign-off (record "Clock port buffer on a clean checkout"),
+so release 1.0 stays the release. The release section gives the verdicts.
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
 that made its figure. `p15` ran at commit `1130ca9` (record "Closing pass
@@ -43,7 +49,7 @@ again.
 | SLVT share | at most 32% of cells | 7.3% (7,259 of 99,538 cells) | 7.3% (7,269 of 99,700) | `p15`, `scripts/check_floorplan.py` |
 | Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,346, all shifting | `p15`, `scripts/sim_scan_shift.sh` |
 | Hold buffers after the tree | as few as possible | 1,494 (7,041 in `p14`) | the base revision's | `p15`, flow log |
-| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 320.4 ps, **0.37 ps over**, and 64.6 ps | the base revision's tree | `p15`, `scripts/report_clock.tcl` |
+| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 320.4 ps, **0.37 ps over**, and 64.6 ps; with the port buffer, 308.3 ps and 63.8 ps (`p17`, not signed off) | the base revision's tree | `p15` and `p17`, `scripts/report_clock.tcl` |
 | Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 298.0 and 67.0 ps, TT 234.0 and 56.0 ps, FF 204.3 and 52.9 ps | SS 299.3 and 68.2 ps, TT and FF as the base | `p15`, `scripts/report_clock.tcl` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | `p15`, `signoff run` mutants |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | `p15`, `signoff run` coverage |
@@ -150,19 +156,23 @@ Closed:
 
 Open:
 - the block is not signed off. In each revision the `rtl` check reports 98
-  registers whose next states differ from the RTL; the 92 multiplier bits
-  are reproduced as a fault of the command on a small case, the six
-  pair-sum bits are not (the synthesized netlist shows them, and four
-  smaller cases, the whole filter among them, pass; the verification
-  document lists them), and `make rtl-standin` and `make rtl-standin-eco`
-  prove all 98 equal to the RTL on each revision's final netlist. The rows
-  in `signoff/pending` give the figures and causes;
-- clock insertion after the tree is 320.4 ps at SS in `p15` and `p16`,
-  0.37 ps over review finding R10's 320 ps (323.7 ps in `p14`); routed
-  insertion is 298.0 ps against 350 ps. The latest pins sit at the tail of
-  the ungated register tree (record "Release run on a clean checkout"); a
-  fix changes the tree and has not been tried. The own check fails and
-  stays in;
+  registers whose next states differ from the RTL, and both parts are shown
+  to be faults of the command on smaller cases: the 92 multiplier bits
+  (`tests/cases/rtl_check_idle_solver`) and the six pair-sum bits, which it
+  reports only while the clock gates' test enable is held at 0 as sign-off
+  holds `scan_en` (`tests/cases/rtl_check_held_filter` fails held and proves
+  every register free; the block with `scan_en` free shows the multiplier
+  bits alone). `make rtl-standin` and `make rtl-standin-eco` prove all 98
+  equal to the RTL on each revision's final netlist. The rows in
+  `signoff/pending` start with `tool:`;
+- release 1.0's clock insertion after the tree is 320.4 ps at SS (`p15`,
+  `p16`), 0.37 ps over review finding R10's 320 ps. The `clk` port's buffer
+  at its pin (commit `5aa936b`) brings it to 308.3 ps in `p17`, which has
+  no sign-off run yet: its repair of the routed database stopped three
+  times on DRT-1231 and took the routed database on with setup at -3.8 ps.
+  The repair's route now routes the whole block again along its guides
+  after such a stop (commit `818f35a`), tried in run `p17b`; the release
+  run of that flow is still to be made;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - a settings write held by a stopped channel still stalls the register port
@@ -192,7 +202,11 @@ revisions' hand-off views from `p15`'s build, whose databases `p16`
 repeated; their SS figures equal the sign-off run's (setup 2.93 ps, hold
 1.55 ps in the base revision).
 
-The commits after the release change no input of the build: they add the
+Two commits after the release change the build: `5aa936b` the clock tree
+stage (the `clk` port's buffer and the balance limits; run `p17` built it)
+and `818f35a` the route of the repair and of the ECO after a stop on
+DRT-1231 (see Open). The others leave the built design as it was; they add
+the
 register proof of the ECO revision to its own checks (`make
 rtl-standin-eco`, 98 of 98 on the same ECO database), a register proof
 self-test that accepts the changed gate failing more than one bit, the rtl
