@@ -143,8 +143,10 @@ Closed:
   flops together, and all eight chains shift in both revisions;
 - routed clock insertion and skew within 350 and 80 ps at SS, TT and FF;
 - the repair of the routed database and the bound ECO, both routed on the
-  routed base database at their first attempt in `p15`, with a scripted
-  retry for DRT-1231;
+  routed base database at their first attempt in `p15` and `p16`; after a
+  stop on DRT-1231 the route now takes up every signal wire and routes the
+  whole block again along its guides (the targeted retry of release 1.0
+  only moved the stop in `p17`);
 - the functional ECO: 276 cells added and none moved (at most 400), the six
   new flops on existing leaves and chains, the frozen table of pins, pin
   order, outline and clock tree passing;
