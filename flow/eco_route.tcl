@@ -58,6 +58,22 @@ proc eco_detailed_route {route_args} {
     set log [utl::teeStringEnd]
     set seconds [expr {[clock seconds] - $started}]
     if {!$failed} {
+      # A route that ends with violations has failed too: in run p17b the
+      # whole-block route returned after 64 passes with 1,388 violations
+      # (132 shorts). The router writes its report empty when none is left.
+      set drc_index [lsearch -exact $route_args -output_drc]
+      if {$drc_index >= 0} {
+        set drc_file [lindex $route_args [expr {$drc_index + 1}]]
+        if {![file exists $drc_file]} {
+          error "ECO route: attempt $attempt of $tries wrote no violation report $drc_file"
+        }
+        set report [open $drc_file]
+        set violations [regexp -all -line {^violation type} [read $report]]
+        close $report
+        if {$violations > 0} {
+          error "ECO route: attempt $attempt of $tries ended after $seconds s with $violations violations ($drc_file)"
+        }
+      }
       puts "ECO route: attempt $attempt of $tries routed in $seconds s"
       return $attempt
     }

@@ -9,7 +9,8 @@ clock after the tree (review finding R10: 320 ps at SS, 320.4 ps in
 spare, but the repair of the routed database stopped three times with
 DRT-1231 and went on unrepaired, so the run was stopped at 08:55, before
 the ECO revision and sign-off; run ``p17b`` then repeated the repair stage
-on ``p17``'s databases with the router's fallback of commit ``818f35a``.
+on ``p17``'s databases with the router's fallback of commit ``818f35a``,
+which routed without a stop but left 1,388 violations.
 
 The change
 ----------
@@ -178,9 +179,32 @@ The fallback on ``p17``'s databases
 Run ``p17b`` ran the repair stage alone again on ``p17``'s build, with
 ``flow/eco_route.tcl`` of ``818f35a``, from 08:55.
 
-At the time of this commit the run was still routing: the fallback had
-not yet been seen to route the block, and no figure of ``p17b`` is given
-here.
+The repair made the same changes as in ``p17`` (53 added, 325 resized,
+11,574 nets rerouted), and the first route stopped as before, on the same
+pin after 2,322 s. The fallback then took up the wires of all 87,992
+routed signal nets (every one with its guide) and routed the block again
+in 3,598 s without a stop::
+
+   ECO route: attempt 2 of 2 routed in 3598 s
+
+but the router's passes went 31,330, 5,148, 3,860, 1,454, 1,389 and then
+1,388 violations in every pass to the 64th, and it returned with 1,388
+violations left (524 end-of-line keep-out, 427 metal spacing, 198
+recheck, 132 shorts, 95 end-of-line spacing, 12 cut spacing), many of
+them between the supply rails and the clock nets of ``u_sample_in``'s
+packing gates on M1 and M2. The incremental route of ``p17`` also stood at
+exactly 1,388 after its second pass, so the violations follow the
+repaired placement, not the way it is routed; their cause was not read
+further in this session. The extraction after it read setup -1.8 ps,
+hold +2.9 ps and 12 slew violations (325.5 ps against 320 ps).
+
+So the fallback removes the stop but not the problem, and the stage had
+taken the route as good, because the router returns without an error with
+violations left. ``flow/eco_route.tcl`` now fails a route that leaves any
+violation in its report (empty when none is left, as in ``p15`` and
+``p16``), so that the stage goes on unrepaired rather than with a
+database that fails DRC. What in the repair's changes makes 1,388
+violations that no route removes is the next thing to read.
 
 The rtl check's pair sums
 -------------------------

@@ -225,3 +225,13 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Clock port buffer on a clean checkout"
+   * - ``p17b``
+     - ``818f35a``: the repair stage alone on ``p17``'s databases
+     - repair of the routed database, routed whole after DRT-1231
+     - -1.8 (the flow's extraction)
+     - -0.005
+     - +2.9 (both corners, the flow's extraction)
+     - 0
+     - 1,388
+     -
+     - "Clock port buffer on a clean checkout"

@@ -146,7 +146,7 @@ Closed:
   routed base database at their first attempt in `p15` and `p16`; after a
   stop on DRT-1231 the route now takes up every signal wire and routes the
   whole block again along its guides (the targeted retry of release 1.0
-  only moved the stop in `p17`);
+  only moved the stop in `p17`), and a route that leaves violations fails;
 - the functional ECO: 276 cells added and none moved (at most 400), the six
   new flops on existing leaves and chains, the frozen table of pins, pin
   order, outline and clock tree passing;
@@ -173,8 +173,11 @@ Open:
   no sign-off run yet: its repair of the routed database stopped three
   times on DRT-1231 and took the routed database on with setup at -3.8 ps.
   The repair's route now routes the whole block again along its guides
-  after such a stop (commit `818f35a`), tried in run `p17b`; the release
-  run of that flow is still to be made;
+  after such a stop (commit `818f35a`); in run `p17b` that route ran
+  through but left 1,388 violations, the same count the incremental route
+  stood at, so they follow the repaired placement, and a route that leaves
+  violations now fails the stage. The cause is not yet read, and the
+  release run of the R10 fix is still to be made;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - a settings write held by a stopped channel still stalls the register port
