@@ -31,7 +31,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
 
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	ci ci-signoff ci-flow ci-early model-check reset-check directed cts route route-eco route-tune gds views signoff record \
+	ci ci-signoff ci-flow ci-early model-check reset-check directed cts route route-eco route-eco-repair route-tune gds views \
+	signoff signoff-run record \
 	own-checks own-checks-eco own-checks-run own-checks-eco-run clean
 
 all: place
@@ -134,19 +135,48 @@ route: cts
 	$(STAGE) route $(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # Repair of the routed database, written as the variant 'closed'
-# The repair step copies the database unchanged when the routed block meets
-# setup with its margin, hold and the electrical limits. Otherwise it writes
-# the repaired database, and a session of its own routes the whole block
-# again along its guides (flow/route_session.tcl). If the repair or its
-# route fails, the routed database goes on unrepaired, so that sign-off
-# still reports every miss, and the stage's exit status stays in the log.
+# The routed block is first tuned in place: where setup misses its margin
+# on the extraction, cells swap to another threshold voltage of the same
+# outline and pins, which changes no wire (the tune macro below). If the
+# tuned database then meets setup with the tune margin (ECO_TUNE_MARGIN),
+# hold and the electrical limits, it is the result, and no wire is routed
+# again. In run p18 the routed block read -3.8 ps of setup on 4 endpoints
+# with hold and the electrical limits met, and the repair and its route of
+# the whole block took 1 h 44 min for those picoseconds; a swap of threshold
+# voltage on p18's repaired route closed -4.5 ps in 3 cells.
+# Otherwise the repair starts again from the routed database: the repair
+# step copies it unchanged when it meets setup with its margin, hold and the
+# electrical limits, or writes the repaired database, and a session of its
+# own routes the whole block again along its guides
+# (flow/route_session.tcl), which the extraction and the tune macro follow.
+# If the repair or its route fails, the routed database goes on unrepaired,
+# so that sign-off still reports every miss, and the stage's exit status
+# stays in the log.
 ROUTE_ECO = env ECO_SOURCE_VARIANT=base $(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=flow/route_eco.tcl
 ROUTE_SESSION = run RUN_SCRIPT=flow/route_session.tcl NUM_CORES=$(ROUTE_CORES)
+ECO_TUNE_MARGIN ?= 5
+export ECO_TUNE_MARGIN
 
 route-eco: route
 	mkdir -p $(FINAL)
-	rm -f $(FINAL)/5_4_route_eco_placed.odb
+	rm -f $(FINAL)/5_4_route_eco_placed.odb $(FINAL)/5_4_route_eco_after.spef
 	ECO_STEP=before $(STAGE) route-eco-before $(ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_route_eco_before
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/
+	cp $(FINAL)/5_4_route_eco_before.spef $(FINAL)/5_4_route_eco_after.spef
+	$(call tune,$(ORFS) FLOW_VARIANT=closed,$(FINAL),$(STAGE))
+	if ECO_STEP=judge ECO_SETUP_MARGIN=$(ECO_TUNE_MARGIN) $(STAGE) route-eco-judge $(ROUTE_ECO) \
+		RUN_LOG_NAME_STEM=5_4_route_eco_judge; then \
+		echo "route-eco: the routed database, tuned in place, meets its margins, and no wire is routed again"; \
+	else \
+		echo "route-eco: the tuned database misses its margins (log 5_4_route_eco_judge), repairing the routed database"; \
+		$(MAKE) --no-print-directory route-eco-repair; \
+	fi
+	test -s $(FINAL)/5_route.odb
+
+# The repair of the routed database and its route, then the extraction and
+# the tune macro
+route-eco-repair:
+	rm -f $(FINAL)/5_4_route_eco_placed.odb $(FINAL)/5_4_route_eco_after.spef
 	{ ECO_STEP=repair $(STAGE) route-eco-repair $(ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_route_eco_repair && \
 		{ test ! -e $(FINAL)/5_4_route_eco_placed.odb || \
 			ROUTE_STEM=5_4_route_eco_placed ROUTE_WHOLE=1 $(STAGE) route-eco-route \
@@ -192,7 +222,12 @@ gds: route-eco
 # fails when any of them or any own check failed.
 SIGNOFF_JOBS ?= 6
 
-signoff: gds eco-gds pin-table
+# Two jobs, so that the ECO revision's synthesis runs beside the base
+# revision's flow (ORFS's own make stays at -j1)
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-run
+
+signoff-run: gds eco-gds pin-table
 	status=0; \
 	$(STAGE) own-checks $(MAKE) --no-print-directory own-checks-run NUM_CORES=2 \
 		> $(WORK_HOME)/own_checks.log 2>&1 & own=$$!; \

@@ -3,14 +3,16 @@
 # (repair it and write it, with the changed nets' wires taken up, for
 # flow/route_session.tcl to route), "after" (extract the result) or "tune"
 # (find the threshold-voltage swaps that the routed result needs, read on
-# the extraction that "after" wrote, for flow/tune_swap.tcl to apply).
+# the extraction that "after" wrote, for flow/tune_swap.tcl to apply) or
+# "judge" (read that extraction again and fail unless the database meets
+# setup with ECO_SETUP_MARGIN, hold and the electrical limits).
 # Extraction leaves the wires in a form that the detailed router can no
 # longer connect to, so each step runs in a session of its own and the
 # repair reads the SPEF that the first step wrote.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-if {$step in {after tune}} {
+if {$step in {after tune judge}} {
   load_design 5_route.odb 5_route.sdc
 } else {
   load_design ../$::env(ECO_SOURCE_VARIANT)/5_route.odb ../$::env(ECO_SOURCE_VARIANT)/5_route.sdc
@@ -19,8 +21,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Extract, or read the extraction, for every corner
-set spef $::env(RESULTS_DIR)/5_4_route_eco_[expr {$step in {after tune} ? "after" : "before"}].spef
-if {$step ni {repair tune}} {
+set spef $::env(RESULTS_DIR)/5_4_route_eco_[expr {$step in {after tune judge} ? "after" : "before"}].spef
+if {$step ni {repair tune judge}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -63,6 +65,13 @@ set needed [expr {[sta::worst_slack_cmd max] * 1e12 < $setup_margin || [sta::wor
   || $electrical > 0}]
 if {$step ne "tune"} {
   puts "ECO $step: repair [expr {$needed ? {needed} : {not needed}}], $electrical electrical violations"
+}
+if {$step eq "judge"} {
+  if {$needed} {
+    error [format "judge: setup %.1f ps against a %.1f ps margin, hold %.1f ps, %d electrical violations" \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] $setup_margin [expr {[sta::worst_slack_cmd min] * 1e12}] $electrical]
+  }
+  exit
 }
 
 # Note every cell's master and place, to find what a step touches
