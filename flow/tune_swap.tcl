@@ -28,11 +28,15 @@ close $list
 if {[llength $swaps] == 0} {
   error "tune_swap: the swap list is empty"
 }
+# A line is split at white space and not read as a Tcl list, since the
+# database keeps bus bits escaped in cell names (u_filter.error_copy\[2\]...)
+# and a list would drop the backslashes (probe p18d, on p18's routed database).
 foreach line $swaps {
-  if {[llength $line] != 2} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} {
     error "tune_swap: cannot read the line '$line'"
   }
-  lassign $line name master_name
+  lassign $fields name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
