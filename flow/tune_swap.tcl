@@ -55,6 +55,16 @@ foreach line $swaps {
   puts "tune_swap: $name [$old getName] -> $master_name"
 }
 
+# TUNE_SWAP_DROP_WIRE is for the step's own test only: it takes up the
+# wires of the named net, which the check below must then find.
+if {[info exists ::env(TUNE_SWAP_DROP_WIRE)]} {
+  set net [$block findNet $::env(TUNE_SWAP_DROP_WIRE)]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "tune_swap: the test net $::env(TUNE_SWAP_DROP_WIRE) has no wires to take up"
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+
 set routed_after [routed_nets $block]
 if {$routed_after ne $routed_before} {
   error "tune_swap: [llength $routed_before] signal nets had wires before the swaps and [llength $routed_after] after"

@@ -77,23 +77,28 @@ and `signoff run --early` on the placed database. It ends with
 minutes with an empty `HOME` (the verification document gives the steps).
 
 `make place`, `make cts`, `make route` and `make gds` run the flow into
-`build/flow`. After routing, `make route-eco` extracts the routed database,
-and where setup misses a 10 ps margin, hold or an electrical limit (with a
-25% slew margin) is missed, repairs it and then, in an OpenROAD session of
-its own, takes up every signal wire and routes the block again along its
-global-route guides; a route that stops or leaves a violation fails the
-stage, and the routed database then goes on unrepaired. Where setup then
-misses 5 ps on the extraction, a tuning step swaps cells between the kit's
-threshold voltages of the same outline and pins on the routed parasitics,
-which changes no wire, and extracts again (`make route-tune` runs it
-alone). Its result is the ORFS variant `closed`, which fill, GDS and
-sign-off read. `make eco` applies the
+`build/flow`. After routing, `make route-eco` extracts the routed database
+and first tunes it in place: where setup misses 5 ps on that extraction, a
+tuning step swaps cells between the kit's threshold voltages of the same
+outline and pins on the routed parasitics, which changes no wire, and
+extracts again (`make route-tune` runs it alone). If the tuned database
+then meets setup with 5 ps, hold and the electrical limits, it is the
+result and no wire is routed again. Otherwise the stage starts again from
+the routed database: where setup misses a 10 ps margin, hold or an
+electrical limit (with a 25% slew margin) is missed, it repairs it and
+then, in an OpenROAD session of its own, takes up every signal wire and
+routes the block again along its global-route guides (a route that stops
+or leaves a violation fails, and the routed database then goes on
+unrepaired), and the same tuning follows (`make route-eco-repair` runs
+this path alone). Its result is the ORFS variant `closed`, which fill,
+GDS and sign-off read. `make eco` applies the
 functional change of the ECO revision (`eco/`) to a copy of the RTL,
 resynthesizes it and patches the base revision's routed database into
 `build/eco/flow`, routing the changed nets in a session of their own (and
 the whole block in another, should that route fail), and then extracts and
 tunes it as the base revision. `make signoff` rebuilds both revisions from a clean
-checkout to GDS, writes the pin table, and runs `signoff run --release` on
+checkout to GDS (two make jobs, so that the ECO revision's synthesis runs
+beside the base revision's flow), writes the pin table, and runs `signoff run --release` on
 each revision beside the project's own checks: the floorplan, scan and SLVT
 check, clock insertion and skew at SS, TT and FF and at SS after the tree,
 the loop and reserved-stage slack, the scan shift simulation, the
