@@ -883,7 +883,12 @@ Runs before it on the same machine: commit ``08797e1`` took 941 s with a
 ``make signoff`` run (synthesis to the clock tree) beside it, and commit
 ``48fbcf2`` took 1,283 s with a sign-off run beside it. None of the
 commits between them changes what CI runs, so the spread is the
-machine's.
+machine's. A run after it, on commit ``71abe82`` (a fresh clone, empty
+``HOME``) with a ``make signoff`` run (synthesis and placement) beside it,
+took 1,218 s (``flow`` 997 s, ``signoff`` 912 s, ``early`` 221 s) and
+ended with ``ci: 6 passed, 0 failed``; the commits after ``99867fc``
+change only the stages after routing and the documents, which CI does
+not run.
 A run before it, on commit ``8677d85`` with two OpenROAD sessions of 4
 threads beside it for a few minutes, took 1,067 s.
 

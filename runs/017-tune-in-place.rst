@@ -1,0 +1,90 @@
+Tuning in place before the repair
+=================================
+
+Run ``p18`` (record "Repair route in a session of its own") spent 1 h 44
+min after its route on the repair of the routed database and the route of
+the whole block that follows it (709 s and 5,551 s), to close -3.8 ps of
+setup on 4 endpoints, with hold and the electrical limits already met; the
+extraction after that route then read -4.5 ps on another endpoint, which a
+tuning step by threshold voltage closed with 3 swaps and no new wire. On
+this machine a ``make signoff`` of both revisions with that flow takes
+about 7 hours. This record moves the tuning ahead of the repair, so that
+the repair and its route run only when swaps in place cannot close the
+routed block, and gives the clean-checkout run of that flow (``p19``).
+
+The change
+----------
+
+Commit ``36ed9f1``: ``make route-eco`` extracts the routed database as
+before, copies it as the variant ``closed``, runs the tuning step on it
+(``ECO_STEP=tune`` finds the swaps on the routed parasitics with a 5 ps
+setup margin, ``flow/tune_swap.tcl`` applies them in a session of its own
+and the database is extracted again), and then judges the result
+(``ECO_STEP=judge``: setup at least the 5 ps tune margin, hold met, no
+electrical violation, read on that extraction). If the judgement passes,
+the tuned database is the result. If not, ``make route-eco-repair`` runs
+the path that ``p18`` ran, from the routed database: the repair with its
+10 ps setup and 25% slew margins, the route of the whole block in a
+session of its own, the extraction and the tuning.
+
+The 5 ps margin of the tuned database against the repair's 10 ps: the
+repair's margin is for the route after it, which moves every path (``p18``
+moved one endpoint by 14.5 ps); a swap of threshold voltage moves no wire,
+and the extraction after it reads what sign-off reads (``p18c``: +9.21 ps
+in the flow's extraction, +9.2 ps in sign-off's).
+
+``make signoff`` now runs its prerequisites with two make jobs, so that the
+ECO revision's synthesis (414 s in ``p18``) runs beside the base
+revision's flow; ORFS's own make stays at one job.
+
+Probe ``p18d``
+--------------
+
+The tuning step and the judgement of ``36ed9f1`` on ``p18``'s routed
+database (``base/5_route.odb``, the route before any repair), with
+``p18``'s extraction of it, 10 threads, in a folder of its own::
+
+   ECO tune: 3 cells swapped to another threshold voltage, setup -3.8 to 5.4 ps, hold 1.8 ps, 0 electrical violations
+   tune_swap: _093510_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+   Error: tune_swap.tcl, 52 tune_swap: no cell u_filter.error_copy[2][15]$_DFF_P_ or no master SDFHx1_ASAP7_75t_SL
+   ECO judge: repair needed, 0 electrical violations
+   Error: route_eco.tcl, 75 judge: setup -3.8 ps against a 5.0 ps margin, hold 1.8 ps, 0 electrical violations
+
+``flow/tune_swap.tcl`` read each line of the swap list as a Tcl list,
+which drops the backslashes of the escaped bus bits that the database
+keeps in the cell's name (``u_filter.error_copy\[2\]\[15\]$_DFF_P_``),
+so it found no such cell and failed, and the judgement then failed on the
+untouched database, as it should, which would have sent the run into the
+repair. ``p18c``'s three swaps had no bus bit in their names. Commit
+``71abe82`` splits each line at white space. The first ``make signoff``
+of ``36ed9f1`` (started 20:19) was stopped in its placement and started
+again at ``71abe82``. The probe again with the fix::
+
+   ECO tune: 3 cells swapped to another threshold voltage, setup -3.8 to 5.4 ps, hold 1.8 ps, 0 electrical violations
+   tune_swap: _093510_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+   tune_swap: u_filter.error_copy\[2\]\[15\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL
+   tune_swap: u_filter.error_copy\[2\]\[19\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL
+   tune_swap: 3 cells swapped, all 99525 routed signal nets keep their wires
+   ECO after:  worst slack max 5.4, worst slack min 1.8, tns max 0.0
+   ECO judge: repair not needed, 0 electrical violations
+
+Finding the swaps took 165 s, applying them 6 s, the extraction 165 s and
+the judgement 109 s: 7 min 25 s against the 1 h 48 min of the repair, its
+route and its extraction in ``p18``. The three cells are the launch flops
+of the path that ``p18`` read at -3.8 ps and an inverter on it. Hold stays
+at +1.8 ps, as before the tuning: the repair of ``p18`` had raised it to
++7.7 ps with 49 hold buffers, which this path does not add, since hold was
+met.
+
+The wire-keeping check of ``flow/tune_swap.tcl`` had not been seen to
+fail (record "Repair route in a session of its own"). Commit ``ca2c2e6``
+adds a test-only setting, ``TUNE_SWAP_DROP_WIRE``, that takes up one
+net's wires after the swaps. On ``p18d``'s tuned database with the same
+list and ``TUNE_SWAP_DROP_WIRE=_023343_`` (the output of the swapped
+inverter)::
+
+   Error: tune_swap.tcl, 71 tune_swap: 99525 signal nets had wires before the swaps and 99524 after
+
+and no database was written; without the setting the same run passed.
+The check counts nets with wires, so it would not see a net whose wires
+were cut in part; no swap made in the database has done that.
