@@ -88,3 +88,82 @@ inverter)::
 and no database was written; without the setting the same run passed.
 The check counts nets with wires, so it would not see a net whose wires
 were cut in part; no swap made in the database has done that.
+
+Run ``p19``
+-----------
+
+``make signoff`` as one target on a fresh clone of ``71abe82``, whose
+``build/`` was an empty folder, 10 threads for every stage and 12 for
+detailed routing, from 20:31:45 on 2026-12-21, on the machine of ``p18``.
+CI ran beside it for its first 20 minutes (synthesis to the clock tree),
+which made placement and the clock tree slower than in ``p18``; every
+database through the detailed route was the same file as ``p18``'s (the
+stage logs' checksums of ``3_place``, ``4_1_cts`` and ``5_2_route``
+agree), and the detailed route's passes were the same (29,809, 3,708,
+2,457, 100, 2, 1, 1 and 0 violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``p19``
+     - ``p18``
+     - Result in ``p19``
+   * - Synthesis, base and ECO revision side by side
+     - 388 s and 384 s
+     - 350 s, and 414 s after the base revision's GDS
+     -
+   * - Floorplan
+     - 89 s
+     - 87 s
+     -
+   * - Placement and scan
+     - 889 s
+     - 703 s
+     - CI beside it
+   * - Clock tree
+     - 744 s
+     - 539 s
+     - CI beside it for its first minutes
+   * - Global and detailed route
+     - 7,099 s
+     - 7,458 s
+     - detailed route 5,449 s, 33.7 GB peak, 0 violations
+   * - Extraction and judgement of the routed block
+     - 153 s
+     - 181 s
+     - setup -3.8 ps on 4 endpoints (``u_correlator.select_q[0][10]``),
+       hold +1.8 ps, 0 electrical violations
+   * - Tuning in place: swaps, applying them, extraction, judgement
+     - 146 s, 5 s, 176 s, 140 s
+     - repair 709 s, route of the whole block 5,551 s, extraction 228 s,
+       then tuning 176, 7 and 181 s (``p18c``)
+     - 3 swaps as in ``p18d``; setup +5.4 ps, hold +1.8 ps, 0 electrical
+       violations; judgement passed, so no repair and no new route
+   * - Fill, final report, GDS
+     - 433 s and 24 s
+     - 446 s and 23 s
+     -
+   * - ECO revision: patch
+     - 225 s
+     - 248 s
+     - 276 cells added, 114 removed, 0 resized, 0 moved (at most 400), 533
+       nets rerouted, 2,672 wires taken up; the six flops on leaves
+       ``clknet_leaf_96_clk_regs`` and ``clknet_leaf_168_clk_regs``;
+       reserved stage 24.5 ps by the patch's estimate
+
+Beside the ECO revision's route, ``make -o gds views-base NUM_CORES=2``
+(963 s) wrote the base revision's views from ``p19``'s final database,
+one corner to a session::
+
+   write_views: SS setup worst 5.37 ps, from inputs 187.00 ps, to outputs 246.30 ps
+   write_views: SS hold  worst 2.25 ps, from inputs 2.25 ps, to outputs 99.40 ps
+   write_views: TT setup worst 246.23 ps, from inputs 270.80 ps, to outputs 322.16 ps
+   write_views: TT hold  worst 8.43 ps, from inputs 8.43 ps, to outputs 66.97 ps
+   write_views: FF setup worst 313.24 ps, from inputs 313.24 ps, to outputs 366.62 ps
+   write_views: FF hold  worst 7.35 ps, from inputs 7.35 ps, to outputs 49.98 ps
+   write_views: PASS, every view written to build/flow/views
+
+and ``make -o gds pictures`` drew ``doc/images/japura_eq_units.png`` and
+``doc/images/japura_eq_congestion.png`` again from it (5 GCells full, 0
+over capacity, mean 53.1%).
