@@ -151,6 +151,18 @@ agree), and the detailed route's passes were the same (29,809, 3,708,
        nets rerouted, 2,672 wires taken up; the six flops on leaves
        ``clknet_leaf_96_clk_regs`` and ``clknet_leaf_168_clk_regs``;
        reserved stage 24.5 ps by the patch's estimate
+   * - ECO revision: route of the changed nets, in a session of its own
+     - 3,435 s
+     - stopped in it at 17:28
+     - passes 3,194, 584, 498, 4 and 0 violations, routed in 3,366 s at
+       the first attempt, so the whole-block route was not needed
+   * - ECO revision: extraction, tuning (swaps, applying, extraction)
+     - 178 s; 190, 5 and 177 s
+     -
+     - setup +0.1 ps (``u_regs.solver_max[10]``), hold +2.6 ps; 1 swap
+       (``u_regs.current_bank``, SDFHx1 from L to SL), setup +5.3 ps
+       (``u_filter.gen_lane[11].u_lane.update_sum[14]``), hold +2.6 ps,
+       all 99,687 routed signal nets kept their wires
 
 Beside the ECO revision's route, ``make -o gds views-base NUM_CORES=2``
 (963 s) wrote the base revision's views from ``p19``'s final database,
@@ -167,3 +179,47 @@ one corner to a session::
 and ``make -o gds pictures`` drew ``doc/images/japura_eq_units.png`` and
 ``doc/images/japura_eq_congestion.png`` again from it (5 GCells full, 0
 over capacity, mean 53.1%).
+
+The own checks, beside the two sign-off runs (``own_checks.log``, base
+revision 1,833 s at 2 threads, ECO revision 1,801 s at 1 thread, both
+exit 0)::
+
+   base revision
+   CLOCK SS insertion 229.2 to 294.5 ps, skew 65.3 ps      (routed)
+   CLOCK TT insertion 180.8 to 236.5 ps, skew 55.7 ps
+   CLOCK FF insertion 155.9 to 209.1 ps, skew 53.2 ps
+   CLOCK SS insertion 244.5 to 308.3 ps, skew 63.8 ps      (after the tree, review finding R10)
+   LOOP reserved_stage               worst setup slack    722.6 ps
+   LOOP tap_loop                     worst setup slack      5.4 ps
+   LOOP carrier_loop                 worst setup slack     19.7 ps
+   PASS utilization: 55.8% of the core, 53% to 60% allowed
+   PASS SLVT share: 6922 of 99398 cells (7.0%), at most 32%
+   PASS chain balance: lengths 1341 to 1342, 0.1% apart, 10% allowed
+   sim_scan_shift: PASS, all 8 chains shift the pattern after their traced length and parity
+   BENCH PASS
+   check_rtl_registers: PASS, all 98 registers equal the RTL under the stated equivalences
+
+   ECO revision
+   CLOCK SS insertion 229.4 to 296.4 ps, skew 66.9 ps
+   CLOCK TT insertion 180.9 to 236.9 ps, skew 56.0 ps
+   CLOCK FF insertion 156.1 to 209.6 ps, skew 53.5 ps
+   LOOP reserved_stage               worst setup slack     51.9 ps
+   LOOP tap_loop                     worst setup slack      5.3 ps
+   LOOP carrier_loop                 worst setup slack     19.8 ps
+   PASS utilization: 55.9% of the core, 53% to 60% allowed
+   PASS SLVT share: 6934 of 99560 cells (7.0%), at most 32%
+   PASS chain balance: lengths 1341 to 1345, 0.3% apart, 10% allowed
+   sim_scan_shift: PASS, all 8 chains shift the pattern after their traced length and parity
+   BENCH PASS
+   check_rtl_registers: PASS, all 98 registers equal the RTL under the stated equivalences
+
+``make -o eco-gds views-eco NUM_CORES=2`` (1,192 s, beside the sign-off
+runs) wrote the ECO revision's views::
+
+   write_views: SS setup worst 5.29 ps, from inputs 187.17 ps, to outputs 245.32 ps
+   write_views: SS hold  worst 3.71 ps, from inputs 3.71 ps, to outputs 98.71 ps
+   write_views: TT setup worst 246.04 ps, from inputs 269.41 ps, to outputs 322.87 ps
+   write_views: TT hold  worst 8.29 ps, from inputs 8.29 ps, to outputs 67.94 ps
+   write_views: FF setup worst 313.02 ps, from inputs 313.02 ps, to outputs 366.19 ps
+   write_views: FF hold  worst 7.95 ps, from inputs 8.42 ps, to outputs 49.84 ps
+   write_views: PASS, every view written to build/eco/views
