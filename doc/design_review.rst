@@ -145,7 +145,12 @@ runs' results are in the runs table and in the README.
        Run ``p18c`` (record "Repair route in a session of its own", the
        tree of a clean checkout of ``08797e1`` and the tuned repair) passes
        both: 308.3 ps and skew 63.8 ps after the tree, and routed 294.5,
-       236.9 and 209.6 ps with skew 65.5, 56.3 and 53.8 ps at SS, TT and FF
+       236.9 and 209.6 ps with skew 65.5, 56.3 and 53.8 ps at SS, TT and FF.
+       Release 1.1's run ``p19`` (record "Tuning in place before the
+       repair", ``make signoff`` on a clean checkout of ``71abe82``) passes
+       both in both revisions: 308.3 ps and skew 63.8 ps after the tree, and
+       routed 294.5, 236.5 and 209.1 ps with skew 65.3, 55.7 and 53.2 ps in
+       the base revision (296.4, 236.9 and 209.6 ps in the ECO revision)
    * - R11
      - A missed pilot. Bits 0 to 4 of the next block differed between a
        continuous and a drained reading of the loops.

@@ -424,7 +424,11 @@ the base revision, as its sign-off run read (record "Closing pass on a
 clean checkout"). Those of run ``p18c``'s base revision (record "Repair
 route in a session of its own"), written in 789 s at 2 threads, give
 setup 9.21 ps at SS and hold 7.72 ps at FF; the ECO revision was not
-built in that run.
+built in that run. Those of release 1.1's run ``p19`` (record "Tuning in
+place before the repair"), written at 2 threads beside its ECO route and
+its sign-off runs, give setup 5.37 ps and hold 2.25 ps at SS and hold
+7.35 ps at FF in the base revision (963 s), and setup 5.29 ps and hold
+3.71 ps at SS and hold 7.95 ps at FF in the ECO revision (1,192 s).
 
 The script fails if any view is missing or empty. For an unrouted database,
 run ``scripts/write_views.sh --odb FILE --gds none --parasitics

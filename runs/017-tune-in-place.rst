@@ -223,3 +223,66 @@ runs) wrote the ECO revision's views::
    write_views: FF setup worst 313.02 ps, from inputs 313.02 ps, to outputs 366.19 ps
    write_views: FF hold  worst 7.95 ps, from inputs 8.42 ps, to outputs 49.84 ps
    write_views: PASS, every view written to build/eco/views
+
+Sign-off
+^^^^^^^^
+
+The base revision's ``signoff run signoff/japura_eq.toml --release``, from
+00:40:41 to 01:52 (4,282 s), beside the ECO revision's, the own checks and
+the ECO views::
+
+   FAIL  rtl          5 of 6 items passed, 4140 s
+           fail registers: 98 of 11181 registers' next states differ from the RTL: u_filter.pair_sum[0][24], ... [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 4262 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL japura_eq (not signed off): 28 passed; failed: rtl; not applicable: lock, frozen, antenna, levels, faults
+
+``rtl`` failed on the same 98 registers as in ``p14`` to ``p16`` and
+``p18c``, under its open row, which starts with 'tool:' (signoff 1.6d);
+``make rtl-standin`` in the own checks proved all 98 equal to the RTL.
+``lock`` was not applicable because the clone was not in the project's
+place beside the locked limits ("there is no ../shared/lock, so nothing
+was compared"); ``signoff lock`` in the project's own checkout read "0 of
+1 locked files are missing or changed, LOCK PASS". Every other check
+passed, among them ``drc`` (0 violations), ``lvs``, ``routing``,
+``parasitics``, ``slack`` (36 of 36), ``electrical`` (worst slew 268.6 ps
+at FF against 320 ps), ``gatesim`` (24 of 24) and ``mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``p19``, base revision
+     - ``p18c``
+   * - Setup, SS / TT / FF, functional mode
+     - +5.4 / +246.2 / +313.2 ps
+     - +9.2 / +241.5 / +313.2 ps
+   * - Hold, SS / TT / FF
+     - +2.2 / +8.4 / +7.4 ps
+     - +28.5 / +19.8 / +7.7 ps
+   * - Clock skew, clock slew
+     - 46.5 ps, 29.7 ps
+     - 47.2 ps, 31.2 ps
+   * - Power, workload at TT; IR drop
+     - 107.9 mW (89.8 mW the macros' estimate); 2.31%
+     - 107.9 mW; 2.31%
+   * - Placed cells, wire length
+     - 99,398; 517,136 um
+     - 99,507; 517,262 um
+
+Hold at SS fell from +28.5 ps to +2.2 ps because ``p18``'s repair had
+added 49 hold buffers for its 15 ps hold margin, and the tuning in place
+adds none; +2.2 ps is the routed block's own hold slack, met, and the
+thinnest margin of the release.
+
+The ECO revision's ``signoff run signoff/japura_eq_eco.toml --release``
+was killed by the kernel's out-of-memory killer at 00:53, after 774 s
+(``Out of memory: Killed process 26265 (python3) ... anon-rss:10553100kB``),
+with five checks passed. At that time the base revision's sign-off run,
+both own checks and ``make -o eco-gds views-eco``, started by hand at
+00:42, were running beside it; the views run is not part of ``make
+signoff`` and added to the load. ``make signoff`` then exited with an
+error. The ECO revision's sign-off was started again by hand at 01:53 on
+the same build, alone on the machine, with 12 jobs (``signoff run
+signoff/japura_eq_eco.toml --release -j 12 --out
+build/eco/flow/signoff``); its result is not in this commit.

@@ -278,3 +278,26 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Repair route in a session of its own"
+   * - ``p18d``
+     - ``36ed9f1`` and ``71abe82``: probe on ``p18``'s routed database
+       before any repair
+     - tuning in place and its judgement: 3 swaps, no repair needed
+     - +5.4 (the flow's extraction after the tuning)
+     - 0
+     - +1.8 (both corners, the flow's extraction)
+     - 0
+     - 0
+     -
+     - "Tuning in place before the repair"
+   * - ``p19``
+     - ``71abe82``, clean checkout, ``make signoff`` (release 1.1)
+     - GDS, own checks and views of both revisions; base revision SIGNOFF
+       FAIL on ``rtl`` alone (its 'tool:' row); the ECO revision's sign-off
+       run killed by the memory limit
+     - +5.4 (sign-off, SS; ECO revision +5.3, the flow's extraction)
+     - 0
+     - +7.4 (sign-off, FF; +2.2 at SS)
+     - 0
+     - 0
+     -
+     - "Tuning in place before the repair"

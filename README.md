@@ -11,54 +11,48 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off: in `make signoff` of release 1.0 on a clean
-checkout (run `p16`, commit `195b967`, record "Release run on a clean
-checkout"), both revisions meet timing, hold, the electrical limits, DRC,
-LVS, power and IR at sign-off, and one check is open in each, the `rtl`
-check's 98 registers, whose rows in `signoff/pending` start with `tool:`:
-smaller cases show both parts of that finding to be faults of the command,
-and the project's register proof stands in. Among the project's own checks,
-release 1.0's clock after the tree is 0.37 ps over review finding R10's
-320 ps. The flow since buffers the `clk` port at its pin, routes the
-repaired database in a session of its own and tunes it by threshold
-voltage on the routed parasitics. Run `p18c` (the databases of `p18`, a
-clean checkout of `08797e1`, with the tuning of commit `bea04dc` run on
-them; record "Repair route in a session of its own") gave the base
-revision SIGNOFF FAIL on `rtl` alone, under the same row, with setup
-+9.2 ps at SS, hold +7.7 ps at FF and every own check passing, R10's
-320 ps after the tree included (308.3 ps). It is not a `make signoff` run
-of a clean checkout and did not build the ECO revision, so release 1.0 stays the release. The release section gives the verdicts.
+The block is not signed off. In `make signoff` on a clean checkout of
+commit `71abe82` (run `p19`, record "Tuning in place before the repair"),
+the base revision meets timing, hold, the electrical limits, DRC, LVS,
+power and IR at sign-off, and one check is open, the `rtl` check's 98
+registers, whose row in `signoff/pending` starts with `tool:`: smaller
+cases show both parts of that finding to be faults of the command, and
+the project's register proof stands in. The ECO revision's sign-off run
+in `p19` was killed by the machine's memory limit after 774 s (a views
+run started by hand beside it added to the load), so the ECO revision has
+no sign-off verdict from that run; it is being run again on the same
+build. Every one of the project's own checks passes in both revisions,
+review finding R10's 320 ps after the tree included (308.3 ps). Release
+1.0 (`v1.0`, run `p16`) stays the release until the ECO revision has its
+verdict. The release section gives the verdicts.
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
-that made its figure. `p15` ran at commit `1130ca9` (record "Closing pass
-on a clean checkout"); `p16` rebuilt its final databases and netlists byte
-for byte, and its sign-off runs and own checks gave every figure below
-again.
+that made its figure.
 
 | Target | Limit | Base revision | ECO revision | Run and check |
 |---|---|---|---|---|
-| Core clock at SS, routed | 943 ps, setup met | +2.9 ps | +2.9 ps | `p15`, `signoff run` |
-| Hold, every mode and corner, routed | met | +1.6 ps at SS, +6.0 at TT, +7.0 at FF | +3.3 ps at SS, +10.2 at TT, +7.0 at FF | `p15`, `signoff run` |
-| Slew, capacitance | Liberty and constraint limits | met, worst slew 312.4 ps against 320 ps | met, the same | `p15`, `signoff run` |
-| Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | `p15`, flow log |
-| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 717.2 ps | 54.1 ps, the bound in it | `p15`, `scripts/report_loops.tcl` |
-| Tap loop and carrier loop, SS, routed | met | 2.9 and 22.0 ps | 2.9 and 22.2 ps | `p15`, `scripts/report_loops.tcl` |
+| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps (the flow's extraction and views) | `p19`, `signoff run` (ECO: flow log) |
+| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF (views) | `p19`, `signoff run` (ECO: `make views`) |
+| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | 0 violations in the flow's extraction | `p19`, `signoff run` (ECO: flow log) |
+| Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | `p19`, flow log |
+| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | `p19`, `scripts/report_loops.tcl` |
+| Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | `p19`, `scripts/report_loops.tcl` |
 | Cycles per bit within a block | 4 | 4 | 4 | bench, every run |
 | Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | bench, `workload` |
 | Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | bench, `workload` |
 | Cells | about 50,000, ceiling 100,000 | 97,034 at synthesis (89,693 logic cells in the frozen netlist; 93,951 by unit in doc/physical.rst) | 96,922 at synthesis | `p15`, `signoff run`; `scripts/unit_cells.sh` |
-| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved | `p15`, `signoff run` goal |
-| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | `scripts/check_floorplan.py`, `p15` |
-| Utilization, routed | 54% at the start | 55.8% | 55.9% | `p15`, `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 7.3% (7,259 of 99,538 cells) | 7.3% (7,269 of 99,700) | `p15`, `scripts/check_floorplan.py` |
-| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,346, all shifting | `p15`, `scripts/sim_scan_shift.sh` |
-| Hold buffers after the tree | as few as possible | 1,494 (7,041 in `p14`) | the base revision's | `p15`, flow log |
-| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 320.4 ps, **0.37 ps over**, and 64.6 ps; with the port buffer, 308.3 ps and 63.8 ps (`p17`, and `p18c` with every own check passing; not a release) | the base revision's tree | `p15` and `p17`, `scripts/report_clock.tcl` |
-| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 298.0 and 67.0 ps, TT 234.0 and 56.0 ps, FF 204.3 and 52.9 ps | SS 299.3 and 68.2 ps, TT and FF as the base | `p15`, `scripts/report_clock.tcl` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | `p15`, `signoff run` mutants |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | `p15`, `signoff run` coverage |
-| Static IR drop | 3% per rail | 2.09% on VDD, 2.31% on VSS | 2.09% and 2.31% | `p15`, `signoff run` |
-| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | `p15`, `signoff run` |
+| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved | `p19`, the patch's log |
+| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | `scripts/check_floorplan.py`, `p19` |
+| Utilization, routed | 54% at the start | 55.8% | 55.9% | `p19`, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 7.0% (6,922 of 99,398 cells) | 7.0% (6,934 of 99,560) | `p19`, `scripts/check_floorplan.py` |
+| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,345, all shifting | `p19`, `scripts/sim_scan_shift.sh` |
+| Hold buffers after the tree | as few as possible | 1,450 (7,041 in `p14`) | the base revision's | `p19`, flow log |
+| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 308.3 ps and 63.8 ps (release 1.0: 320.4 ps, 0.37 ps over) | the base revision's tree | `p19`, `scripts/report_clock.tcl` |
+| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | `p19`, `scripts/report_clock.tcl` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 (`p15`) | `p19`, `signoff run` mutants |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% (`p15`) | `p19`, `signoff run` coverage |
+| Static IR drop | 3% per rail | 2.31% worst rail | 2.09% and 2.31% (`p15`) | `p19`, `signoff run` |
+| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW (`p15`) | `p19`, `signoff run` |
 
 ## Using the repository
 
@@ -150,7 +144,8 @@ Closed:
 - the full RTL at NUM_TAPS = 12, with review findings R14 to R17 fixed and
   tested;
 - the fixed outline, held by the limits and by `scripts/check_floorplan.py`;
-- timing closure of both revisions at sign-off in run `p15`: setup +2.9 ps
+- timing closure of both revisions at sign-off in run `p15` (and of the
+  base revision in `p19`, +5.4 ps): setup +2.9 ps
   at SS, hold met at every corner in both modes, no slew, capacitance or
   DRC violation, parasitics, power and IR read and within their limits
   (record "Closing pass on a clean checkout");
@@ -158,18 +153,23 @@ Closed:
   buffer, the scan enable is a planned tree, chains keep each clock gate's
   flops together, and all eight chains shift in both revisions;
 - routed clock insertion and skew within 350 and 80 ps at SS, TT and FF;
-- the repair of the routed database and the bound ECO, both routed on the
-  routed base database at their first attempt in `p15` and `p16`; the
-  repair's route now runs in a session of its own and routes the whole
-  block again along its guides, and ran clean at its first attempt in
-  `p18` (record "Repair route in a session of its own");
+- the repair of the routed database: the routed block is tuned in place by
+  threshold voltage first, and in `p19` 3 swaps closed it (-3.8 to +5.4 ps)
+  with no wire routed again; the repair and its whole-block route stay as
+  the path for a block that tuning cannot close (`p18`);
+- the bound ECO, routed on the routed base database at its first attempt
+  in `p15`, `p16` and `p19`;
 - the functional ECO: 276 cells added and none moved (at most 400), the six
   new flops on existing leaves and chains, the frozen table of pins, pin
   order, outline and clock tree passing;
 - synthesis that names every register as the RTL reads it, and an own
   proof of the registers that the `rtl` check misjudges;
-- `make signoff` of release 1.0 as one target on a clean checkout (run
-  `p16`), which rebuilt `p15`'s databases and repeated its verdicts;
+- `make signoff` as one target on a clean checkout with both revisions:
+  release 1.0 (run `p16`, which rebuilt `p15`'s databases and repeated its
+  verdicts), and run `p19` of `71abe82` (4 h 9 min to both revisions' GDS,
+  the ECO revision's sign-off run killed by the memory limit);
+- review finding R10's clock insertion after the tree: 308.3 ps against
+  320 ps in `p19` (320.4 ps in release 1.0);
 - CI within its 20-minute aim.
 
 Open:
@@ -183,20 +183,11 @@ Open:
   bits alone). `make rtl-standin` and `make rtl-standin-eco` prove all 98
   equal to the RTL on each revision's final netlist. The rows in
   `signoff/pending` start with `tool:`;
-- release 1.0's clock insertion after the tree is 320.4 ps at SS (`p15`,
-  `p16`), 0.37 ps over review finding R10's 320 ps. The `clk` port's buffer
-  at its pin (commit `5aa936b`) brings it to 308.3 ps, and run `p18`
-  (`make signoff` on a clean checkout of `08797e1`) built it with the
-  repair's route in a session of its own, clean at its first attempt; its
-  extraction after the repair left one endpoint at -4.5 ps, because the
-  whole-block route moves every path away from the repair's estimate. A
-  tuning step by threshold voltage on the routed parasitics, which changes
-  no wire (commit `bea04dc`), brought it to +9.2 ps on `p18`'s database
-  (runs `p18b` and `p18c`); `p18c`'s sign-off of the base revision failed
-  on `rtl` alone and every own check passed. No `make signoff` run of a
-  clean checkout has yet built that flow, which on this machine would take
-  about 7 hours with both revisions, and the ECO revision has not been
-  built on the tuned database;
+- hold at sign-off is thin in `p19`: +2.2 ps at SS in the base revision;
+  the tuning in place adds no hold buffer, and this is the routed block's
+  own hold slack;
+- the ECO revision of `p19` has no sign-off verdict yet (its run was
+  killed by the memory limit);
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - a settings write held by a stopped channel still stalls the register port
@@ -204,12 +195,28 @@ Open:
 
 ## Release
 
-Release 1.0 is commit `195b967`, tagged `v1.0`. The block is not signed
-off: both revisions give SIGNOFF FAIL under the release bars, and the only
-check that fails in either is `rtl`, whose rows in `signoff/pending` give
-the figure and cause (98 registers; see Open).
+Release 1.0 is commit `195b967`, tagged `v1.0`. The commit `71abe82` is
+built by run `p19`, and becomes release 1.1 once its ECO revision has a
+sign-off verdict. The block is not signed off in either.
 
-Its run is `p16`: `make signoff` as one target on a fresh clone of
+Run `p19`: `make signoff` as one target on a fresh clone of `71abe82`
+with an empty `build/`, from 20:31 on 2026-12-21 to 01:53 (record "Tuning
+in place before the repair"). It built the base revision to GDS in 2 h
+51 min and the ECO revision's GDS 1 h 17 min later, and ran:
+
+| Revision | Command | Verdict |
+|---|---|---|
+| Base | `signoff run signoff/japura_eq.toml --release` (4,282 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row); record 18 of 18; `lock` not applicable, since the clone had no locked limits beside it (`signoff lock` in the project: LOCK PASS) |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` | killed by the memory limit after 774 s, 5 checks passed by then; run again by hand on the same build |
+| Base, own checks | `make own-checks-run` (1,833 s) | all pass, the clock after the tree included (308.3 ps) |
+| ECO, own checks | `make own-checks-eco-run` (1,801 s) | all pass |
+
+`make signoff` therefore exits with an error. `make -o gds views-base` and
+`make -o eco-gds views-eco` wrote both revisions' hand-off views from
+`p19`'s build, one corner to a session; the base revision's SS figures
+equal its sign-off run's (setup 5.37 ps, hold 2.25 ps).
+
+Release 1.0's run is `p16`: `make signoff` as one target on a fresh clone of
 `195b967` with an empty `build/`, from 23:30 to 04:00 (record "Release run
 on a clean checkout"). It built both revisions to GDS in 3 h 37 min, with
 the same final databases and netlists as `p15`, and ran:
@@ -226,18 +233,12 @@ revisions' hand-off views from `p15`'s build, whose databases `p16`
 repeated; their SS figures equal the sign-off run's (setup 2.93 ps, hold
 1.55 ps in the base revision).
 
-Commits after the release that change the build: `5aa936b` the clock
-tree stage (the `clk` port's buffer and the balance limits; run `p17`
-built it); `818f35a` and then `4c84713` the route of the repair and of
-the ECO (now in a session of its own; run `p18`); `eb750e0` and `08797e1`
-the repair's setup and slew margins; `48fbcf2` and `bea04dc` the tuning by
-threshold voltage (runs `p18b` and `p18c`, record "Repair route in a
-session of its own"). The others leave the built design as it was; they
-add the
-register proof of the ECO revision to its own checks (`make
-rtl-standin-eco`, 98 of 98 on the same ECO database), a register proof
-self-test that accepts the changed gate failing more than one bit, the rtl
-check on the
-synthesized netlist (`make rtl-check-synth`) and the smaller cases of that
-check, `scripts/report_clock_tail.tcl`, the rows in `signoff/pending` and
-the documents.
+`71abe82` differs from release 1.0 in the clock tree stage (the `clk`
+port's buffer at its pin and the balance limits), the route of the repair
+and of the ECO in sessions of their own, the repair's margins, the tuning
+by threshold voltage and its place ahead of the repair (records "Clock
+port buffer on a clean checkout", "Repair route in a session of its own"
+and "Tuning in place before the repair"), the register proof of the ECO
+revision in its own checks, and the smaller cases of the `rtl` check. The
+only commit after it that touches the flow, `ca2c2e6`, adds a test-only
+setting to `flow/tune_swap.tcl` that the flow leaves unset.
