@@ -285,4 +285,8 @@ signoff`` and added to the load. ``make signoff`` then exited with an
 error. The ECO revision's sign-off was started again by hand at 01:53 on
 the same build, alone on the machine, with 12 jobs (``signoff run
 signoff/japura_eq_eco.toml --release -j 12 --out
-build/eco/flow/signoff``); its result is not in this commit.
+build/eco/flow/signoff``). It had not ended when this record was
+written, and the session closed before it could, so the ECO revision of
+``p19`` has no sign-off verdict. Another ``signoff run`` beside a full
+``make signoff`` needs the memory that the two sign-off runs and the own
+checks leave, which the views run took.

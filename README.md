@@ -20,11 +20,12 @@ cases show both parts of that finding to be faults of the command, and
 the project's register proof stands in. The ECO revision's sign-off run
 in `p19` was killed by the machine's memory limit after 774 s (a views
 run started by hand beside it added to the load), so the ECO revision has
-no sign-off verdict from that run; it is being run again on the same
-build. Every one of the project's own checks passes in both revisions,
+no sign-off verdict yet; a second run on the same build, started by
+hand, had not ended when this was written. Every one of the project's own checks passes in both revisions,
 review finding R10's 320 ps after the tree included (308.3 ps). Release
 1.0 (`v1.0`, run `p16`) stays the release until the ECO revision has its
 verdict. The release section gives the verdicts.
+
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
 that made its figure.
@@ -207,7 +208,7 @@ in place before the repair"). It built the base revision to GDS in 2 h
 | Revision | Command | Verdict |
 |---|---|---|
 | Base | `signoff run signoff/japura_eq.toml --release` (4,282 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row); record 18 of 18; `lock` not applicable, since the clone had no locked limits beside it (`signoff lock` in the project: LOCK PASS) |
-| ECO | `signoff run signoff/japura_eq_eco.toml --release` | killed by the memory limit after 774 s, 5 checks passed by then; run again by hand on the same build |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` | killed by the memory limit after 774 s, 5 checks passed by then; started again by hand on the same build at 01:53, not ended when this was written |
 | Base, own checks | `make own-checks-run` (1,833 s) | all pass, the clock after the tree included (308.3 ps) |
 | ECO, own checks | `make own-checks-eco-run` (1,801 s) | all pass |
 
