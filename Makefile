@@ -227,12 +227,17 @@ SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-run
 
+# The two revisions' own checks run one after the other beside the two
+# sign-off runs, which take longer. All of them side by side, and a views
+# run besides, ran out of memory in run p19.
 signoff-run: gds eco-gds pin-table
 	status=0; \
+	{ own_status=0; \
 	$(STAGE) own-checks $(MAKE) --no-print-directory own-checks-run NUM_CORES=2 \
-		> $(WORK_HOME)/own_checks.log 2>&1 & own=$$!; \
-	$(STAGE) own-checks-eco $(MAKE) --no-print-directory own-checks-eco-run NUM_CORES=1 \
-		> $(ECO_FLOW)/own_checks.log 2>&1 & own_eco=$$!; \
+		> $(WORK_HOME)/own_checks.log 2>&1 || own_status=1; \
+	$(STAGE) own-checks-eco $(MAKE) --no-print-directory own-checks-eco-run NUM_CORES=2 \
+		> $(ECO_FLOW)/own_checks.log 2>&1 || own_status=1; \
+	exit $$own_status; } & own=$$!; \
 	$(STAGE) signoff-eco signoff run signoff/japura_eq_eco.toml --release -j $(SIGNOFF_JOBS) \
 		--out $(ECO_FLOW)/signoff > $(ECO_FLOW)/signoff.log 2>&1 & eco=$$!; \
 	$(STAGE) signoff signoff run signoff/japura_eq.toml -D work=$(WORK_HOME) --release \
@@ -240,7 +245,6 @@ signoff-run: gds eco-gds pin-table
 	wait $$eco || status=1; \
 	cat $(ECO_FLOW)/signoff.log; \
 	wait $$own || status=1; \
-	wait $$own_eco || status=1; \
 	cat $(WORK_HOME)/own_checks.log $(ECO_FLOW)/own_checks.log; \
 	exit $$status
 
