@@ -282,11 +282,56 @@ with five checks passed. At that time the base revision's sign-off run,
 both own checks and ``make -o eco-gds views-eco``, started by hand at
 00:42, were running beside it; the views run is not part of ``make
 signoff`` and added to the load. ``make signoff`` then exited with an
-error. The ECO revision's sign-off was started again by hand at 01:53 on
-the same build, alone on the machine, with 12 jobs (``signoff run
-signoff/japura_eq_eco.toml --release -j 12 --out
-build/eco/flow/signoff``). It had not ended when this record was
-written, and the session closed before it could, so the ECO revision of
-``p19`` has no sign-off verdict. Another ``signoff run`` beside a full
-``make signoff`` needs the memory that the two sign-off runs and the own
-checks leave, which the views run took.
+error. A second run of it, started by hand at 01:53 on the same build
+with 12 jobs, ended with the session before it finished. The third, in
+the next session, ran alone on ``p19``'s build (``signoff run
+signoff/japura_eq_eco.toml --release -j 6 --out build/eco/flow/signoff``,
+from 02:17:55 to 03:28:01 on 2026-12-22, 4,206 s; the first 17 minutes
+of ``make signoff`` of ``9f86b46`` and CI ran beside it)::
+
+   FAIL  rtl          5 of 6 items passed, 4166 s
+           fail registers: 98 of 11187 registers' next states differ from the RTL: u_filter.pair_sum[0][24], ... [open: tool: ...]
+   PASS  frozen       5 of 5 items passed, 584 s
+           note: clock_tree: frozen.except allows 6 changes
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL japura_eq_eco (not signed off): 28 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults
+
+The registers that ``rtl`` reports as differing are the same as in the
+base revision's run (the two ``points.txt`` files agree line by line), so
+the ECO revision's row in ``signoff/pending`` covers them, and ``make
+rtl-standin-eco`` proved all 98 in its own checks. ``lock`` was not
+applicable for the reason given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ECO revision
+     - ``p19``
+     - ``p16`` (release 1.0)
+   * - Setup, SS / TT / FF, functional mode
+     - +5.3 / +246.0 / +313.0 ps
+     - +2.9 ps at SS
+   * - Hold, SS / TT / FF
+     - +3.7 / +8.3 / +8.0 ps
+     - +3.3 ps, the worst of all
+   * - Clock skew, clock slew
+     - 46.7 ps, 29.7 ps
+     -
+   * - Power, workload at TT; IR drop
+     - 107.9 mW; 2.31%
+     - 107.9 mW
+   * - Mutants, control mutants; lines, branches
+     - 28 of 30, 18 of 20; 99.7%, 99.2%
+     -
+   * - Placed cells, ECO cells added or moved
+     - 99,560; 276
+     - 276
+
+Alone on the machine the run's memory in use stayed at or under 22.6 GB
+(sampled every 20 s with ``free``, with three OpenROAD sessions of about
+3 GB each beside it for its first ten minutes), so the two revisions'
+sign-off runs with both own checks and a views run beside them exceeded
+the machine's 47 GB. Commit ``9f86b46`` runs the two own checks one after
+the other in ``make signoff``, beside the two sign-off runs, which take
+longer.

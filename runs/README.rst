@@ -291,10 +291,11 @@ written by ``signoff run --record``, against which later runs are compared.
      - "Tuning in place before the repair"
    * - ``p19``
      - ``71abe82``, clean checkout, ``make signoff`` (release 1.1)
-     - GDS, own checks and views of both revisions; base revision SIGNOFF
-       FAIL on ``rtl`` alone (its 'tool:' row); the ECO revision's sign-off
-       run killed by the memory limit
-     - +5.4 (sign-off, SS; ECO revision +5.3, the flow's extraction)
+     - GDS, own checks and views of both revisions; both revisions SIGNOFF
+       FAIL on ``rtl`` alone (its 'tool:' rows); the ECO revision's sign-off
+       run in ``make signoff`` was killed by the memory limit, and its
+       verdict is from a run alone on the same build
+     - +5.4 (sign-off, SS; ECO revision +5.3)
      - 0
      - +7.4 (sign-off, FF; +2.2 at SS)
      - 0

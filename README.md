@@ -11,20 +11,18 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. In `make signoff` on a clean checkout of
-commit `71abe82` (run `p19`, record "Tuning in place before the repair"),
-the base revision meets timing, hold, the electrical limits, DRC, LVS,
-power and IR at sign-off, and one check is open, the `rtl` check's 98
-registers, whose row in `signoff/pending` starts with `tool:`: smaller
-cases show both parts of that finding to be faults of the command, and
-the project's register proof stands in. The ECO revision's sign-off run
-in `p19` was killed by the machine's memory limit after 774 s (a views
-run started by hand beside it added to the load), so the ECO revision has
-no sign-off verdict yet; a second run on the same build, started by
-hand, had not ended when this was written. Every one of the project's own checks passes in both revisions,
-review finding R10's 320 ps after the tree included (308.3 ps). Release
-1.0 (`v1.0`, run `p16`) stays the release until the ECO revision has its
-verdict. The release section gives the verdicts.
+The block is not signed off. Release 1.1 is commit `71abe82` (tag
+`v1.1`), built by `make signoff` on a clean checkout (run `p19`, record
+"Tuning in place before the repair"). Both revisions meet timing, hold,
+the electrical limits, DRC, LVS, power and IR at sign-off, and one check
+is open in each, the `rtl` check's 98 registers, whose rows in
+`signoff/pending` start with `tool:`: smaller cases show both parts of
+that finding to be faults of the command, and the project's register
+proof stands in. Every one of the project's own checks passes in both
+revisions, review finding R10's 320 ps after the tree included (308.3
+ps). The ECO revision's sign-off run inside `make signoff` was killed by
+the machine's memory limit, and its verdict comes from a run of its own on
+the same build. The release section gives the verdicts.
 
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
@@ -32,9 +30,9 @@ that made its figure.
 
 | Target | Limit | Base revision | ECO revision | Run and check |
 |---|---|---|---|---|
-| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps (the flow's extraction and views) | `p19`, `signoff run` (ECO: flow log) |
-| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF (views) | `p19`, `signoff run` (ECO: `make views`) |
-| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | 0 violations in the flow's extraction | `p19`, `signoff run` (ECO: flow log) |
+| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps | `p19`, `signoff run` |
+| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF | `p19`, `signoff run` |
+| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | met | `p19`, `signoff run` |
 | Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | `p19`, flow log |
 | Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | `p19`, `scripts/report_loops.tcl` |
 | Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | `p19`, `scripts/report_loops.tcl` |
@@ -50,10 +48,10 @@ that made its figure.
 | Hold buffers after the tree | as few as possible | 1,450 (7,041 in `p14`) | the base revision's | `p19`, flow log |
 | Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 308.3 ps and 63.8 ps (release 1.0: 320.4 ps, 0.37 ps over) | the base revision's tree | `p19`, `scripts/report_clock.tcl` |
 | Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | `p19`, `scripts/report_clock.tcl` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 (`p15`) | `p19`, `signoff run` mutants |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% (`p15`) | `p19`, `signoff run` coverage |
-| Static IR drop | 3% per rail | 2.31% worst rail | 2.09% and 2.31% (`p15`) | `p19`, `signoff run` |
-| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW (`p15`) | `p19`, `signoff run` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | `p19`, `signoff run` mutants |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | `p19`, `signoff run` coverage |
+| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | `p19`, `signoff run` |
+| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | `p19`, `signoff run` |
 
 ## Using the repository
 
@@ -167,8 +165,9 @@ Closed:
   proof of the registers that the `rtl` check misjudges;
 - `make signoff` as one target on a clean checkout with both revisions:
   release 1.0 (run `p16`, which rebuilt `p15`'s databases and repeated its
-  verdicts), and run `p19` of `71abe82` (4 h 9 min to both revisions' GDS,
-  the ECO revision's sign-off run killed by the memory limit);
+  verdicts), and release 1.1 (run `p19` of `71abe82`, 4 h 9 min to both
+  revisions' GDS, the ECO revision's sign-off run repeated alone on the
+  same build after the memory limit killed it);
 - review finding R10's clock insertion after the tree: 308.3 ps against
   320 ps in `p19` (320.4 ps in release 1.0);
 - CI within its 20-minute aim.
@@ -187,8 +186,6 @@ Open:
 - hold at sign-off is thin in `p19`: +2.2 ps at SS in the base revision;
   the tuning in place adds no hold buffer, and this is the routed block's
   own hold slack;
-- the ECO revision of `p19` has no sign-off verdict yet (its run was
-  killed by the memory limit);
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - a settings write held by a stopped channel still stalls the register port
@@ -196,9 +193,8 @@ Open:
 
 ## Release
 
-Release 1.0 is commit `195b967`, tagged `v1.0`. The commit `71abe82` is
-built by run `p19`, and becomes release 1.1 once its ECO revision has a
-sign-off verdict. The block is not signed off in either.
+Release 1.1 is commit `71abe82`, tagged `v1.1`, and release 1.0 is
+commit `195b967`, tagged `v1.0`. The block is not signed off in either.
 
 Run `p19`: `make signoff` as one target on a fresh clone of `71abe82`
 with an empty `build/`, from 20:31 on 2026-12-21 to 01:53 (record "Tuning
@@ -208,11 +204,13 @@ in place before the repair"). It built the base revision to GDS in 2 h
 | Revision | Command | Verdict |
 |---|---|---|
 | Base | `signoff run signoff/japura_eq.toml --release` (4,282 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row); record 18 of 18; `lock` not applicable, since the clone had no locked limits beside it (`signoff lock` in the project: LOCK PASS) |
-| ECO | `signoff run signoff/japura_eq_eco.toml --release` | killed by the memory limit after 774 s, 5 checks passed by then; started again by hand on the same build at 01:53, not ended when this was written |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` | killed by the memory limit after 774 s, 5 checks passed by then |
+| ECO, alone on the same build on 2026-12-22 | `signoff run signoff/japura_eq_eco.toml --release` (4,206 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row, the same 98 registers); record 19 of 19, frozen table and the 400-cell goal passed; `lock` not applicable as above |
 | Base, own checks | `make own-checks-run` (1,833 s) | all pass, the clock after the tree included (308.3 ps) |
 | ECO, own checks | `make own-checks-eco-run` (1,801 s) | all pass |
 
-`make signoff` therefore exits with an error. `make -o gds views-base` and
+`make signoff` exits with an error in any case, since `--release` fails on
+an open row. `make -o gds views-base` and
 `make -o eco-gds views-eco` wrote both revisions' hand-off views from
 `p19`'s build, one corner to a session; the base revision's SS figures
 equal its sign-off run's (setup 5.37 ps, hold 2.25 ps).
@@ -240,6 +238,10 @@ and of the ECO in sessions of their own, the repair's margins, the tuning
 by threshold voltage and its place ahead of the repair (records "Clock
 port buffer on a clean checkout", "Repair route in a session of its own"
 and "Tuning in place before the repair"), the register proof of the ECO
-revision in its own checks, and the smaller cases of the `rtl` check. The
-only commit after it that touches the flow, `ca2c2e6`, adds a test-only
-setting to `flow/tune_swap.tcl` that the flow leaves unset.
+revision in its own checks, and the smaller cases of the `rtl` check.
+Three later commits touch the flow without changing its result:
+`ca2c2e6` adds a test-only setting to `flow/tune_swap.tcl` that the flow
+leaves unset, `3bb2b5d` makes that step compare each routed net's wires
+before and after the swaps rather than count the nets with wires, and
+`9f86b46` runs the two revisions' own checks one after the other in `make
+signoff`, to stay within the machine's memory.
