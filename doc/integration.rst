@@ -143,6 +143,28 @@ with a 10 fF load. The setup uncertainty is 28 ps and the hold uncertainty
 constraints are ``constraints/japura_eq_func.sdc`` and
 ``constraints/japura_eq_shift.sdc``.
 
+The block's thinnest hold is at these input budgets. In release 1.1's base
+revision (run ``p19``), ``scripts/report_hold.tcl`` on the final database
+and the views' SPEF gives the figures below, with the functional
+constraints. The worst path starts at ``scan_in[2]`` and ends at the first
+flop of chain 2, and its slack rests on the minimum input delay of 0 ps at
+the mean clock arrival. Drive ``scan_in`` so that it changes no earlier
+than that, and keep any hold margin that the chip needs for these ports in
+the chip's scan routing. Paths between registers have more margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold, from the inputs
+     - Worst hold, between registers
+   * - SS
+     - 2.25 ps (``scan_in[2]``)
+     - 34.23 ps
+   * - FF
+     - 7.35 ps (``scan_in[2]``)
+     - 7.85 ps
+
 Scan
 ----
 

@@ -888,7 +888,11 @@ machine's. A run after it, on commit ``71abe82`` (a fresh clone, empty
 took 1,218 s (``flow`` 997 s, ``signoff`` 912 s, ``early`` 221 s) and
 ended with ``ci: 6 passed, 0 failed``; the commits after ``99867fc``
 change only the stages after routing and the documents, which CI does
-not run.
+not run. On commit ``9f86b46`` (a fresh clone, empty ``HOME``), with a
+``make signoff`` run (synthesis to the clock tree) and a ``signoff run
+--release`` of 6 jobs beside it, CI took 1,495 s (``flow`` 1,309 s,
+``signoff`` 1,104 s, ``early`` 185 s), over its 20-minute aim, and ended
+with ``ci: 6 passed, 0 failed``.
 A run before it, on commit ``8677d85`` with two OpenROAD sessions of 4
 threads beside it for a few minutes, took 1,067 s.
 

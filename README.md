@@ -183,9 +183,11 @@ Open:
   bits alone). `make rtl-standin` and `make rtl-standin-eco` prove all 98
   equal to the RTL on each revision's final netlist. The rows in
   `signoff/pending` start with `tool:`;
-- hold at sign-off is thin in `p19`: +2.2 ps at SS in the base revision;
-  the tuning in place adds no hold buffer, and this is the routed block's
-  own hold slack;
+- hold at sign-off is thin in `p19`: +2.2 ps at SS in the base revision,
+  from `scan_in[2]` at its 0 ps minimum input delay; between registers the
+  worst hold is +34.2 ps at SS and +7.9 ps at FF (`scripts/report_hold.tcl`
+  on `p19`'s final database, the integration notes give the figures). The
+  tuning in place adds no hold buffer;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - a settings write held by a stopped channel still stalls the register port
