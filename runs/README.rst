@@ -302,3 +302,15 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Tuning in place before the repair"
+   * - ``p20``
+     - ``9f86b46``, clean checkout, ``make signoff`` (release 1.2)
+     - GDS and own checks of both revisions, both revisions SIGNOFF FAIL
+       on ``rtl`` alone (its 'tool:' rows), in one target; the same final
+       databases as ``p19``
+     - +5.4 (sign-off, SS; ECO revision +5.3)
+     - 0
+     - +7.4 (sign-off, FF; +2.2 at SS)
+     - 0
+     - 0
+     -
+     - "Release run with the own checks in turn"

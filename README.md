@@ -11,18 +11,18 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.1 is commit `71abe82` (tag
-`v1.1`), built by `make signoff` on a clean checkout (run `p19`, record
-"Tuning in place before the repair"). Both revisions meet timing, hold,
+The block is not signed off. Release 1.2 is commit `9f86b46` (tag
+`v1.2`), built and judged by `make signoff` as one target on a clean
+checkout (run `p20`, record "Release run with the own checks in turn"),
+with the same final databases and figures as run `p19` of release 1.1
+(record "Tuning in place before the repair"). Both revisions meet timing, hold,
 the electrical limits, DRC, LVS, power and IR at sign-off, and one check
 is open in each, the `rtl` check's 98 registers, whose rows in
 `signoff/pending` start with `tool:`: smaller cases show both parts of
 that finding to be faults of the command, and the project's register
 proof stands in. Every one of the project's own checks passes in both
 revisions, review finding R10's 320 ps after the tree included (308.3
-ps). The ECO revision's sign-off run inside `make signoff` was killed by
-the machine's memory limit, and its verdict comes from a run of its own on
-the same build. The release section gives the verdicts.
+ps). The release section gives the verdicts.
 
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
@@ -165,9 +165,10 @@ Closed:
   proof of the registers that the `rtl` check misjudges;
 - `make signoff` as one target on a clean checkout with both revisions:
   release 1.0 (run `p16`, which rebuilt `p15`'s databases and repeated its
-  verdicts), and release 1.1 (run `p19` of `71abe82`, 4 h 9 min to both
-  revisions' GDS, the ECO revision's sign-off run repeated alone on the
-  same build after the memory limit killed it);
+  verdicts), release 1.1 (run `p19` of `71abe82`, the ECO revision's
+  sign-off run repeated alone on the same build after the memory limit
+  killed it) and release 1.2 (run `p20` of `9f86b46`, 5 h 20 min for
+  both revisions' GDS, sign-off and own checks);
 - review finding R10's clock insertion after the tree: 308.3 ps against
   320 ps in `p19` (320.4 ps in release 1.0);
 - CI within its 20-minute aim.
@@ -195,8 +196,25 @@ Open:
 
 ## Release
 
-Release 1.1 is commit `71abe82`, tagged `v1.1`, and release 1.0 is
-commit `195b967`, tagged `v1.0`. The block is not signed off in either.
+Release 1.2 is commit `9f86b46`, tagged `v1.2`. Releases 1.1 (`71abe82`,
+`v1.1`) and 1.0 (`195b967`, `v1.0`) came before it. The block is not
+signed off in any of them.
+
+Run `p20`: `make signoff` as one target on a fresh clone of `9f86b46`
+with an empty `build/`, from 02:34 to 07:55 on 2026-12-22 (record "Release
+run with the own checks in turn"). It built the base revision to GDS in
+2 h 54 min and the ECO revision's GDS 1 h 22 min later, with the same
+final databases and netlists as `p19`, and ran:
+
+| Revision | Command | Verdict |
+|---|---|---|
+| Base | `signoff run signoff/japura_eq.toml --release` (3,677 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row); `lock` not applicable, since the clone had no locked limits beside it (`signoff lock` in the project: LOCK PASS) |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` (3,823 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row); frozen table and the 400-cell goal passed |
+| Base, own checks | `make own-checks-run` (1,419 s) | all pass, the clock after the tree included (308.3 ps) |
+| ECO, own checks | `make own-checks-eco-run` (1,230 s) | all pass |
+
+`make signoff` exits with an error, since `--release` fails on an open
+row. Its figures equal those of `p19` below.
 
 Run `p19`: `make signoff` as one target on a fresh clone of `71abe82`
 with an empty `build/`, from 20:31 on 2026-12-21 to 01:53 (record "Tuning
