@@ -241,8 +241,8 @@ the ECO views::
 ``p18c``, under its open row, which starts with 'tool:' (signoff 1.6d);
 ``make rtl-standin`` in the own checks proved all 98 equal to the RTL.
 ``lock`` was not applicable because the clone was not in the project's
-place beside the locked limits ("there is no ../shared/lock, so nothing
-was compared"); ``signoff lock`` in the project's own checkout read "0 of
+place beside the locked limits, so the command found nothing to compare;
+``signoff lock`` in the project's own checkout read "0 of
 1 locked files are missing or changed, LOCK PASS". Every other check
 passed, among them ``drc`` (0 violations), ``lvs``, ``routing``,
 ``parasitics``, ``slack`` (36 of 36), ``electrical`` (worst slew 268.6 ps
