@@ -66,23 +66,28 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# Register port handshake
-# While shifting, every scan flop takes SI and the synchronizer first stages
-# stay outside the chains, so the handshake's crossings carry nothing. They
-# keep their functional bounds at the shift period.
+# Crossings between the clocks
+# The tester drives clk and reg_clk in phase while shifting, so every path
+# between them is timed as within one clock, but for the hold checks below.
+# Chain 7 crosses from reg_clk into clk through scan_lockup_latch, which
+# opens on the falling edge of reg_clk, and stays timed for setup and hold.
+
+# Synchronizer first stages
+# These stay outside the chains and sample the other clock's handshake
+# level, which nothing uses while shifting. Their hold would rest on the
+# skew between the two trees, which the flow does not balance, so it is not
+# checked.
+set request_sync [get_cells -hierarchical {*u_req_sync.meta*}]
 set acknowledge_sync [get_cells -hierarchical {*u_ack_sync.meta*}]
-set read_hold [get_cells -hierarchical {*u_regs.rdata_hold*}]
-
-# Bound every path from reg_clk into the core, the request level and the
-# captured direction, address and data.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-
-# Bound the acknowledge level into its synchronizer.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# Bound the read data into the register port. The chain's own crossing into
-# reg_clk passes the lockup latch and stays timed.
-set_max_delay 10000 -ignore_clock_latency -from $read_hold -to [get_clocks reg_clk]
-set_false_path -hold -from $read_hold -to [get_clocks reg_clk]
+# Functional inputs behind the register port
+# With scan_en at 1 every scan flop loads SI, so the captured request on the
+# register file's D pins and the read data on the port's D pins are never
+# loaded while shifting. Their hold is not checked, since it too would rest
+# on the skew between the trees.
+set register_file_data [get_pins -of_objects [get_cells {u_regs.*}] -filter "lib_pin_name == D"]
+set port_data [get_pins -of_objects [get_cells {u_reg_port.*}] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks reg_clk] -to $register_file_data
+set_false_path -hold -from [get_clocks clk] -to $port_data

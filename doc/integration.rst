@@ -135,7 +135,12 @@ and 8 ns) without clock latency, and their hold is not checked, because a
 change sampled one edge early or late moves the reset by one cycle only.
 
 In the scan shift mode both clocks run at 10 ns, and every port has an input
-or output delay of 0 and 4 ns.
+or output delay of 0 and 4 ns. The tester drives the two clocks in phase,
+so every path between them is timed as within one clock, chain 7's path
+through its lockup latch included. Hold is not checked into the first
+stages of the two synchronizers, nor from the other clock into the D pins
+of the register file's and the register port's flops, because all of these
+take nothing that the chains use while ``scan_en`` is high.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a 10 fF load. The setup uncertainty is 28 ps and the hold uncertainty

@@ -452,12 +452,13 @@ The chains hold all 10,703 scan flops and are 0.1% apart in length, within
 the 10% balance. Outside them are the first stages of the request and
 acknowledge synchronizers and the four flops of the two reset synchronizers.
 The only clock crossing is the one in chain 7, and it has its lockup latch.
-The latch takes its clock from the last ``clk`` flop, which is behind the
-clock gate ``u_filter.gen_phase_gate[3].u_gate``. The gate is open while
-``scan_en`` is high, so the latch is transparent in every low phase of
-``clk`` during shift. Note also that ``scan_out[7]`` is launched by a
-``reg_clk`` flop, while the shift constraints give every ``scan_out`` its
-output delay from ``clk``.
+The chain shifts its ``reg_clk`` flops first, then ``scan_lockup_latch``,
+which takes its clock from the last ``reg_clk`` flop's clock net and is
+transparent in every low phase of ``reg_clk``, then its ``clk`` flops. Every
+chain therefore ends on a ``clk`` flop, as the shift constraints time every
+``scan_out`` from ``clk``. The shift mode times the path from the latch to
+the first ``clk`` flop for setup and hold (record "Shift-mode crossing
+through the lockup latch").
 
 The run took 5 minutes 4 seconds on a shared machine, with Verilator on two
 threads. Of that, Verilator's build took 288 s, with the C++ compiled without

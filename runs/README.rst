@@ -314,3 +314,15 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Release run with the own checks in turn"
+   * - ``p21``
+     - ``1f143f0``, clean checkout with the locked limits, ``make signoff``
+     - GDS and own checks of both revisions, both revisions SIGNOFF FAIL
+       on ``rtl`` alone (its 'tool:' rows), ``lock`` passed; every figure
+       of ``p20`` reproduced, 2 h 31 min on a faster machine
+     - +5.367 (sign-off, SS; ECO revision +5.292)
+     - 0
+     - +2.247 (sign-off, SS; ECO revision +3.709)
+     - 0
+     - 0
+     -
+     - "Repeat of release 1.2's build"

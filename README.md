@@ -11,10 +11,9 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.2 is commit `9f86b46` (tag
-`v1.2`), built and judged by `make signoff` as one target on a clean
-checkout (run `p20`, record "Release run with the own checks in turn"),
-with the same final databases and figures as run `p19` of release 1.1
+The block is not signed off. Release 1.2 is commit `9f86b46`, built and
+judged by `make signoff` as one target on a clean checkout (run `p20`,
+record "Release run with the own checks in turn"), with the same final databases and figures as run `p19` of release 1.1
 (record "Tuning in place before the repair"). Both revisions meet timing, hold,
 the electrical limits, DRC, LVS, power and IR at sign-off, and one check
 is open in each, the `rtl` check's 98 registers, whose rows in
@@ -196,9 +195,17 @@ Open:
 
 ## Release
 
-Release 1.2 is commit `9f86b46`, tagged `v1.2`. Releases 1.1 (`71abe82`,
-`v1.1`) and 1.0 (`195b967`, `v1.0`) came before it. The block is not
-signed off in any of them.
+Each release is named by its commit, which any clone of the repository
+can check out (`git checkout 9f86b46`). Release 1.2 is commit `9f86b46`,
+and releases 1.1 (`71abe82`) and 1.0 (`195b967`) came before it. The
+block is not signed off in any of them.
+
+Run `p21` repeated release 1.2's build: `make signoff` on a clean clone
+of `1f143f0`, which changed no input of the flow, with the locked limits
+beside it, took 2 h 31 min on a faster machine of the same size and
+reproduced every figure of `p20` below, with 29 checks passed in each
+revision (`lock` among them) and `rtl` alone failed on its open row
+(record "Repeat of release 1.2's build").
 
 Run `p20`: `make signoff` as one target on a fresh clone of `9f86b46`
 with an empty `build/`, from 02:34 to 07:55 on 2026-12-22 (record "Release
