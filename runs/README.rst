@@ -326,3 +326,29 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Repeat of release 1.2's build"
+   * - ``p22a``
+     - ``1f143f0`` in the project's own ``build/``, ``make gds``; then the
+       port revision's synthesis, bench and patch on it
+     - base revision's GDS, the same files as ``p22``'s; shift-mode
+       crossings before and after, ``--only timing`` with the new
+       constraints; the port revision patched, not routed
+     - +5.367 (sign-off timing, SS)
+     - 0
+     - +2.247 (sign-off timing, SS)
+     - 0
+     - 0
+     -
+     - "Shift-mode crossing through the lockup latch", "Port revision"
+   * - ``p22``
+     - ``b41b583``, clean checkout with the locked limits, ``make signoff``
+       (release 1.3)
+     - GDS and own checks of both revisions, both revisions SIGNOFF FAIL
+       on ``rtl`` (its 'tool:' rows) and ``record`` (the old exception
+       counts), 2 h 52 min
+     - +5.367 (sign-off, SS; ECO revision +5.292)
+     - 0
+     - +7.353 (sign-off, FF; +2.247 at SS)
+     - 0
+     - 0
+     -
+     - "Shift-mode crossing through the lockup latch"

@@ -11,17 +11,19 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.2 is commit `9f86b46`, built and
-judged by `make signoff` as one target on a clean checkout (run `p20`,
-record "Release run with the own checks in turn"), with the same final databases and figures as run `p19` of release 1.1
-(record "Tuning in place before the repair"). Both revisions meet timing, hold,
-the electrical limits, DRC, LVS, power and IR at sign-off, and one check
-is open in each, the `rtl` check's 98 registers, whose rows in
-`signoff/pending` start with `tool:`: smaller cases show both parts of
-that finding to be faults of the command, and the project's register
-proof stands in. Every one of the project's own checks passes in both
-revisions, review finding R10's 320 ps after the tree included (308.3
-ps). The release section gives the verdicts.
+The block is not signed off. Release 1.3 is the commit that adds the
+record "Shift-mode crossing through the lockup latch", built and judged by
+`make signoff` on a clean checkout of `b41b583` (run `p22`), whose build
+inputs it shares. Its shift mode now times the scan chain's crossing
+through the lockup latch. The databases and figures are those of run `p19`
+of release 1.1 (record "Tuning in place before the repair"). Both
+revisions meet timing, hold, the electrical limits, DRC, LVS, power and IR
+at sign-off, and one check is open in each, the `rtl` check's 98
+registers, whose rows in `signoff/pending` start with `tool:`: smaller
+cases show both parts of that finding to be faults of the command, and the
+project's register proof stands in. Every one of the project's own checks
+passes in both revisions, review finding R10's 320 ps after the tree
+included (308.3 ps). The release section gives the verdicts.
 
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it, and each row names the run or check
@@ -196,9 +198,35 @@ Open:
 ## Release
 
 Each release is named by its commit, which any clone of the repository
-can check out (`git checkout 9f86b46`). Release 1.2 is commit `9f86b46`,
-and releases 1.1 (`71abe82`) and 1.0 (`195b967`) came before it. The
-block is not signed off in any of them.
+can check out (`git checkout 9f86b46`). Release 1.3 is the commit that
+adds the record "Shift-mode crossing through the lockup latch" and the
+renewed `runs/signoff.csv` (the commit after `b41b583`, whose build inputs
+it shares). Releases 1.2 (`9f86b46`), 1.1 (`71abe82`) and 1.0 (`195b967`)
+came before it. The block is not signed off in any of them.
+
+Release 1.3 differs from release 1.2 in the shift mode's constraints, which
+now time chain 7's crossing through its lockup latch for setup and hold and
+keep hold exceptions only on the synchronizer first stages and on the D
+pins behind the register port, and in `runs/signoff.csv`, which holds the
+new exception counts. The flow and both revisions' databases are unchanged.
+
+Run `p22`: `make signoff` on a fresh clone of `b41b583` with the locked
+limits beside it, from 19:14 to 22:07 on 2026-12-22 (record "Shift-mode
+crossing through the lockup latch"):
+
+| Revision | Command | Verdict |
+|---|---|---|
+| Base | `signoff run signoff/japura_eq.toml --release` (2,622 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row) and `record` (the exception counts of the old constraints, 24 over 1,794 endpoints, against 22 over 1,350) |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` (2,753 s) | SIGNOFF FAIL, 28 passed; failed: `rtl` (open row) and `record` (24 over 1,818 endpoints recorded, 22 over 1,368 found) |
+| Base, own checks | `make own-checks-run` (879 s) | all pass, 308.3 ps after the tree |
+| ECO, own checks | `make own-checks-eco-run` (664 s) | all pass |
+
+With the renewed `runs/signoff.csv` of release 1.3, `signoff run --only
+timing,record` on `p22`'s build passed `record` with 8 of 8 items in each
+revision, the two exception counts among them, and `p22` had passed every
+other item of `record`, so that the release's verdicts are SIGNOFF FAIL on
+`rtl` alone (record "Shift-mode crossing through the lockup latch"). Every
+other figure equals `p20`'s.
 
 Run `p21` repeated release 1.2's build: `make signoff` on a clean clone
 of `1f143f0`, which changed no input of the flow, with the locked limits
