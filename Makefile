@@ -33,7 +33,7 @@ CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scrip
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
 	ci ci-signoff ci-flow ci-early model-check reset-check directed cts route route-eco route-eco-repair route-tune gds views \
 	signoff signoff-run record \
-	own-checks own-checks-eco own-checks-run own-checks-eco-run clean
+	own-checks own-checks-eco own-checks-port own-checks-run own-checks-eco-run own-checks-port-run clean
 
 all: place
 
@@ -95,6 +95,7 @@ ci-signoff:
 	signoff run signoff/japura_eq.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_SIGNOFF_JOBS) --out build/ci_signoff
 	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory port-bench
 
 # No flop takes a reset without a clock edge, and the check fails on a
 # synchronizer with an asynchronous clear
@@ -112,6 +113,7 @@ directed:
 model-check:
 	$(PYTHON) model/japura_model.py --selftest
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_cases.py --check --port-registers
 
 # Flow through placement and the floorplan checks, in a folder of its own
 # Placement reads the slow corner alone, which halves the Liberty reading
@@ -217,35 +219,43 @@ gds: route-eco
 	$(STAGE) gds $(ORFS) FLOW_VARIANT=closed do-gds
 	test -s $(FINAL)/6_final.gds
 
-# The sign-off command beside the project's own checks, for both revisions
+# The sign-off command beside the project's own checks, for the three revisions
 # Each revision's command runs once, with the release bars, and the target
 # fails when any of them or any own check failed.
 SIGNOFF_JOBS ?= 6
 
-# Two jobs, so that the ECO revision's synthesis runs beside the base
+# Two jobs, so that the ECO revisions' synthesis runs beside the base
 # revision's flow (ORFS's own make stays at -j1)
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-run
 
-# The two revisions' own checks run one after the other beside the two
-# sign-off runs, which take longer. All of them side by side, and a views
-# run besides, ran out of memory in run p19.
-signoff-run: gds eco-gds pin-table
+# The three revisions' own checks run one after the other beside the
+# sign-off runs, which take longer. The port revision's sign-off run follows
+# the bound revision's, so that at most two share the memory. Two runs and
+# an own check peaked at 44.1 GB of 47 in run p20, and all of them side by
+# side, with a views run besides, ran out of memory in run p19.
+signoff-run: gds eco-gds port-gds pin-table
 	status=0; \
 	{ own_status=0; \
 	$(STAGE) own-checks $(MAKE) --no-print-directory own-checks-run NUM_CORES=2 \
 		> $(WORK_HOME)/own_checks.log 2>&1 || own_status=1; \
 	$(STAGE) own-checks-eco $(MAKE) --no-print-directory own-checks-eco-run NUM_CORES=2 \
 		> $(ECO_FLOW)/own_checks.log 2>&1 || own_status=1; \
+	$(STAGE) own-checks-port $(MAKE) --no-print-directory own-checks-port-run NUM_CORES=2 \
+		> $(PORT_FLOW)/own_checks.log 2>&1 || own_status=1; \
 	exit $$own_status; } & own=$$!; \
-	$(STAGE) signoff-eco signoff run signoff/japura_eq_eco.toml --release -j $(SIGNOFF_JOBS) \
-		--out $(ECO_FLOW)/signoff > $(ECO_FLOW)/signoff.log 2>&1 & eco=$$!; \
+	{ eco_status=0; \
+	$(STAGE) signoff-eco signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) \
+		--out $(ECO_FLOW)/signoff > $(ECO_FLOW)/signoff.log 2>&1 || eco_status=1; \
+	$(STAGE) signoff-port signoff run $(PORT_CONFIG) --release -j $(SIGNOFF_JOBS) \
+		--out $(PORT_FLOW)/signoff > $(PORT_FLOW)/signoff.log 2>&1 || eco_status=1; \
+	exit $$eco_status; } & eco=$$!; \
 	$(STAGE) signoff signoff run signoff/japura_eq.toml -D work=$(WORK_HOME) --release \
 		-j $(SIGNOFF_JOBS) --out $(WORK_HOME)/signoff || status=1; \
 	wait $$eco || status=1; \
-	cat $(ECO_FLOW)/signoff.log; \
+	cat $(ECO_FLOW)/signoff.log $(PORT_FLOW)/signoff.log; \
 	wait $$own || status=1; \
-	cat $(WORK_HOME)/own_checks.log $(ECO_FLOW)/own_checks.log; \
+	cat $(WORK_HOME)/own_checks.log $(ECO_FLOW)/own_checks.log $(PORT_FLOW)/own_checks.log; \
 	exit $$status
 
 # The record of the main figures
@@ -262,6 +272,7 @@ CHECK_RESULTS ?= $(FINAL)
 CHECK_LOGS ?= $(WORK_HOME)
 CHECK_TREE ?= $(RESULTS)/4_1_tree.odb
 CHECK_SOURCE ?= .
+CHECK_STANDIN ?= rtl-standin RTL_STANDIN_ODB=$(CHECK_RESULTS)/6_final.odb
 LOOP_RESERVED_MIN ?= 300
 
 own-checks: gds
@@ -270,11 +281,20 @@ own-checks: gds
 own-checks-eco: eco-gds
 	$(MAKE) --no-print-directory own-checks-eco-run
 
+own-checks-port: port-gds
+	$(MAKE) --no-print-directory own-checks-port-run
+
 # The ECO keeps the base revision's tree, so the check of the tree before
 # repair is the base revision's
 own-checks-eco-run:
 	$(MAKE) --no-print-directory own-checks-run CHECK_RESULTS=$(ECO_RESULTS) CHECK_LOGS=$(ECO_FLOW) \
-		CHECK_TREE= CHECK_SOURCE=$(ECO_SRC) LOOP_RESERVED_MIN=0
+		CHECK_TREE= CHECK_SOURCE=$(ECO_SRC) CHECK_STANDIN=rtl-standin-eco LOOP_RESERVED_MIN=0
+
+# The port revision keeps the base revision's tree too, and leaves the
+# filter alone, so its reserved stage keeps the base revision's margin
+own-checks-port-run:
+	$(MAKE) --no-print-directory own-checks-run CHECK_RESULTS=$(PORT_RESULTS) CHECK_LOGS=$(PORT_FLOW) \
+		CHECK_TREE= CHECK_SOURCE=$(PORT_SRC) CHECK_STANDIN=rtl-standin-port
 
 own-checks-run:
 	status=0; \
@@ -299,11 +319,7 @@ own-checks-run:
 	grep "^LOOP" $(CHECK_LOGS)/loops.log; \
 	SCAN_OUT=$(CHECK_LOGS)/scan_shift scripts/sim_scan_shift.sh $(CHECK_RESULTS)/6_final.odb || status=1; \
 	SIM_SOURCE=$(CHECK_SOURCE) SIM_OUT=$(CHECK_LOGS)/four_state scripts/sim_four_state.sh || status=1; \
-	if [ "$(CHECK_SOURCE)" = "." ]; then \
-		$(MAKE) --no-print-directory rtl-standin RTL_STANDIN_ODB=$(CHECK_RESULTS)/6_final.odb || status=1; \
-	else \
-		$(MAKE) --no-print-directory rtl-standin-eco || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory $(CHECK_STANDIN) || status=1; \
 	echo "own-checks: $(CHECK_RESULTS), exit $$status"; \
 	exit $$status
 

@@ -322,28 +322,37 @@ These figures therefore rest on the typical view and are estimates:
 Revisions
 ---------
 
-Two revisions of the block are delivered. The base revision is built by
+Three revisions of the block are delivered. The base revision is built by
 ``make`` from the frozen RTL. The ECO revision adds a bound on the
-constant-modulus error, set by a 6-bit field in the register map. It is
-made by a script on the base revision's routed database, with its RTL change
-kept as a patch in ``eco/``. The pins, the macro placement and the clock tree
-are frozen between the revisions, so the pin table, the supply pins and the
-scan ports of this page hold for both. The timing and power figures on this
-page are those of the base revision.
+constant-modulus error, set by a 6-bit field in the register map. The port
+revision removes the register port's wait on a stopped channel: a settings
+write whose bank is in use is rejected at once, and ``STATUS`` shows the
+bank's state (interface specification, Settings writes in the port
+revision). Each ECO revision is made by a script on the base revision's
+routed database, with its RTL change kept as a patch in ``eco/``
+(``eco/bound.patch`` and ``eco/port.patch``), and neither contains the
+other's change. The pins, the macro placement and the clock tree are frozen
+between the revisions, so the pin table, the supply pins and the scan ports
+of this page hold for all three. The timing and power figures on this page
+are those of the base revision.
 
-Software can tell the two revisions apart by their registers as the section
-Register map of the interface specification describes.
+Software can tell the revisions apart by the ``ID`` register, which reads
+``0x4A510001`` in the base revision, ``0x4A510002`` in the ECO revision and
+``0x4A510003`` in the port revision (interface specification, Register
+map). The ECO revision stays as released until it is requalified, and it
+gains the port revision's change then.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions. The base revision's go
-into ``$(WORK_HOME)/views`` (``build/flow/views`` by default) and the ECO
-revision's into ``build/eco/views``. ``make views-base`` and ``make
-views-eco`` write one revision each. Each target first runs its revision's
-GDS target (``gds`` or ``eco-gds``). To write the views of databases that
-are already built, without running their stages again, add ``-o gds -o
-eco-gds`` to the command line. The views are build results and are not
+``make views`` writes the views of the three revisions. The base revision's
+go into ``$(WORK_HOME)/views`` (``build/flow/views`` by default), the ECO
+revision's into ``build/eco/views`` and the port revision's into
+``build/port/views``. ``make views-base``, ``make views-eco`` and ``make
+views-port`` write one revision each. Each target first runs its revision's
+GDS target (``gds``, ``eco-gds`` or ``port-gds``). To write the views of
+databases that are already built, without running their stages again, add
+``-o gds -o eco-gds -o port-gds`` to the command line. The views are build results and are not
 committed.
 
 .. list-table::

@@ -199,16 +199,104 @@ An access is a four-phase handshake on ``reg_clk``.
    request fall, and ``reg_rdata`` keeps its value until then.
 4. You may raise the next request once ``reg_ack`` is low.
 
-An access takes about 6 ``reg_clk`` cycles when nothing holds it. A write to a
-per-block setting is held without acknowledge while blocks in flight still use
-the bank that it needs (see Per-block settings in the Japura-EQ
-specification), which takes up to about two blocks (60 us at 40 Mb/s). A write
-that is still held after 131,072 core cycles (124 us) is acknowledged without
-effect and sets ``rejected`` in ``STATUS``, so the port is never held longer.
-This happens only when a channel stops in the middle of a block, or when a
-channel runs below about 16 Mb/s. You then flush the stopped channel with
-``FLUSH``, clear ``rejected`` and repeat the write. Every address
-acknowledges. An address not in the map reads 0 and ignores writes.
+Every address acknowledges. An address not in the map reads 0 and ignores
+writes.
+
+An access that the core performs without waiting, and that does not meet a
+reset of either domain, has a fixed latency. Count the rising edges of
+``reg_clk`` from the edge ``n`` that samples the change of ``reg_req``. The
+figures hold while the ``reg_clk`` period is at least six ``clk`` periods
+(5.66 ns at 943 ps), which the specified 8 ns meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge ``n`` samples
+     - ``reg_ack`` changes on edge
+     - A master that samples on rising edges sees it on edge
+   * - ``reg_req`` high
+     - ``n + 3``, rises, with ``reg_rdata`` loaded
+     - ``n + 4``
+   * - ``reg_req`` low
+     - ``n + 3``, falls
+     - ``n + 4``
+
+The request level is set on edge ``n`` and reaches the core's two-flop
+synchronizer within one ``clk`` period. Its first stage takes it on the next
+``clk`` edge, or one edge later if that stage goes metastable. The second
+stage passes it on at the following edge, and the edge after that performs
+the access and raises the acknowledge level. The acknowledge level reaches the
+port's two-flop synchronizer within one more ``clk`` period, so at most five
+``clk`` periods (4.7 ns) after edge ``n``, and the sixth period covers setup,
+uncertainty and the difference between the two clock trees. Edge ``n + 1``
+therefore takes it into the first stage, edge ``n + 2`` passes it on, and edge
+``n + 3`` drives ``reg_ack``. The level rises only after edge ``n``, so edge
+``n + 1`` is also the earliest edge that can take it, and the latency is exact
+rather than a range. The fall takes the same path.
+
+In the base and ECO revisions a write to a per-block setting is held without
+acknowledge while blocks in flight still use the bank that it needs (see
+Per-block settings in the Japura-EQ specification), which takes up to about
+two blocks (60 us at 40 Mb/s). A write that is still held after 131,072 core
+cycles (124 us) is acknowledged without effect and sets ``rejected`` in
+``STATUS``, so the port is never held longer. This happens only when a channel
+stops in the middle of a block, or when a channel runs below about 16 Mb/s.
+You then flush the stopped channel with ``FLUSH``, clear ``rejected`` and
+repeat the write. Every other access has the latency above.
+
+Settings writes in the port revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port revision holds no access, so every access that does not meet a reset
+has the latency above. A write to a per-block setting (``CORR`` to ``TRACK``)
+whose bank is still used by blocks in flight is rejected at once. It is
+acknowledged with the usual latency, leaves both banks unchanged and sets
+``rejected`` in ``STATUS``, which stays set until you write ``STATUS`` with
+bit 8 set. There is no timeout and no write is ever held pending.
+
+``STATUS`` bit 9, ``busy``, is 1 while a settings write would be rejected.
+Every block binds the current bank at its cut, so ``busy`` rises only when a
+settings write is performed, because the blocks cut before that write still
+use the bank that was current. It falls when the last of those blocks ends, or
+at a core reset. While the channels run, ``busy`` is therefore 1 for up to
+about two blocks (60 us at 40 Mb/s) after each performed settings write. Once
+you read ``busy`` as 0, your next settings write is performed, provided no
+other master writes a setting in between. To change several settings, poll
+``busy`` before each write, and read ``rejected`` when you are done.
+
+A read of a setting returns the current bank, which holds the value that the
+next cut binds. A performed write shows at once, also while blocks in flight
+still use the earlier value, and a rejected write never shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in the port revision
+   * - A settings write while ``busy`` is 1
+     - Acknowledged with the usual latency, without effect on either bank,
+       and ``rejected`` is set
+   * - A second write to the same field after a rejection
+     - Performed if the bank has been freed meanwhile, and rejected again
+       otherwise. ``rejected`` stays 1 in both cases until you clear it
+   * - A channel stops in the middle of a block
+     - Its open block keeps its bank. Once that bank is not the current one,
+       which it becomes at the latest with the next performed settings write,
+       ``busy`` stays 1 and every settings write is rejected until you flush
+       the channel. Every other access is answered
+   * - A flush of the channel whose block holds the bank
+     - The flush ends the channel's open block or search, and ``busy`` falls
+       in the core cycle after the flush unless other blocks in flight still
+       use the bank. Once ``busy`` reads 0, you clear ``rejected`` and repeat
+       the write, which is performed. Nothing was pending, so nothing is lost
+       or applied late
+   * - The stopped channel resumes instead of being flushed
+     - Its open block fills and is equalized as usual, and ``busy`` falls when
+       the block ends. The restart changes no setting, because no write is
+       pending, so you repeat any rejected write
+
+What each reset alone does to ``rejected``, ``busy`` and the banks is given in
+the section Resets.
 
 Register map
 ------------
@@ -216,11 +304,26 @@ Register map
 Settings are read from the current bank. The defaults are the values after a
 core reset.
 
-The ECO revision differs from the base revision in two fields of the map: it
-adds the constant-modulus bound in ``CMA`` bits 13:8 and reads 2 in ``ID``
-bits 15:0. You can tell the revisions apart by ``ID``, or by writing a
-non-zero bound and reading ``CMA`` back, which returns the bound in the ECO
-revision and 0 in the base revision.
+Three revisions of the block are delivered, and ``ID`` tells them apart. The
+ECO revision can also be told by writing a non-zero bound and reading ``CMA``
+back, which returns the bound in the ECO revision and 0 in the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Differences from the base revision
+   * - Base
+     - 0x4A510001
+     - None
+   * - ECO
+     - 0x4A510002
+     - Constant-modulus bound in ``CMA`` bits 13:8
+   * - Port
+     - 0x4A510003
+     - A settings write whose bank is in use is rejected at once instead of
+       being held, and ``STATUS`` bit 9 reads ``busy``
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +338,9 @@ revision and 0 in the base revision.
      - ``ID``
      - RO
      - 31:0
-     - 0x4A510001, ECO revision 0x4A510002
-     - Block identity and revision. Bits 15:0 are 1 in the base revision and
-       2 in the ECO revision
+     - 0x4A510001, ECO revision 0x4A510002, port revision 0x4A510003
+     - Block identity and revision. Bits 15:0 are 1 in the base revision, 2
+       in the ECO revision and 3 in the port revision
    * - 0x01
      - ``CORR``
      - RW, per block
@@ -289,15 +392,18 @@ revision and 0 in the base revision.
      - 3:0 flush
      - 0
      - Writing 1 to bit ``c`` flushes channel ``c`` (see Channel flush in the
-       Japura-EQ specification). Not banked, so never held
+       Japura-EQ specification). Not banked, so never held or rejected
    * - 0x10
      - ``STATUS``
      - RO, bit 8 write 1 to clear
-     - 3:0 tracking, 7:4 searching, 8 ``rejected``
+     - 3:0 tracking, 7:4 searching, 8 ``rejected``, 9 ``busy``
      - 0x000000F0
      - Per-channel state, bit ``c`` for channel ``c``. ``rejected`` is set when
-       a held settings write is acknowledged without effect, and stays set
-       until you write 1 to it
+       a settings write is acknowledged without effect, after a hold of
+       131,072 core cycles in the base and ECO revisions and at once in the
+       port revision. It stays set until you write 1 to it. ``busy`` is 1
+       while a settings write would be rejected. It exists in the port
+       revision only, ignores writes, and reads 0 in the other revisions
    * - 0x11
      - ``LOST``
      - RO, clear on write
@@ -351,13 +457,19 @@ Where requests meet
    * - A settings write and a block cut in the same core cycle
      - The block binds the bank that was current before the write
    * - A settings write while blocks in flight use the other bank
-     - The write is held without acknowledge until those blocks end. Cuts go
-       on meanwhile with the current bank. If the blocks have not ended after
-       131,072 core cycles, the write is acknowledged without effect and sets
+     - In the base and ECO revisions the write is held without acknowledge
+       until those blocks end. Cuts go on meanwhile with the current bank. If
+       the blocks have not ended after 131,072 core cycles, the write is
+       acknowledged without effect and sets ``rejected``. In the port
+       revision the write is acknowledged at once without effect and sets
        ``rejected``
    * - A held settings write whose bank becomes free in the cycle in which
-       its wait runs out
+       its wait runs out (base and ECO revisions)
      - The write is performed, and ``rejected`` is not set
+   * - A settings write, or a ``STATUS`` read, in the core cycle in which the
+       last block that uses the other bank ends (port revision)
+     - The write is rejected and the read returns ``busy`` as 1. The bank is
+       free from the next core cycle
    * - A ``CMA`` write while a block is being equalized (ECO revision)
      - ``mu`` binds at the next cut. The bound changes inside the block: the
        bits whose error reaches the clip before the write is performed keep
@@ -422,6 +534,13 @@ Core reset alone
    reset value. A write that meets it is performed once, before or after the
    reset (and a write performed before the reset is undone by it).
 
+   In the port revision the reset also clears ``rejected``, and because it
+   ends every block in flight, ``busy`` reads 0 after it. A settings write
+   that meets the reset is either performed or rejected before it, and the
+   reset then undoes the write or clears ``rejected``, or it is performed
+   after the reset. The first settings write after a core reset is always
+   performed, because no block can use the other bank before it.
+
 Register-port reset alone
    While the register-port domain is in reset, ``reg_ack`` is low and no
    request is captured. The reset drops any captured request, and the core
@@ -436,6 +555,14 @@ Register-port reset alone
    not know when the domain leaves reset. A write performed twice leaves the
    registers as one write would, except that a write that clears a count or
    sets the low mark does so again at the second write.
+
+   In the port revision the reset leaves the core state, ``rejected``,
+   ``busy`` and both banks unchanged. A settings write that was performed
+   before the reset made the other bank current, so its repetition after the
+   reset can find its bank in use. The repetition is then rejected and sets
+   ``rejected``, while the setting already holds the written value. After a
+   register-port reset in the middle of a settings write, read the setting
+   back rather than relying on ``rejected``.
 
 Scan shift
 ----------

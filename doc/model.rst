@@ -13,8 +13,10 @@ benches call its functions directly. Three files make it up:
      - Contents
    * - ``model/japura_model.py``
      - The bit-exact model of number formats, correlation, frame search, tap
-       solving and the equalizer with its tap and carrier loops, and the
-       ``Channel`` class that runs a channel's whole sample sequence
+       solving and the equalizer with its tap and carrier loops, the
+       ``Channel`` class that runs a channel's whole sample sequence, and the
+       ``RegisterFile`` class with the settings banks and flags of each
+       revision
    * - ``model/channel.py``
      - Test signals and the channel simulator, with the quality measurement.
        It is not part of the bit-exact model
@@ -29,6 +31,7 @@ You need Python 3.11. The model itself imports only the standard library.
    python3 model/japura_model.py --selftest
    python3 model/gen_cases.py
    python3 model/gen_cases.py --check
+   python3 model/gen_cases.py --check --port-registers
 
 The self-test checks hand-computed values: the rounding operators, the sine
 table (``Q[256] = 2047``), the twiddles, the pilot's autocorrelation, a
@@ -37,6 +40,11 @@ of an impulse (125 in every bin for an input of 1,000), the solve of that path
 (``R = 40329``, ``V = 1575``, a single tap of 1575), the unit tap giving
 ``y = 16 x``, and both loop delays. It was seen to fail with rounding half
 down, with a tap loop of four bits and with the NCO phase in use one bit early.
+It also checks the register file. A write that needs a held bank is held in
+the base revision and rejected in the port revision, where ``STATUS`` then
+reads 0x30F with four channels tracking. A repeated write after the bank
+frees is performed, ``ID`` reads the value of each revision, and a core reset
+restores the defaults.
 
 Model functions
 ---------------
@@ -77,7 +85,7 @@ fields carry the register fields' names (``frac``, ``thresh``, ``lam``,
        clipped at ``bound`` (0 for none)
    * - ``decode_bound(value, revision)``
      - The bound that a ``CMA`` write of ``value`` sets: bits 13:8 in the
-       ``"eco"`` revision, 0 in the ``"base"`` revision
+       ``"eco"`` revision, 0 in the ``"base"`` and ``"port"`` revisions
    * - ``bound_error(e, bound)``
      - One error part clipped to plus or minus 512 times ``bound``
    * - ``search(samples, settings)``
@@ -85,6 +93,9 @@ fields carry the register fields' names (``frac``, ``thresh``, ``lam``,
        first path, for a stored search block of 2,175 samples
    * - ``first_block_start(S, f)``
      - ``B0``, the first tracked block's start
+   * - ``RegisterFile(revision, port)``
+     - The two settings banks, the current bank, the ``rejected`` flag and the
+       bound, with ``write``, ``read``, ``status`` and ``core_reset``
 
 ``equalize_block`` applies the block start rules of the Carrier loop and
 Saved channel state sections itself, so you pass the channel's saved
@@ -127,6 +138,23 @@ first tracked block or for the next search block. The entry of a discarded
 search carries the flush index as ``flushed``. A discarded tracked block is
 logged as an entry of kind ``flushed`` with its start and the flush index,
 and it produces no output.
+
+``RegisterFile`` keeps what a register access changes or reads back, apart
+from the counters. Its option ``port`` selects the register behaviour of the
+port revision. It is on for the ``"port"`` revision and off for the base and
+ECO revisions unless you pass it. ``write(address, value, held_banks)`` takes
+the banks that blocks in flight hold and returns the outcome. A settings
+write (``CORR`` to ``TRACK``) needs the bank that is not current. If that bank
+is held, the write returns ``"rejected"`` with the option on, leaves both
+banks unchanged and sets ``rejected``. With the option off it returns
+``"held"`` and changes nothing, because in the released revisions its outcome
+depends on when the bank frees. Every other write returns ``"performed"``, and
+a ``STATUS`` write with bit 8 set clears ``rejected``. ``read`` returns a
+setting from the current bank, ``ID`` (0x4A510003 whenever the option is on)
+and ``STATUS`` from the channels' state bits, ``rejected`` and, with the
+option on, ``busy`` in bit 9. It returns ``None`` for a counter, which the
+model does not keep. ``core_reset`` puts both banks at their defaults, makes
+bank 0 current and clears ``rejected`` and the bound.
 
 Test signals
 ------------
@@ -173,13 +201,15 @@ phase error over bits 0 to 67 and over the later bits, and the symbol errors.
 Settings of the cases
 ---------------------
 
-Every case except ``r7_core_reset`` writes all seven setting registers before
-traffic, with the register defaults. ``r7_core_reset`` relies on the defaults
-after its core reset. The defaults were chosen on these signals. A step size
-of 24 rounds almost every update to zero, and 19 to 22 converges on every
-channel of the cases while 18 diverges on three of them. A fraction of 64
-drops echoes below a quarter of the main path's power from the solve, so the
-default is 16. A threshold of 16 is below the largest correlation of random
+Every case except ``r7_core_reset``, ``port_r14``, ``port_reg_reset`` and
+``port_first_access`` writes all seven setting registers before traffic, with
+the register defaults. ``r7_core_reset`` relies on the defaults after its core
+reset, and the three port cases on those after the first reset, which leave
+bank 0 current until their first write in traffic. The defaults were chosen
+on these signals. A step size of 24 rounds almost every update to zero, and
+19 to 22 converges on every channel of the cases while 18 diverges on three
+of them. A fraction of 64 drops echoes below a quarter of the main path's
+power from the solve, so the default is 16. A threshold of 16 is below the largest correlation of random
 data (up to 33 x 4,096 at an amplitude of 40), so a search over a block
 without a pilot would lock to data, and the default is 64. On channel 0's
 paths with a 20 kHz offset, ``kp`` 10 and ``ki`` 18 give a mean error of 0.13,
@@ -193,10 +223,12 @@ generator gives each channel a list of arrival times and merges them into one
 stream of at most one sample per cycle, keeping each channel's order. These
 rules keep the expected outputs independent of the RTL's latencies:
 
-- A register write in traffic is placed at least 3,000 cycles from every
-  block cut and search block start of every channel, and 80,000 cycles from
-  the previous write. The write then binds, for each channel, from the first
-  cut after the number of that channel's samples driven before it.
+- A settings write in traffic that is performed is placed at least 3,000
+  cycles from every block cut and search block start of every channel. In the
+  base and ECO revisions it is also placed 80,000 cycles from the previous
+  write. The write then binds, for each channel, from the first cut after the
+  number of that channel's samples driven before it. A rejected write binds
+  nothing.
 - A core reset is followed by 400 idle cycles before the next sample. After
   it every channel starts cold from its sample 0, and every setting is at its
   default.
@@ -222,6 +254,60 @@ of the model, and it reports the fewest free pages, the margin of every search
 against sample ``S + 3072`` and, for ``r4_slot``, the solve's end against the
 previous block's write-back.
 
+Register accesses
+-----------------
+
+The generator decides the outcome of every write and the value of every read
+with ``RegisterFile``, taking the accesses in the order in which the bench
+issues them, each at the cycle at which its sample index is reached. Every
+block cut and search block start binds the bank that is current at its cycle,
+so a cut in the same cycle as a write binds the bank from before the write.
+A cut holds its bank until the estimated end of its equalization, or of its
+search for a search block, until the flush that discards it, or until a core
+reset. A search block that the case ends inside holds its bank to the end.
+``FLUSH`` writes in ``regs.memh`` reach the model as the channel's flushes.
+Because the outcomes change the settings that later blocks bind, and with
+them the timing, the generator runs the model and the register model in turn
+until the outcomes stay the same. It fails if they still change after four
+passes.
+
+The end of a block or a search comes from the timing estimate, so the
+generator reports a problem wherever an outcome could go either way:
+
+- A settings write, or a ``STATUS`` read, is in doubt when no cut holds the
+  bank that it needs for certain and a cut on that bank ends at an estimated
+  cycle within 3,000 cycles of the access. A flush, a core reset or an end
+  further away decides it.
+- A ``STATUS`` read is also in doubt when a channel changes between tracking
+  and searching at an estimated cycle within 3,000 cycles of it, or at a known
+  cycle up to 400 cycles after it, because the core performs an access some
+  50 cycles after the bench issues it and later ones wait behind it.
+- A flushed channel must have no sample within 1,000 cycles of the flush, so
+  that the flush falls between two known samples.
+
+A write in doubt is an error, and so is a read in doubt whose value must come
+from the model. A read in doubt whose expected value the case gives is left
+out of the comparison instead, and the replay prints how many reads it held
+to the register model. With the option off, a settings write that finds its bank
+held is also an error, because in the released revisions its acknowledge
+would depend on when the bank frees.
+
+``--port-registers`` turns the option on for every case, so that the cases of
+the base and ECO revisions are generated with the port revision's registers,
+and the generator prints how many writes of each case were performed and how
+many rejected. A case whose ``info.txt`` says ``revision port`` has the option
+on in any case. With the flag, the 16 cases of the base and ECO revisions were
+generated again and compared with ``tests/cases`` by ``diff -r``: every file
+was identical, and every write was performed and none rejected. Every existing
+case therefore stays bit-exact with the option on. ``--check --port-registers``
+replays every case through the same logic. It compares the outputs and the
+values of the reads, fails a case of the released revisions in which a write
+is not performed, and for a case of the port revision compares each write's
+outcome with the one that ``info.txt`` lists. On the 21 cases it passed in
+12.6 s. Without the flag, ``--check`` replays the cases of the base and ECO
+revisions as before and those of the port revision through the register
+model.
+
 Case files
 ----------
 
@@ -246,7 +332,9 @@ line is the count of the words that follow, and comment lines start with
      - [79:56] sample index (issued once that many samples are driven),
        [48] write (1) or read (0), [47:40] address, [31:0] write data or the
        value that the read must return. The writes at index 0 are
-       acknowledged before the first sample
+       acknowledged before the first sample, and accesses with the same index
+       are issued in the file's order. In a case of the port revision the
+       value of a read comes from the register model
    * - ``events.memh``
      - 32
      - [31:28] kind (1 pulses ``rst_n``, 2 pulses ``reg_rst_n``), [23:0]
@@ -268,7 +356,10 @@ line is the count of the words that follow, and comment lines start with
        samples, blocks, missed pilots and first block, the timing estimate,
        and one line per search and per block with its quality figures. A case
        of the ECO revision also has ``revision eco``, each channel's bound
-       schedule, the bound of each block and the ``bound_check`` lines below
+       schedule, the bound of each block and the ``bound_check`` lines below.
+       A case of the port revision has ``revision port``, and each of its
+       ``write`` lines ends with the write's outcome, ``performed`` or
+       ``rejected``
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +508,64 @@ Cases
      - 11,304
      - 71,846
      - 4
+   * - ``port_r14``
+     - Port
+     - The case of finding R14. Four channels on bank 0, and channel 2 stops
+       halfway through block 1. A step-size write goes to bank 1. A loop-gain
+       write, a miss-limit write and the loop-gain write again need bank 0
+       and are rejected at once. After the other channels' blocks on bank 0
+       are equalized, channel 2 is flushed, ``rejected`` is cleared and the
+       repeated loop-gain write is performed and binds block 3 of the other
+       channels. Channel 2 then resumes, searches again and locks
+     - 45,216
+     - 165,971
+     - 14
+   * - ``port_flush_held``
+     - Port
+     - Channel 1 stops in its search block and channel 2 halfway through
+       block 0, both on bank 1, and a loop-gain write that needs bank 1 is
+       rejected. The flush of channel 2 leaves bank 1 held, so a second
+       loop-gain write is rejected too. Neither write ever applies. After the
+       flush of channel 1 both channels resume at one sample every 8 cycles
+       and lock
+     - 25,720
+     - 141,994
+     - 5
+   * - ``port_core_reset``
+     - Port
+     - Channel 2 stops in block 0 on bank 1, and a modulus write is rejected.
+       The core is reset in block 1 of the other channels while a write that
+       clears ``rejected`` is under way. After the reset the settings are at
+       their defaults, a loop-gain write is performed, and channels 0 and 2
+       start cold at one sample every 6.625 cycles each
+     - 32,848
+     - 124,143
+     - 3 + 2
+   * - ``port_reg_reset``
+     - Port
+     - Channels 0, 2 and 3, with channel 2 stopped in block 0 on bank 0. A
+       loop-gain write is rejected, and the register port is reset in
+       traffic while a miss-limit write, rejected as well, is under way. The
+       core keeps ``rejected``, ``busy`` and both banks. After the flush of
+       channel 2 the repeated loop-gain write is performed and binds block 2
+       of channels 0 and 3
+     - 18,512
+     - 103,387
+     - 4
+   * - ``port_first_access``
+     - Port
+     - Channels 0 and 2, with channel 2 stopped in its search block on bank 0.
+       A modulus write raised in the first ``reg_clk`` cycle after a register
+       port reset is rejected at once. A loop-gain write raised in the first
+       ``reg_clk`` cycle after a core reset is performed and binds every
+       block after the reset
+     - 16,464
+     - 69,867
+     - 0 + 2
 
 The cases take 1,505,553 cycles in all, about 10 s of simulation at 150,000
-cycles per second, and the three cases of the ECO revision add 199,274 cycles.
+cycles per second. The three cases of the ECO revision add 199,274 cycles,
+and the five cases of the port revision 605,362.
 ``--blocks`` changes the number of tracked blocks per case
 (for example ``--blocks workload=4,r1_carrier=6``), ``--cases`` selects
 cases, and ``--num-taps`` sets the tap count. For ``r4_slot``,
@@ -435,6 +581,12 @@ outputs of both channels of ``eco_handover``, 0 in place of 63 and 0 in place
 of 1 each change those of ``eco_bound_limits``, and the base revision's model
 gives the outputs of ``eco_handover_off`` exactly.
 
+The cases marked Port are for the port revision, which rejects a settings
+write at once when its bank is in use, where the released revisions hold it.
+Only the port revision's testbench runs them. Their notes in ``info.txt``
+give the banks and the outcomes step by step, and their reads of ``STATUS``
+and of the settings follow the writes.
+
 The generator checks the write placement, the gaps, the reset and search
 pauses, the search margins, and whether the pool runs out. It fails if either
 pair of cases gives different outputs for the channels that must match, or
@@ -442,6 +594,9 @@ if a first block does not start where the case expects. ``--check`` replays
 each case from its files alone, in the revision that ``info.txt`` names, and
 compares the outputs with the expected files. It was seen to fail on one
 changed output word, and on ``eco_handover`` replayed as the base revision.
+For the port revision it was seen to fail on an outcome listed wrongly in
+``info.txt``, on a port case replayed as a released revision, and on a
+``STATUS`` expectation with bit 9 cleared.
 
 Results
 -------
@@ -533,5 +688,8 @@ searches of ``r1_carrier``, ``r4_slot`` and ``r11_lock`` less than their
 estimated 2,499 cycles of margin. The ``r4_slot`` sweep is centred on an
 assumed solve of 2,000 cycles and must be regenerated with the RTL's solve
 time. The model does not decide which blocks the RTL abandons, so
-``overload`` checks only the counters. The generated files depend on Python's
+``overload`` checks only the counters. In the cases of the port revision the
+outcome of each write and the value of ``busy`` rest on the same estimate of
+when blocks and searches end, which the generator keeps 3,000 cycles from
+every access that depends on it. The generated files depend on Python's
 ``random`` module and were written with Python 3.11.

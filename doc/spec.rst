@@ -18,6 +18,12 @@ the function, the number formats and the timing that the reference model and
 the RTL share. The reference model (``model/japura_model.py``) implements this
 document per channel, and the RTL must match it bit for bit.
 
+Three revisions are delivered. The base revision is built from the frozen
+RTL, the ECO revision adds the constant-modulus bound, and the port revision
+rejects a settings write at once when its bank is in use instead of holding
+the register port. They differ only where this document and the interface
+specification say so.
+
 Data flow
 ---------
 
@@ -175,8 +181,10 @@ first ``k`` samples arrived before it.
 
 A discarded block produces no output and is not counted in ``BLOCKS`` or
 ``ABANDONED``. It frees its settings bank at once, and its pages once the
-blocks that became ready before it have been equalized. The channel's blocks
-that were complete before the flush are equalized as usual. A flush clears the
+blocks that became ready before it have been equalized. In the port revision
+``busy`` therefore falls in the core cycle after the flush, unless other
+blocks in flight still use the same bank. The channel's blocks that were
+complete before the flush are equalized as usual. A flush clears the
 channel's miss count and changes no saved state, with one exception: if the
 discarded block's solve has already written the channel's slot, the slot keeps
 those solved taps, and the next block of the channel that loads the slot with a
@@ -355,17 +363,31 @@ The settings that shape a block are bound to it when its first sample arrives
 fraction and threshold, the regularization, solver shift and window offset,
 the step size ``mu``, the modulus, the loop gains ``kp`` and ``ki``, and the
 miss limit. A register write to any of them applies to each channel from its
-first block cut (or search block start) after the write is acknowledged.
+first block cut (or search block start) after the write is acknowledged, and
+a write that is rejected applies to none.
 
 Two banks of settings serve this. Each block descriptor carries the bank bit
-that was current at its cut. A write to a setting is held, without
-acknowledge, while any block in flight uses the bank that is not current. It
-is then performed on a copy of the current bank in the other bank, and that
-bank becomes current. A block is in flight from its cut until its
-equalization ends (or, for a search block, until its search ends), or until a
-flush discards it. A write that is still held after 131,072 core cycles is
-acknowledged without effect and sets the ``rejected`` flag of the ``STATUS``
-register, so a stopped channel cannot hold the register port.
+that was current at its cut. A write to a setting is performed on a copy of
+the current bank in the other bank, and that bank becomes current, which is
+possible only while no block in flight uses the other bank. A block is in
+flight from its cut until its equalization ends (or, for a search block,
+until its search ends), or until a flush discards it.
+
+In the base and ECO revisions a write to a setting is held, without
+acknowledge, while any block in flight uses the bank that is not current, and
+performed once that bank is free. A write that is still held after 131,072
+core cycles is acknowledged without effect and sets the ``rejected`` flag of
+the ``STATUS`` register, so a stopped channel cannot hold the register port.
+
+In the port revision such a write is rejected at once. It is acknowledged
+without effect and sets ``rejected``, and no write is ever held pending. The
+``busy`` flag of ``STATUS`` is 1 while the bank that the next settings write
+needs is in use. Because every cut binds the current bank, ``busy`` rises
+only when a settings write is performed, and it falls when the last block cut
+before that write ends. The revision rejects the write rather than keeping it
+pending, because a pending write would need its address and data in the core
+and a second source into every flop of both banks, more than the 400 cells
+that a patch of the routed database may add or move.
 
 Saved channel state
 -------------------

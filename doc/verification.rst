@@ -770,6 +770,253 @@ The survivors are listed here with the reason why no run catches them.
      - It ends an abandoned search while a pass of that channel still runs.
        No run abandons a search block
 
+Port revision
+-------------
+
+The port revision rejects a settings write at once when blocks in flight hold
+the bank that it needs, where the base and ECO revisions hold the write for up
+to 131,072 core cycles (interface specification, Settings writes in the port
+revision). ``ID`` reads 0x4A510003 and ``STATUS`` bit 9 reads ``busy``. Its
+RTL is ``eco/port.patch`` on a copy of ``rtl``, and its bench is
+``eco/port_bench.patch`` on a copy of ``tb``, as ``eco/bench.patch`` is for the
+ECO revision. ``make port-rtl`` copies ``rtl``, ``tb`` and ``design.json`` into
+``build/port/src``, applies both patches and writes ``build/port/design.json``,
+which ``signoff/japura_eq_port.toml`` reads. ``make port-bench`` runs that
+configuration's ``lock``, ``design`` and ``bench`` checks into
+``build/port/ci_signoff``, and ``make port-synth``, ``port-route`` and
+``port-gds`` build the revision's layout on the routed base revision.
+
+Bench of the port revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The patch changes the bench in these ways:
+
+- ``ID`` must read 0x4A510003, and ``STATUS`` is compared through bits 9:0,
+  so every read of ``STATUS`` checks ``busy``.
+- The latency monitor below checks every access of every run.
+- A case write must be acknowledged within 24 ``reg_clk`` cycles like every
+  other access, where the base bench allows 40,000 for a write that may be
+  held.
+- A register port reset in a case run runs beside the samples, which go on.
+  The case's accesses wait until the reset ends, and an access under way goes
+  on across it. The next access, the case's own or a read of ``ID``, is raised
+  in the first ``reg_clk`` cycle after the port leaves reset.
+- At a core reset, the case's accesses at the reset's sample index are held
+  through the reset, and the first of them is raised in the first ``reg_clk``
+  cycle after it.
+- Steps 5 and 6 of the ``regs`` run expect the rejection at once, as
+  described below.
+- ``+then=`` names further cases, separated by commas, that the run drives in
+  turn, each after a quiet core reset. ``r3_search_a`` and ``r3_search_b``
+  share one run, and a twelfth run drives the five cases of the port
+  revision, ``+test=port_r14
+  +then=port_flush_held,port_core_reset,port_reg_reset,port_first_access``.
+  ``tb/bench.json`` and ``design.json`` list the twelve runs.
+
+Acknowledge latency
+^^^^^^^^^^^^^^^^^^^
+
+The interface specification (Register port) fixes the latency of an access
+that the core performs without waiting and that meets no reset. ``reg_ack``
+changes on the third rising ``reg_clk`` edge after the edge that samples the
+change of ``reg_req``, for the rise and for the fall. The bench takes that
+figure as ``ACK_LATENCY_EDGES = 3``. It numbers the rising edges of
+``reg_clk``, notes the edge that samples each rise and fall of ``reg_req``,
+and checks at the falling edges that ``reg_ack`` changes on the third edge
+after it, neither earlier nor later. An acknowledge that has not changed by
+then is reported once, and the access is judged no further. The check covers
+every access of every run, those of the cases and of the ``regs`` run alike.
+
+An access meets a reset when a reset pin is low, or an edge of either clock
+finds its domain in reset, between the edge that samples its request and the
+fall of its acknowledge. The interface specification gives no fixed latency
+for such an access, so the bench exempts it and prints a line that names the
+access and the reset. The handshake and register port reset checks still
+apply to it. Each run ends with the line ``tb: acknowledge latency of 3 edges
+held by N accesses, M accesses met a reset, K raised in the first reg_clk
+cycle after a reset``, and a run in which no access was held to the latency
+fails.
+
+An access raised in the first ``reg_clk`` cycle after a reset must also be
+sampled by the first ``reg_clk`` edge after it. After a register port reset
+that is the first edge at which the port is out of reset. After a core reset
+it is the first edge after the core's last edge in reset, as the bench's model
+of the core's synchronizer sees it.
+
+Cases of the port revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The twelfth run drives these cases, which the model documentation describes.
+Every output is compared bit for bit, as in the other case runs, and every
+read is compared with the value that the register model gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it checks
+   * - ``port_r14``
+     - The case of finding R14. With channel 2 stopped halfway through a
+       block on bank 0, three settings writes that need bank 0 are
+       acknowledged at once, ``STATUS`` reads 0x30F, and the settings keep
+       their values. After the flush of channel 2 ``busy`` falls (0x14B),
+       the repeated loop-gain write is performed and binds the next block of
+       the other channels, and channel 2 locks again (0x0F). ``ID`` reads
+       0x4A510003
+   * - ``port_flush_held``
+     - Two stopped channels hold the bank. After the first flush ``busy``
+       stays 1 (0x3E1) and a second write is rejected again. After the second
+       flush ``busy`` falls (0x1E1). Neither rejected write applies to any
+       later block
+   * - ``port_core_reset``
+     - A core reset in traffic, with a write rejected before it and a write
+       that clears ``rejected`` under way across it, which the latency check
+       exempts. After the reset ``STATUS`` reads 0xF0, the settings read
+       their defaults, a new settings write is performed and the channels
+       start cold
+   * - ``port_reg_reset``
+     - A register port reset in traffic while a rejected write is under way.
+       The samples go on, and ``rejected``, ``busy`` (0x32D), both banks and
+       the outputs are unchanged by it. After the flush of channel 2 the
+       repeated write is performed
+   * - ``port_first_access``
+     - A settings write raised in the first ``reg_clk`` cycle after a
+       register port reset is rejected (0x3E1), and one raised in the first
+       ``reg_clk`` cycle after a core reset is performed (0xF0)
+
+Register run of the port revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Steps 5 and 6 of the ``regs`` run change, and the other steps stay as
+described above.
+
+In step 5 the modulus write during channel 0's search block is performed
+within 24 ``reg_clk`` cycles as before. The loop-gain write that needs the
+search block's bank must now be acknowledged at once, ``STATUS`` must read
+0x3F0 and ``CARRIER`` its default. The bench then polls ``STATUS``, at most
+2,000 times, until ``busy`` falls, which must not happen before the 2,175
+samples of the search block have been driven. The repeated write must be
+acknowledged at once and read back, ``STATUS`` must read 0x1F0 and, once
+``rejected`` is cleared, 0xF0. There is no 131,072-cycle wait.
+
+In step 6 channel 2 stops in the middle of a block and the step-size write is
+performed as before. After 300 samples of the other channels two loop-gain
+writes need the stopped block's bank. Both must be acknowledged within 24
+``reg_clk`` cycles, ``STATUS`` must read 0x3B4, ``CARRIER`` its default and
+``CMA`` 0x15. With ``rejected`` cleared ``STATUS`` reads 0x2B4, because the
+stopped block still holds the bank. After the flush of channel 2 it reads
+0xF0, and the repeated write is performed and read back. ``STATUS`` then reads
+0x2F0, because the other channels' search blocks still use the bank that was
+current before that write, and 0xF0 once they are flushed too. The pool check
+and the resumption of channel 2 follow as in the base revision.
+
+Faults in the new logic
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's mutants are drawn at random and cannot be aimed at the few lines
+that the port revision changes, so ten patches in ``tests/faults`` plant
+chosen faults in its register file. Each patches the copy in
+``build/port/src/rtl/eq_regs.sv``, which ``make port-rtl`` writes, and has a
+``[[fault]]`` entry in ``signoff/japura_eq_port.toml`` with
+``fails = "bench"``. Sign-off's ``faults`` check plants each of them in a copy
+of the project and its build, and passes when the bench, which passes without
+the fault, fails with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Fault
+     - Change
+     - Run that failed
+   * - ``port_busy_stuck_low``
+     - The bank check of a settings write stuck at 0, so a write into a held
+       bank is performed
+     - ``port_r14`` chain
+   * - ``port_busy_stuck_high``
+     - The bank check stuck at 1, so every settings write is rejected
+     - ``port_r14`` chain
+   * - ``port_busy_bank_inverted``
+     - The bank check reads the current bank instead of the one that the
+       write needs
+     - ``port_r14`` chain
+   * - ``port_write_ignores_busy``
+     - A rejected write is still written into the other bank
+     - ``port_r14`` chain
+   * - ``port_reject_stuck_low``
+     - A rejected write leaves ``rejected`` clear
+     - ``port_r14`` chain
+   * - ``port_reject_any_address``
+     - Every write while ``busy`` is 1 sets ``rejected``, also to ``FLUSH``
+       or ``STATUS``
+     - ``regs``
+   * - ``port_status_busy_low``
+     - ``STATUS`` bit 9 reads 0
+     - ``port_r14`` chain
+   * - ``port_status_busy_inverted``
+     - ``STATUS`` bit 9 reads the inverse of ``busy``
+     - ``port_r14`` chain
+   * - ``port_id_bit1_low``
+     - ``ID`` bit 1 stuck at 0, which reads as the base revision
+     - ``port_r14`` chain
+   * - ``port_id_bit0_low``
+     - ``ID`` bit 0 stuck at 0, which reads as the ECO revision
+     - ``port_r14`` chain
+
+Results of the port revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These figures come from Verilator 5.046 runs of the port revision's bench on
+its RTL, built from ``build/port/src`` outside the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - The twelve runs
+     - All end with ``BENCH PASS``
+   * - The ``port_r14`` chain
+     - 107 accesses held to the latency, 2 exempt
+   * - ``regs``
+     - 2,876 accesses held to the latency, 2,462 exempt, all in steps that
+       reset a domain
+   * - ``r7_core_reset`` with ``+x_check_only`` under Icarus (four-state)
+     - Passes
+   * - The bench with ``ACK_LATENCY_EDGES`` set to 4
+     - Fails
+   * - The ``port_r14`` chain on the base revision's RTL
+     - Fails in each of the five cases
+   * - Each of the ten faults above, applied to the patched RTL
+     - The bench fails, in the run named in the fault table
+
+On an otherwise idle machine the twelve runs took 20.6 s, against 18.3 s for
+the base revision's bench measured the same way.
+
+``signoff run signoff/japura_eq_port.toml --only
+lock,design,bench,coverage,mutants,faults -j 2`` on the patched sources of
+``make port-rtl`` (run ``p22a``, record "Port revision") passed all six
+checks: bench 16 of 16 items, 99.7% of lines and 99.2% of branches, 28 of 30
+mutants and 18 of 20 control mutants caught (four survivors, in the tap
+store, the solver and the block control, none in the register file), and
+all ten faults caught.
+The run time of the port bench inside CI has not been measured yet.
+
+Some outcomes of the port revision rest on assumptions:
+
+- The outcome of each case write and the value of ``busy`` at each read come
+  from the generator's estimate of when blocks and searches end, which it
+  keeps 3,000 cycles from every access that depends on it (model
+  documentation, Register accesses). The bench checks the RTL against them,
+  but no case places an access closer to a bank's release.
+- The first access after a core reset is raised after the core's last edge in
+  reset as the bench's model of the synchronizer sees it, not after an edge
+  observed in the RTL.
+- An access that meets a reset is checked for its handshake and its outcome,
+  not for its latency.
+
 Continuous integration
 ----------------------
 
@@ -797,7 +1044,8 @@ machine. It then runs six steps within a budget of four threads
    * - ``model-check``
      - ``model-check``
      - The reference model's self-test and the replay of every case in
-       ``tests/cases``
+       ``tests/cases``, then the replay again with the port revision's
+       registers (``--port-registers``)
      - 1
    * - ``reset-check``
      - ``reset-check``
@@ -811,7 +1059,9 @@ machine. It then runs six steps within a budget of four threads
    * - ``signoff``
      - ``ci-signoff``
      - ``signoff run signoff/japura_eq.toml --only
-       lock,design,bench,coverage,mutants``
+       lock,design,bench,coverage,mutants``, then ``make eco-bench`` and
+       ``make port-bench``, the ``lock``, ``design`` and ``bench`` checks of
+       the ECO and port revisions
      - 3
    * - ``early``
      - ``ci-early``
@@ -823,7 +1073,8 @@ Steps start in the order of the table as their threads come free, and
 non-zero status, and ``early`` counts as failed, without running, when
 ``flow`` failed. The script prints each result as the step ends and closes
 with the line ``ci: N passed, M failed``. It exits with a non-zero status if
-any step failed.
+any step failed. The replay with the port revision's registers and ``make
+port-bench`` were added after every CI run that this section gives.
 
 The flow gets a single thread because its sessions run on one thread for most
 of their time. In the run below, ABC took 234 s of the 346 s of synthesis,

@@ -1,7 +1,12 @@
-# Constant-modulus bound ECO
+# Functional ECO on the routed base revision
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set started [clock seconds]
+
+# Name the logs and databases after the revision, bound unless ECO_REVISION says otherwise
+set ::revision [expr {[info exists ::env(ECO_REVISION)] ? $::env(ECO_REVISION) : "bound"}]
+set eco_stem 5_5_${::revision}_eco
+puts "ECO revision: $::revision, files $eco_stem*"
 
 # Read the base database and its constraints
 # load_design reads only from the results folder, so its steps are repeated
@@ -553,7 +558,7 @@ proc prove_pairs {pairs tag} {
   for {set index 0} {$index < [llength $pairs]} {incr index} {
     lappend ports "output end$index"
   }
-  set cones $::env(OBJECTS_DIR)/bound_eco_$tag.v
+  set cones $::env(OBJECTS_DIR)/${::revision}_eco_$tag.v
   set stream [open $cones w]
   foreach {module lines} [list eco_cones $eco_lines base_cones $base_lines] {
     puts $stream "module $module ([join $ports {, }]);"
@@ -561,8 +566,8 @@ proc prove_pairs {pairs tag} {
     puts $stream "endmodule"
   }
   close $stream
-  set script $::env(OBJECTS_DIR)/bound_eco_$tag.ys
-  set status $::env(OBJECTS_DIR)/bound_eco_$tag.status
+  set script $::env(OBJECTS_DIR)/${::revision}_eco_$tag.ys
+  set status $::env(OBJECTS_DIR)/${::revision}_eco_$tag.status
   set stream [open $script w]
   foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*] {
     puts $stream "read_liberty -ignore_miss_func $library"
@@ -578,7 +583,7 @@ proc prove_pairs {pairs tag} {
   set yosys [expr {[info exists ::env(YOSYS_EXE)] ? $::env(YOSYS_EXE) : "yosys"}]
   set ::env(TMPDIR) /tmp
   file delete $status
-  if {[catch {exec $yosys -q -l $::env(LOG_DIR)/5_5_bound_eco_$tag.log -s $script} message]} {
+  if {[catch {exec $yosys -q -l $::env(LOG_DIR)/5_5_${::revision}_eco_$tag.log -s $script} message]} {
     puts $message
     error "Yosys failed on $script"
   }
@@ -593,6 +598,53 @@ proc prove_pairs {pairs tag} {
     lappend failed $index
   }
   return [lsort -integer -unique $failed]
+}
+
+# Prove the inputs that the words find equal, under the named instances
+# Random words seldom reach a narrow decode, such as one register address
+# together with a handshake state, so the registers of the patched modules
+# (ECO_PROVE_INSTANCES, instance name prefixes) are compared by proof too.
+if {[info exists ::env(ECO_PROVE_INSTANCES)] && $::env(ECO_PROVE_INSTANCES) ne ""} {
+  set prove_started [clock seconds]
+  set found [dict create]
+  foreach entry $changed_pins {
+    dict set found [lindex $entry 2] 1
+  }
+  set pairs {}
+  set entries {}
+  dict for {name eco_inst} $eco_elements {
+    if {![dict exists $twins $name]} {
+      continue
+    }
+    set listed 0
+    foreach prefix $::env(ECO_PROVE_INSTANCES) {
+      if {[string match "${prefix}*" $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    set base_inst [dict get $base_elements [dict get $twins $name]]
+    foreach pin [compared_pins $eco_inst] {
+      set eco_net [[$eco_inst findITerm $pin] getNet]
+      set base_net [[$base_inst findITerm $pin] getNet]
+      if {[dict exists $found "$name/$pin"] || $eco_net eq "NULL" || $base_net eq "NULL"} {
+        continue
+      }
+      if {[[[$eco_inst findITerm $pin] getMTerm] getSigType] eq "CLOCK" || $pin in {CLK clk}} {
+        continue
+      }
+      lappend pairs [list $eco_net $base_net 0]
+      lappend entries [list [$base_inst findITerm $pin] $eco_net "$name/$pin"]
+    }
+  }
+  set failed [prove_pairs $pairs compare]
+  foreach index $failed {
+    lappend changed_pins [lindex $entries $index]
+  }
+  print_names "inputs that the proof finds changed" [lmap index $failed {lindex $entries $index 2}]
+  puts "ECO comparison: [llength $pairs] inputs under $::env(ECO_PROVE_INSTANCES) proved, [llength $failed] of them differ, [expr {[clock seconds] - $prove_started}] s"
 }
 
 # Find the base pin of the register, macro or port that drives a net of
@@ -1282,6 +1334,6 @@ if {[info exists ::env(ECO_DETAILED_ROUTE)] && !$::env(ECO_DETAILED_ROUTE)} {
 # Hand the patched database to the route
 # flow/route_session.tcl routes it in a session of its own; the Makefile
 # routes the changed nets first and, if that stops, the whole block.
-write_db $::env(RESULTS_DIR)/5_5_bound_eco_placed.odb
-file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/5_5_bound_eco_placed.sdc
+write_db $::env(RESULTS_DIR)/${eco_stem}_placed.odb
+file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/${eco_stem}_placed.sdc
 puts "ECO: patched and placed in [expr {[clock seconds] - $started}] s"

@@ -1,64 +1,96 @@
-# Functional ECO: the constant-modulus bound
+# Functional ECOs on the routed base revision
 
-# The sign-off configuration of the ECO revision reads these paths
+# Each revision patches a copy of the frozen RTL, testbench and design file,
+# resynthesizes it and patches the change into the repaired base database.
+# Their sign-off configurations read these paths.
+
+# Constant-modulus bound
 ECO_HOME = build/eco
-ECO_SRC = $(ECO_HOME)/src
+ECO_PATCHES = eco/bound.patch eco/bench.patch
+ECO_CONFIG = signoff/japura_eq_eco.toml
 
-.PHONY: eco-rtl eco-bench eco-synth eco-route eco-gds eco
+# Register port without the stall
+PORT_HOME = build/port
+PORT_PATCHES = eco/port.patch eco/port_bench.patch
+PORT_CONFIG = signoff/japura_eq_port.toml
+
+# Registers of the patched module, compared by proof as well as by words
+PORT_PROVE = u_regs.
+
+# Base database that both patches start from
+ECO_BASE ?= build/flow/results/asap7/japura_eq/closed
+
+# Targets of one revision
+# Arguments: the targets' prefix, the variables' prefix and the revision's
+# name, which eco/bound_eco.tcl gives its logs and databases.
+define eco_revision
+$(2)_SRC = $$($(2)_HOME)/src
+$(2)_FLOW = $$($(2)_HOME)/flow
+$(2)_RESULTS = $$($(2)_FLOW)/results/asap7/japura_eq/base
+$(2)_ORFS = $$(ORFS) WORK_HOME=$$($(2)_FLOW)
+$(2)_STAGE = scripts/stage_time.sh $$($(2)_FLOW)/stage_times.csv
+$(2)_STEM = 5_5_$(3)_eco
+
+.PHONY: $(1)-rtl $(1)-bench $(1)-synth $(1)-route $(1)-gds $(1)
 
 # Copy the frozen RTL, testbench and design file, and apply the patches
-eco-rtl:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/bound.patch
-	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/bench.patch
-	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' $(ECO_SRC)/design.json > $(ECO_HOME)/design.json
-	@echo "eco-rtl: patched RTL and testbench in $(ECO_SRC), design file $(ECO_HOME)/design.json"
+$(1)-rtl:
+	rm -rf $$($(2)_SRC)
+	mkdir -p $$($(2)_SRC)
+	cp -r rtl tb design.json $$($(2)_SRC)/
+	for patch in $$($(2)_PATCHES); do \
+		echo "$(1)-rtl: applying $$$$patch"; \
+		patch -s -d $$($(2)_SRC) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	sed -e 's#"rtl/#"$$($(2)_SRC)/rtl/#' -e 's#"tb/#"$$($(2)_SRC)/tb/#' $$($(2)_SRC)/design.json > $$($(2)_HOME)/design.json
+	@echo "$(1)-rtl: patched RTL and testbench in $$($(2)_SRC), design file $$($(2)_HOME)/design.json"
 
-# Bench of the ECO revision
-eco-bench: eco-rtl
-	signoff run signoff/japura_eq_eco.toml --only lock,design,bench -j 3 --out $(ECO_HOME)/ci_signoff
-
-# Physical change on the routed base revision
-ECO_FLOW = $(ECO_HOME)/flow
-ECO_RESULTS = $(ECO_FLOW)/results/asap7/japura_eq/base
-ECO_BASE ?= build/flow/results/asap7/japura_eq/closed
-ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_FLOW)
-ECO_STAGE = scripts/stage_time.sh $(ECO_FLOW)/stage_times.csv
+# Bench of the revision
+$(1)-bench: $(1)-rtl
+	signoff run $$($(2)_CONFIG) --only lock,design,bench -j 3 --out $$($(2)_HOME)/ci_signoff
 
 # Synthesize the patched RTL with the flow's own synthesis
-eco-synth: eco-rtl
-	$(MAKE) --no-print-directory synth WORK_HOME=$(ECO_FLOW) \
-		VERILOG_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
-	test -s $(ECO_RESULTS)/1_synth.odb
+$(1)-synth: $(1)-rtl
+	$$(MAKE) --no-print-directory synth WORK_HOME=$$($(2)_FLOW) \
+		VERILOG_FILES="$$(sort $$(wildcard $$($(2)_SRC)/rtl/*.sv))"
+	test -s $$($(2)_RESULTS)/1_synth.odb
 
 # Patch, place and route the change on the routed base database
-eco-route: eco-synth gds
-	test -s $(ECO_BASE)/6_final.odb
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_bound_eco_placed.odb
-	ECO_BASE_ODB=$(ECO_BASE)/6_final.odb ECO_BASE_SDC=$(ECO_BASE)/6_final.sdc \
-		ECO_NETLIST=$(ECO_RESULTS)/1_synth.odb \
-		$(ECO_STAGE) eco-route $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) \
-		run RUN_SCRIPT=eco/bound_eco.tcl RUN_LOG_NAME_STEM=5_5_bound_eco
-	test ! -e $(ECO_RESULTS)/5_5_bound_eco_placed.odb || \
-	ROUTE_STEM=5_5_bound_eco_placed ROUTE_WHOLE=0 $(ECO_STAGE) eco-route-changed \
-		$(ECO_ORFS) $(ROUTE_SESSION) RUN_LOG_NAME_STEM=5_5_bound_eco_route || { \
-		echo "eco-route: the route of the changed nets failed (log 5_5_bound_eco_route), routing the whole block"; \
-		ROUTE_STEM=5_5_bound_eco_placed ROUTE_WHOLE=1 $(ECO_STAGE) eco-route-whole \
-			$(ECO_ORFS) $(ROUTE_SESSION) RUN_LOG_NAME_STEM=5_5_bound_eco_route_whole; }
-	test -s $(ECO_RESULTS)/5_route.odb
-	rm -f $(ECO_RESULTS)/5_4_route_eco_after.spef
-	ECO_STEP=after $(ECO_STAGE) eco-route-after env ECO_SOURCE_VARIANT=base $(ECO_ORFS) \
+$(1)-route: $(1)-synth gds
+	test -s $$(ECO_BASE)/6_final.odb
+	rm -f $$($(2)_RESULTS)/5_route.odb $$($(2)_RESULTS)/$$($(2)_STEM)_placed.odb
+	ECO_BASE_ODB=$$(ECO_BASE)/6_final.odb ECO_BASE_SDC=$$(ECO_BASE)/6_final.sdc \
+		ECO_NETLIST=$$($(2)_RESULTS)/1_synth.odb ECO_REVISION=$(3) ECO_PROVE_INSTANCES='$$($(2)_PROVE)' \
+		$$($(2)_STAGE) $(1)-route $$($(2)_ORFS) NUM_CORES=$$(ROUTE_CORES) \
+		run RUN_SCRIPT=eco/bound_eco.tcl RUN_LOG_NAME_STEM=$$($(2)_STEM)
+	test ! -e $$($(2)_RESULTS)/$$($(2)_STEM)_placed.odb || \
+	ROUTE_STEM=$$($(2)_STEM)_placed ROUTE_WHOLE=0 $$($(2)_STAGE) $(1)-route-changed \
+		$$($(2)_ORFS) $$(ROUTE_SESSION) RUN_LOG_NAME_STEM=$$($(2)_STEM)_route || { \
+		echo "$(1)-route: the route of the changed nets failed (log $$($(2)_STEM)_route), routing the whole block"; \
+		ROUTE_STEM=$$($(2)_STEM)_placed ROUTE_WHOLE=1 $$($(2)_STAGE) $(1)-route-whole \
+			$$($(2)_ORFS) $$(ROUTE_SESSION) RUN_LOG_NAME_STEM=$$($(2)_STEM)_route_whole; }
+	test -s $$($(2)_RESULTS)/5_route.odb
+	rm -f $$($(2)_RESULTS)/5_4_route_eco_after.spef
+	ECO_STEP=after $$($(2)_STAGE) $(1)-route-after env ECO_SOURCE_VARIANT=base $$($(2)_ORFS) \
 		run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_after || \
-		echo "eco-route: the extraction after the route failed (log 5_4_route_eco_after)"
-	$(call tune,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_STAGE))
-	test -s $(ECO_RESULTS)/5_route.odb
+		echo "$(1)-route: the extraction after the route failed (log 5_4_route_eco_after)"
+	$$(call tune,$$($(2)_ORFS),$$($(2)_RESULTS),$$($(2)_STAGE))
+	test -s $$($(2)_RESULTS)/5_route.odb
 
-# Fill, final report and GDS of the ECO revision
-eco-gds: eco-route
-	$(ECO_STAGE) eco-finish $(ECO_ORFS) do-finish
-	$(ECO_STAGE) eco-gds $(ECO_ORFS) do-gds
-	test -s $(ECO_RESULTS)/6_final.gds
+# Fill, final report and GDS of the revision
+$(1)-gds: $(1)-route
+	$$($(2)_STAGE) $(1)-finish $$($(2)_ORFS) do-finish
+	$$($(2)_STAGE) $(1)-gds $$($(2)_ORFS) do-gds
+	test -s $$($(2)_RESULTS)/6_final.gds
 
-eco: eco-gds
+$(1): $(1)-gds
+endef
+
+$(eval $(call eco_revision,eco,ECO,bound))
+$(eval $(call eco_revision,port,PORT,port))
+
+# Patch the port revision once the bound revision is finished
+# Each detailed route takes about 34 GB, so the two revisions' routes must
+# not run side by side, under make -j either. make -o eco-gds port builds
+# the port revision alone.
+port-route: | eco-gds

@@ -5,7 +5,7 @@ RTL_STANDIN_NETLIST ?= $(RESULTS)/1_2_yosys.v
 RTL_STANDIN_OUT ?= $(WORK_HOME)/rtl_registers
 RTL_STANDIN_DESIGN ?= design.json
 
-.PHONY: rtl-standin rtl-standin-eco rtl-standin-selftest
+.PHONY: rtl-standin rtl-standin-eco rtl-standin-port rtl-standin-selftest
 
 # Prove the misjudged registers of the final netlist against the RTL
 rtl-standin:
@@ -18,6 +18,12 @@ rtl-standin-eco:
 	@test -f $(ECO_HOME)/design.json || { echo "rtl-standin-eco: FAIL, no ECO design file $(ECO_HOME)/design.json (make eco-rtl writes it)"; exit 1; }
 	$(MAKE) --no-print-directory rtl-standin RTL_STANDIN_ODB=$(ECO_RESULTS)/6_final.odb \
 		RTL_STANDIN_DESIGN=$(ECO_HOME)/design.json RTL_STANDIN_OUT=$(ECO_FLOW)/rtl_registers
+
+# The same proof on the port revision's final database, against its patched RTL
+rtl-standin-port:
+	@test -f $(PORT_HOME)/design.json || { echo "rtl-standin-port: FAIL, no port design file $(PORT_HOME)/design.json (make port-rtl writes it)"; exit 1; }
+	$(MAKE) --no-print-directory rtl-standin RTL_STANDIN_ODB=$(PORT_RESULTS)/6_final.odb \
+		RTL_STANDIN_DESIGN=$(PORT_HOME)/design.json RTL_STANDIN_OUT=$(PORT_FLOW)/rtl_registers
 
 # Change one gate of part[0][0] in the synthesized netlist, which the proof must catch
 rtl-standin-selftest:

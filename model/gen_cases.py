@@ -5,8 +5,9 @@ import math
 import os
 import sys
 
-from japura_model import (BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS, FIRST_BLOCK_DISTANCE, PATH_LEAD, SEARCH_STORED,
-                          SETTING_NAMES, NUM_TAPS, SLOT_TAPS, TRACK_WINDOW, Channel, Settings, decode_bound,
+from japura_model import (ADDR_FLUSH, ADDR_ID, ADDR_STATUS, BLOCK_BITS, BLOCK_SAMPLES, DEFAULT_SETTINGS,
+                          FIRST_BLOCK_DISTANCE, PATH_LEAD, SEARCH_STORED, SETTING_NAMES, STATUS_BUSY, STATUS_REJECTED,
+                          NUM_TAPS, SLOT_TAPS, TRACK_WINDOW, Channel, RegisterFile, Settings, decode_bound,
                           first_block_start, settings_at)
 from channel import TestSignal, measure_block
 
@@ -102,8 +103,8 @@ class Stream:
 
 # Model runs
 
-def run_channel(samples, schedule, num_taps, search_restart=None, bounds=None):
-    outputs, log, summary = Channel(samples, schedule, num_taps, search_restart, bounds=bounds).run()
+def run_channel(samples, schedule, num_taps, search_restart=None, bounds=None, flushes=None):
+    outputs, log, summary = Channel(samples, schedule, num_taps, search_restart, flushes, bounds).run()
     return outputs, log, summary
 
 
@@ -139,7 +140,7 @@ def estimate_timing(stream, segments):
             if entry["kind"] == "search":
                 start = entry["start"]
                 search = {"channel": channel, "start": start, "passes": [], "arrival": arrival,
-                          "failed": entry["failed"], "end": None, "reset": end_cycle}
+                          "failed": entry["failed"], "end": None, "reset": end_cycle, "entry": entry}
                 for m in range(64):
                     needed = min(start + 32 * m + TRACK_WINDOW, start + SEARCH_STORED - 1)
                     ready = arrival(needed)
@@ -152,7 +153,7 @@ def estimate_timing(stream, segments):
                 ready = arrival(start + TRACK_WINDOW)
                 last = arrival(start + BLOCK_SAMPLES - 1)
                 blocks.append({"channel": channel, "start": start, "seen": entry["seen"], "corr_ready": ready,
-                               "last": last, "arrival": arrival, "reset": end_cycle})
+                               "last": last, "arrival": arrival, "reset": end_cycle, "entry": entry})
 
     # Serve correlation jobs, tracking first
     pending_track = sorted((b["corr_ready"], i) for i, b in enumerate(blocks) if b["corr_ready"] is not None)
@@ -273,13 +274,40 @@ class Case:
         self.binding = None
         self.revision = "base"
         self.bound_checks = []
+        self.port_registers = False
+        self.sequence = {}
+        self.outcomes = {}
+        self.read_values = {}
+
+    def write(self, index, address, value):
+        """Add a write issued once index samples are driven; accesses at one index keep the order of these calls."""
+        self.sequence[("write", len(self.writes))] = len(self.sequence)
+        self.writes.append((index, address, value))
+
+    def read(self, index, address, value=None):
+        """Add a read, with the value that it must return, or None to take it from the register model."""
+        self.sequence[("read", len(self.reads))] = len(self.sequence)
+        self.reads.append((index, address, value))
+
+    def accesses(self):
+        """Return (index, kind, position, address, value) of every access in the order of issue."""
+        entries = [(index, "write", position, address, value) for position, (index, address, value)
+                   in enumerate(self.writes)]
+        entries += [(index, "read", position, address, value) for position, (index, address, value)
+                    in enumerate(self.reads)]
+        return sorted(entries, key=lambda e: (e[0], self.sequence.get((e[1], e[2]), len(self.sequence))))
+
+    def performed_writes(self):
+        """Return the writes that take effect, in the order of issue."""
+        return [(index, address, value) for index, kind, position, address, value in self.accesses()
+                if kind == "write" and self.outcomes.get(position, "performed") != "rejected"]
 
     def configure(self, settings, bound=0):
         """Write every setting register before traffic, with the bound in CMA."""
         for address, value in sorted(settings.registers().items()):
             if address == ADDR_CMA:
                 value |= bound << 8
-            self.writes.append((0, address, value))
+            self.write(0, address, value)
 
 
 def schedule_for(case, channel, start_global=0, end_global=None, initial=None):
@@ -287,7 +315,7 @@ def schedule_for(case, channel, start_global=0, end_global=None, initial=None):
     settings = initial or DEFAULT_SETTINGS
     entries = []
     base_counts = case.stream.counts_before(start_global)
-    for global_index, address, value in sorted(case.writes, key=lambda w: w[0]):
+    for global_index, address, value in case.performed_writes():
         if global_index < start_global or (end_global is not None and global_index >= end_global):
             continue
         settings = settings.with_register(address, value)
@@ -306,13 +334,25 @@ def bounds_for(case, channel, start_global=0, end_global=None):
     """Per-channel bound schedule from the case's CMA writes in a global sample range."""
     entries = [(0, 0)]
     base_counts = case.stream.counts_before(start_global)
-    for global_index, address, value in sorted(case.writes, key=lambda w: w[0]):
+    for global_index, address, value in case.performed_writes():
         outside = global_index < start_global or (end_global is not None and global_index >= end_global)
         if address != ADDR_CMA or outside:
             continue
         index = case.stream.counts_before(global_index)[channel] - base_counts[channel]
         entries = [entry for entry in entries if entry[0] != index] + [(index, decode_bound(value, case.revision))]
     return entries
+
+
+def flushes_for(case, channel, start_global=0, end_global=None):
+    """Channel sample indices of the channel's flushes in a global sample range, from FLUSH writes."""
+    indices = []
+    base_counts = case.stream.counts_before(start_global)
+    for global_index, address, value in case.performed_writes():
+        outside = global_index < start_global or (end_global is not None and global_index >= end_global)
+        if address != ADDR_FLUSH or outside or not (value >> channel) & 1:
+            continue
+        indices.append(case.stream.counts_before(global_index)[channel] - base_counts[channel])
+    return indices
 
 
 def check_bound_writes(case, timing):
@@ -353,17 +393,19 @@ def check_bound_effects(case, results, options):
 
 
 def check_writes(case, cut_cycles):
-    """Hold mid-traffic writes 3,000 cycles from every cut and 80,000 cycles from each other."""
+    """Hold performed settings writes in traffic 3,000 cycles from every cut, and in the released revisions
+    80,000 cycles from each other."""
     problems = []
     previous = None
-    for global_index, address, value in sorted(case.writes, key=lambda w: w[0]):
-        if global_index == 0:
+    resets = [index for kind, index in case.events if kind == 1]
+    for global_index, address, value in case.performed_writes():
+        if global_index == 0 or global_index in resets or address not in SETTING_NAMES:
             continue
         cycle = case.stream.cycle_at(global_index)
         nearest = min(abs(cycle - cut) for cut in cut_cycles)
         if nearest < WRITE_CUT_DISTANCE:
             problems.append(f"write to 0x{address:02x} at cycle {cycle} is {nearest} cycles from a cut")
-        if previous is not None and cycle - previous < WRITE_SPACING:
+        if previous is not None and cycle - previous < WRITE_SPACING and case.revision != "port":
             problems.append(f"write to 0x{address:02x} at cycle {cycle} is {cycle - previous} cycles after the last")
         previous = cycle
     return problems
@@ -464,7 +506,7 @@ def r2_writes(case, options, reference=None):
         index = place_write(case.stream, desired, cut_cycles, cuts, required)
         counts = case.stream.counts_before(index)
         placed.append({c: binding(cuts[c], counts[c]) for c in range(4)})
-        case.writes.append((index, address, value))
+        case.write(index, address, value)
     return placed
 
 
@@ -620,8 +662,8 @@ def build_r11_lock_ch3(options):
     case.search_restart_check = {3: [SEARCH_STORED + 1, SEARCH_STORED + 40]}
 
     # Read STATUS while the channel tracks and while it searches again
-    case.reads.append((3072 + BLOCK_SAMPLES + 64, 0x10, 0x00000078))
-    case.reads.append((research + 1, 0x10, 0x000000F0))
+    case.read(3072 + BLOCK_SAMPLES + 64, 0x10, 0x00000078)
+    case.read(research + 1, 0x10, 0x000000F0)
     case.notes.append("Pilot 1 is sent as zeros, so block 0 misses it and starts from the unit tap. The fraction is"
                       " 160 of 256, so its top bit is used.")
     case.notes.append("Blocks 0 to 3 arrive at one sample a cycle, so the pilots of blocks 2 to 4 are seen before the"
@@ -692,11 +734,11 @@ def build_search_together(options):
 
     # Read STATUS while the channels search, and 8 samples before each search's deadline at S + 3072
     stream = case.stream
-    case.reads.append((index_with_samples(stream, 1000), 0x10, 0x000000F0))
-    case.reads.append((index_with_samples(stream, FIRST_BLOCK_DISTANCE - 8), 0x10, 0x0000000F))
-    case.reads.append((index_with_samples(stream, research + 1000), 0x10, 0x000000F0))
-    case.reads.append((index_with_samples(stream, restart - 8), 0x10, 0x00000087))
-    case.reads.append((index_with_samples(stream, restart + FIRST_BLOCK_DISTANCE - 8, [3]), 0x10, 0x0000000F))
+    case.read(index_with_samples(stream, 1000), 0x10, 0x000000F0)
+    case.read(index_with_samples(stream, FIRST_BLOCK_DISTANCE - 8), 0x10, 0x0000000F)
+    case.read(index_with_samples(stream, research + 1000), 0x10, 0x000000F0)
+    case.read(index_with_samples(stream, restart - 8), 0x10, 0x00000087)
+    case.read(index_with_samples(stream, restart + FIRST_BLOCK_DISTANCE - 8, [3]), 0x10, 0x0000000F)
     case.notes.append("The first path of every channel is at sample %d, so the first tracked block starts at sample"
                       " %d, the earliest that the search rule allows. Pilots %s are sent as zeros, so every channel"
                       " misses %d pilots and searches again from sample %d. Channels 0 to 2 start their next block at"
@@ -783,11 +825,11 @@ def build_eco_bound_limits(options):
         raise RuntimeError(f"eco_bound_limits: no room for the bound write between cycles {low} and {high}")
     desired = (low + high) // 2
     index = next(i for i in range(1, len(case.stream.order)) if case.stream.cycle_at(i) >= desired)
-    case.writes.append((index, ADDR_CMA, (1 << 8) | LIMITS_MU))
+    case.write(index, ADDR_CMA, (1 << 8) | LIMITS_MU)
 
     # Read the bound back before traffic and after the write
-    case.reads.append((0, ADDR_CMA, (63 << 8) | LIMITS_MU))
-    case.reads.append((index + 64, ADDR_CMA, (1 << 8) | LIMITS_MU))
+    case.read(0, ADDR_CMA, (63 << 8) | LIMITS_MU)
+    case.read(index + 64, ADDR_CMA, (1 << 8) | LIMITS_MU)
     case.bound_checks.append(("bound 63 as 0", lambda b: [(i, 0 if v == 63 else v) for i, v in b], [LIMITS_CHANNEL],
                               False))
     case.bound_checks.append(("bound 1 as 0", lambda b: [(i, 0 if v == 1 else v) for i, v in b], [LIMITS_CHANNEL],
@@ -798,6 +840,274 @@ def build_eco_bound_limits(options):
                       f" sample {at}, inside block 1. CMA is written to 0x{(1 << 8) | LIMITS_MU:04x} (bound 1) in"
                       f" traffic, after block 1 is equalized and before the last sample of block 2, and read back"
                       " before traffic and after the write.")
+    return case
+
+
+# Cases of the port revision
+
+ADDR_CARRIER = 0x06
+ADDR_MODULUS = 0x05
+ADDR_TRACK = 0x07
+CLEAR_REJECTED = 1 << STATUS_REJECTED
+PORT_MU = 0x15
+PORT_GAINS = (0x11 << 8) | 0x0A
+
+
+def port_signals(lengths, seed):
+    return {c: TestSignal(length, seed + c, first_pilot=1032, paths=MILD_PATHS[c], offset_hz=CARRIER_OFFSETS_HZ[c],
+                          noise=NOISE) for c, length in lengths.items()}
+
+
+def index_at_cycle(stream, cycle):
+    """Return the first global sample index whose sample arrives at or after cycle."""
+    return next(i for i in range(1, len(stream.order) + 1) if stream.cycle_at(i) >= cycle)
+
+
+def build_port_r14(options):
+    case = Case("port_r14", "Four channels on bank 0 and channel 2 stopped in mid-block: settings writes that need"
+                " its bank are rejected at once, and after its flush the repeated write is performed and the channel"
+                " locks again")
+    case.revision = "port"
+    stop = 3072 + BLOCK_SAMPLES + BLOCK_SAMPLES // 2
+    length = 3072 + 4 * BLOCK_SAMPLES + 40
+    times = aligned_times(range(4), length)
+
+    # Channel 2 stops halfway through block 1 and resumes once flushed, faster when the others have ended
+    flush_cycle = times[0][3072 + 3 * BLOCK_SAMPLES - 520]
+    resume = flush_cycle + WRITE_CUT_DISTANCE + FLUSH_QUIET
+    with_others = int((times[0][-1] - resume) / CYCLES_40MBPS)
+    times[2] = times[2][:stop] + paced(resume, [(with_others, CYCLES_40MBPS), (length - stop - with_others, 3.0)])
+    case.stream = Stream(port_signals({c: length for c in range(4)}, 1700), times)
+    stream = case.stream
+
+    # Read ID and STATUS before traffic, with every setting at its default and bank 0 current
+    case.read(0, ADDR_ID)
+    case.read(0, ADDR_STATUS)
+
+    # Write the step size, which goes to bank 1, then settings that need bank 0 of the stopped block
+    first = index_at_cycle(stream, times[0][stop + 350])
+    case.write(first, ADDR_CMA, PORT_MU)
+    blocked = index_at_cycle(stream, times[0][3072 + 2 * BLOCK_SAMPLES + 400])
+    case.write(blocked, ADDR_CARRIER, PORT_GAINS)
+    case.read(blocked, ADDR_STATUS)
+    case.write(blocked, ADDR_TRACK, 0x2)
+    case.write(blocked, ADDR_CARRIER, PORT_GAINS)
+    case.read(blocked, ADDR_STATUS)
+    case.read(blocked, ADDR_CARRIER)
+    case.read(blocked, ADDR_TRACK)
+    case.read(blocked, ADDR_CMA)
+
+    # Flush channel 2 once the other blocks on bank 0 have ended, clear rejected and repeat the write
+    flush = index_at_cycle(stream, flush_cycle)
+    case.read(flush, ADDR_STATUS)
+    case.write(flush, ADDR_FLUSH, 1 << 2)
+    case.read(flush, ADDR_STATUS)
+    case.write(flush, ADDR_STATUS, CLEAR_REJECTED)
+    case.read(flush, ADDR_STATUS)
+    case.write(flush, ADDR_CARRIER, PORT_GAINS)
+    case.read(flush, ADDR_CARRIER)
+    case.read(flush, ADDR_STATUS)
+
+    # Read STATUS once channel 2 has locked again
+    case.read(index_at_cycle(stream, times[2][3072 + 4 * BLOCK_SAMPLES - 800]), ADDR_STATUS)
+    case.expected_first = {0: 3072, 1: 3072, 2: 3072, 3: 3072}
+    case.notes.append(f"Every setting is at its default, so bank 0 is current. Channel 2 stops after {stop} samples,"
+                      " halfway through block 1, and its block holds bank 0. The step-size write goes to bank 1,"
+                      " which the other channels' block 2 binds. The loop-gain write, a miss-limit write and the"
+                      " loop-gain write again need bank 0, so each is rejected at once, and STATUS shows rejected"
+                      " and busy.")
+    case.notes.append("Channel 2 is flushed once the other channels' blocks on bank 0 have been equalized, so busy"
+                      " falls. The loop-gain write is then repeated and performed, and binds block 3 of the other"
+                      " channels. Channel 2 resumes where it stopped, searches again and gives block 4.")
+    return case
+
+
+def build_port_flush_held(options):
+    case = Case("port_flush_held", "Channel 1 stopped in its search block and channel 2 in a tracked block hold the"
+                " bank of a rejected write, so busy falls only after both are flushed, and the write is never"
+                " applied")
+    case.revision = "port"
+    search_stop = 1000
+    stop = 3072 + BLOCK_SAMPLES // 2
+    lengths = {0: 3072 + 3 * BLOCK_SAMPLES + 40, 1: 3072 + 2 * BLOCK_SAMPLES + 40, 2: 3072 + 3 * BLOCK_SAMPLES + 40}
+    times = aligned_times(range(3), lengths[0])
+    times[0] = times[0][:lengths[0]]
+    blocked_cycle = times[0][stop + 600]
+    second_flush_cycle = times[0][3072 + BLOCK_SAMPLES + 1400]
+    resume = second_flush_cycle + 2 * FLUSH_QUIET
+    times[1] = times[1][:search_stop] + paced(resume, [(lengths[1] - search_stop, 8.0)])
+    times[2] = times[2][:stop] + paced(resume + 4.0, [(lengths[2] - stop, 8.0)])
+    case.stream = Stream(port_signals(lengths, 1800), times)
+    stream = case.stream
+    case.configure(CASE_SETTINGS)
+    case.read(0, ADDR_ID)
+
+    # Write the step size into bank 0, then the loop gains, which need bank 1 of both stopped blocks
+    case.write(index_at_cycle(stream, times[0][stop + 250]), ADDR_CMA, PORT_MU)
+    blocked = index_at_cycle(stream, blocked_cycle)
+    case.write(blocked, ADDR_CARRIER, PORT_GAINS)
+    case.read(blocked, ADDR_STATUS)
+
+    # Flush channel 2 alone: channel 1's search block still holds the bank, so a second write is rejected too
+    first_flush = index_at_cycle(stream, times[0][3072 + BLOCK_SAMPLES + 700])
+    case.write(first_flush, ADDR_FLUSH, 1 << 2)
+    case.read(first_flush, ADDR_STATUS)
+    case.write(first_flush, ADDR_CARRIER, 0x0000120B)
+    case.read(first_flush, ADDR_STATUS)
+
+    # Flush channel 1, after which busy falls and neither write has taken effect
+    second_flush = index_at_cycle(stream, second_flush_cycle)
+    case.write(second_flush, ADDR_FLUSH, 1 << 1)
+    case.read(second_flush, ADDR_STATUS)
+    case.read(second_flush, ADDR_CARRIER)
+    case.read(second_flush, ADDR_CMA)
+    case.write(second_flush, ADDR_STATUS, CLEAR_REJECTED)
+    case.read(second_flush, ADDR_STATUS)
+
+    # Read STATUS once both channels track again
+    case.read(index_at_cycle(stream, times[1][3072 + 2 * BLOCK_SAMPLES - 600]), ADDR_STATUS)
+    case.expected_first = {0: 3072, 1: 5120, 2: 7168}
+    case.notes.append(f"Channel 1 stops after {search_stop} samples of its search block and channel 2 after {stop}"
+                      " samples, halfway through block 0, both on bank 1. The step-size write goes to bank 0, and"
+                      " the loop-gain write, which needs bank 1, is rejected.")
+    case.notes.append("The flush of channel 2 leaves bank 1 held by channel 1's search block, so busy stays 1 and a"
+                      " second loop-gain write is rejected as well. Once channel 1 is flushed busy falls, the loop"
+                      " gains keep their defaults, and no later block of any channel takes either write. Channels 1"
+                      " and 2 resume where they stopped, at one sample every 8 cycles, and lock again.")
+    return case
+
+
+def build_port_core_reset(options):
+    case = Case("port_core_reset", "A core reset in mid-traffic while channel 2 stopped in mid-block holds the bank of"
+                " a rejected write, with a write under way when the reset comes")
+    case.revision = "port"
+    stop = 3072 + BLOCK_SAMPLES // 2
+    before = 3 * BLOCK_SAMPLES
+    after_length = 3072 + BLOCK_SAMPLES + 40
+    first = aligned_times(range(4), before)
+    first[2] = first[2][:stop]
+    resume = first[3][-1] + RESET_PAUSE
+    second = aligned_times((0, 2), after_length, start=resume, interval=2 * 3.3125)
+    times = {c: first[c] + second.get(c, []) for c in range(4)}
+    lengths = {c: len(times[c]) for c in range(4)}
+    case.stream = Stream(port_signals(lengths, 1900), times)
+    stream = case.stream
+    case.configure(CASE_SETTINGS)
+
+    # Write the step size into bank 0, and a modulus that needs bank 1 of the stopped block
+    case.write(index_at_cycle(stream, first[0][stop + 250]), ADDR_CMA, PORT_MU)
+    blocked = index_at_cycle(stream, first[0][stop + 550])
+    case.write(blocked, ADDR_MODULUS, 0x0A0000)
+    case.read(blocked, ADDR_STATUS)
+
+    # Reset the core in block 1 of the other channels, with a write of STATUS under way
+    reset_at = sum(len(first[c]) for c in range(4))
+    case.write(reset_at - 3, ADDR_STATUS, CLEAR_REJECTED)
+    case.events.append((1, reset_at))
+
+    # After the reset: rejected and busy clear, every setting at its default, and a settings write performed
+    case.read(reset_at, ADDR_STATUS)
+    case.read(reset_at, ADDR_CMA)
+    case.read(reset_at, ADDR_MODULUS)
+    case.write(reset_at, ADDR_CARRIER, PORT_GAINS)
+    case.read(reset_at, ADDR_CARRIER)
+    case.read(reset_at, ADDR_STATUS)
+    case.expected_first = {0: 3072, 2: 3072}
+    case.notes.append(f"Channel 2 stops after {stop} samples, in block 0, on bank 1. The step-size write goes to bank"
+                      " 0, and the modulus write, which needs bank 1, is rejected. The core reset comes after"
+                      f" {before} samples of channels 0, 1 and 3, while a write that clears rejected is under way,"
+                      " so that write may be performed before or after the reset, which gives the same result.")
+    case.notes.append("After the reset rejected and busy are clear and every setting is at its default. The loop-gain"
+                      " write before the first sample is performed at once, and channels 0 and 2 start cold at one"
+                      " sample every 6.625 cycles each.")
+    return case
+
+
+def build_port_reg_reset(options):
+    case = Case("port_reg_reset", "A register-port reset in mid-traffic while channel 2 stopped in mid-block holds the"
+                " bank of a rejected write, with a rejected write under way when the reset comes")
+    case.revision = "port"
+    stop = 3072 + BLOCK_SAMPLES // 2
+    channels = (0, 2, 3)
+    length = 3072 + 2 * BLOCK_SAMPLES + 40
+    times = aligned_times(channels, length)
+    times[2] = times[2][:stop]
+    case.stream = Stream(port_signals({c: len(times[c]) for c in channels}, 2000), times)
+    stream = case.stream
+
+    # Write the step size into bank 1, then the loop gains, which need bank 0 of the stopped block
+    case.write(index_at_cycle(stream, times[0][stop + 250]), ADDR_CMA, PORT_MU)
+    blocked = index_at_cycle(stream, times[0][stop + 550])
+    case.write(blocked, ADDR_CARRIER, PORT_GAINS)
+
+    # Reset the register port in traffic while a miss-limit write, rejected as well, is under way
+    reset_at = index_at_cycle(stream, times[0][stop + 850])
+    case.write(reset_at - 2, ADDR_TRACK, 0x2)
+    case.events.append((2, reset_at))
+
+    # The core keeps rejected, busy, both banks and its outputs
+    case.read(reset_at, ADDR_STATUS)
+    case.read(reset_at, ADDR_CARRIER)
+    case.read(reset_at, ADDR_TRACK)
+    case.read(reset_at, ADDR_CMA)
+
+    # Flush channel 2 and repeat the loop-gain write, which binds block 2 of the others
+    flush = index_at_cycle(stream, times[0][3072 + BLOCK_SAMPLES + 1200])
+    case.write(flush, ADDR_FLUSH, 1 << 2)
+    case.read(flush, ADDR_STATUS)
+    case.write(flush, ADDR_CARRIER, PORT_GAINS)
+    case.read(flush, ADDR_CARRIER)
+    case.expected_first = {0: 3072, 3: 3072}
+    case.notes.append(f"Channel 2 stops after {stop} samples, in block 0, on bank 0. The step-size write goes to bank"
+                      " 1, and the loop-gain write is rejected. The register port is reset while a miss-limit write,"
+                      " which is rejected whether it is performed once or twice, is under way.")
+    case.notes.append("After the reset STATUS still shows rejected and busy, and the settings read as before. The"
+                      " flush of channel 2 frees bank 0, and the repeated loop-gain write is performed and binds"
+                      " block 2 of channels 0 and 3.")
+    return case
+
+
+def build_port_first_access(options):
+    case = Case("port_first_access", "Settings writes in the first reg_clk cycle after a register-port reset and after"
+                " a core reset, the first rejected and the second performed")
+    case.revision = "port"
+    stop = BLOCK_SAMPLES
+    before = 2 * BLOCK_SAMPLES
+    after_length = 3072 + BLOCK_SAMPLES + 40
+    first = aligned_times((0, 2), before, interval=2 * 3.3125)
+    first[2] = first[2][:stop]
+    resume = first[0][-1] + RESET_PAUSE
+    second = aligned_times((0, 2), after_length, start=resume, interval=2 * 3.3125)
+    times = {c: first[c] + second[c] for c in (0, 2)}
+    lengths = {c: len(times[c]) for c in (0, 2)}
+    case.stream = Stream(port_signals(lengths, 2100), times)
+    stream = case.stream
+
+    # Write the step size into bank 1, then the loop gains, which need bank 0 of channel 2's search block
+    case.write(index_at_cycle(stream, first[0][stop + 250]), ADDR_CMA, PORT_MU)
+    case.write(index_at_cycle(stream, first[0][stop + 550]), ADDR_CARRIER, PORT_GAINS)
+
+    # Reset the register port with the port idle, and write the modulus in the first reg_clk cycle after it
+    port_reset = index_at_cycle(stream, first[0][stop + 1450])
+    case.events.append((2, port_reset))
+    case.write(port_reset, ADDR_MODULUS, 0x0A0000)
+    case.read(port_reset, ADDR_STATUS)
+    case.read(port_reset, ADDR_MODULUS)
+
+    # Reset the core, and write the loop gains in the first reg_clk cycle after it
+    reset_at = sum(len(first[c]) for c in (0, 2))
+    case.events.append((1, reset_at))
+    case.write(reset_at, ADDR_CARRIER, PORT_GAINS)
+    case.read(reset_at, ADDR_STATUS)
+    case.read(reset_at, ADDR_CARRIER)
+    case.read(reset_at, ADDR_CMA)
+    case.expected_first = {0: 3072, 2: 3072}
+    case.notes.append(f"Channel 2 stops after {stop} samples of its search block, on bank 0. The step-size write goes"
+                      " to bank 1 and the loop-gain write is rejected. The register port is reset with no access"
+                      " under way, and the modulus write raised in the first reg_clk cycle after the reset is"
+                      " rejected at once.")
+    case.notes.append(f"The core is reset after {before} samples of channel 0, and the loop-gain write raised in the"
+                      " first reg_clk cycle after it is performed, so that it binds every block after the reset.")
     return case
 
 
@@ -835,31 +1145,265 @@ def run_case(case, options):
         parts = []
         if reset_at is None:
             parts.append(("", 0, len(samples), schedule_for(case, channel, initial=DEFAULT_SETTINGS),
-                          bounds_for(case, channel)))
+                          bounds_for(case, channel), flushes_for(case, channel)))
         else:
             split = stream.counts_before(reset_at)[channel]
             parts.append(("", 0, split, schedule_for(case, channel, 0, reset_at),
-                          bounds_for(case, channel, 0, reset_at)))
+                          bounds_for(case, channel, 0, reset_at), flushes_for(case, channel, 0, reset_at)))
             parts.append(("_after", split, len(samples), schedule_for(case, channel, reset_at),
-                          bounds_for(case, channel, reset_at)))
+                          bounds_for(case, channel, reset_at), flushes_for(case, channel, reset_at)))
         results[channel] = []
-        for suffix, begin, end, schedule, bounds in parts:
-            outputs, log, summary = run_channel(samples[begin:end], schedule, options.num_taps, bounds=bounds)
+        for suffix, begin, end, schedule, bounds, flushes in parts:
+            outputs, log, summary = run_channel(samples[begin:end], schedule, options.num_taps, bounds=bounds,
+                                                flushes=flushes)
             for entry in log:
                 entry["stream_base"] = begin
-            results[channel].append({"suffix": suffix, "begin": begin, "end": end, "outputs": outputs, "log": log,
-                                     "summary": summary, "schedule": schedule, "bounds": bounds})
             end_cycle = stream.cycle_at(reset_at) + 10 if suffix == "" and reset_at is not None else None
+            reset_cycle = stream.cycle_at(reset_at) if reset_at is not None else None
+            results[channel].append({"suffix": suffix, "begin": begin, "end": end, "outputs": outputs, "log": log,
+                                     "summary": summary, "schedule": schedule, "bounds": bounds,
+                                     "flushes": flushes, "start_cycle": reset_cycle if suffix else 0,
+                                     "reset_cycle": None if suffix else reset_cycle})
             segments.append((channel, begin, log, end_cycle))
             cut_cycles.extend(stream.cycle_of[channel][begin + start] for _, start in summary["cuts"])
 
             # Hold the outputs against later search starts
             for extra in case.search_restart_check.get(channel, []):
                 other = run_channel(samples[begin:end], schedule, options.num_taps, lambda s, e=extra: s + e,
-                                    bounds)[0]
+                                    bounds, flushes)[0]
                 if other != outputs:
                     raise RuntimeError(f"{case.name} ch{channel}: outputs depend on the search restart")
     return results, segments, cut_cycles
+
+
+# Register accesses
+
+# The bench issues an access once its sample index has been driven, and the core performs it some 50 cycles
+# later, after the accesses issued before it. A cut or flush of the channel within this many cycles after
+# the issue could fall on either side of the access.
+ACCESS_WINDOW = 400
+
+# Keep estimated ends of equalization and search this far from an access whose outcome depends on them
+ESTIMATE_MARGIN = 3000
+
+# A flushed channel sends nothing this close to the flush, so that the flush falls after a known sample
+FLUSH_QUIET = 1000
+
+RESOLVE_PASSES = 4
+REGISTER_NAMES = {**SETTING_NAMES, ADDR_ID: "ID", ADDR_FLUSH: "FLUSH", ADDR_STATUS: "STATUS"}
+STATUS_CHECKED = {"base": 0x1FF, "eco": 0x1FF, "port": 0x3FF}
+
+
+def flush_points(case):
+    """Map (channel, channel sample index) of every flush to (cycle, access number)."""
+    points = {}
+    for number, (index, kind, position, address, value) in enumerate(case.accesses()):
+        if kind != "write" or address != ADDR_FLUSH:
+            continue
+        counts = case.stream.counts_before(index)
+        for channel in range(4):
+            if (value >> channel) & 1:
+                points[(channel, counts.get(channel, 0))] = (case.stream.cycle_at(index), number)
+    return points
+
+
+def channel_activity(case, results, timing):
+    """Return the cuts with the spans in which they hold a bank, and each channel's STATUS changes.
+
+    A cut holds its bank from its first sample until its equalization or search ends, a flush discards it
+    or a core reset clears it. end is None for a cut that holds its bank to the end of the case, estimated
+    marks an end that comes from the timing estimate, and end_access names the flush that ends it. A STATUS
+    change is (cycle, access number or -1, tracking, estimated, uncertain_from), where uncertain_from is the
+    cut from which a return to the search after missed pilots may already show.
+    """
+    stream = case.stream
+    records = {id(record["entry"]): record for record in timing["searches"] + timing["blocks"]}
+    points = flush_points(case)
+    cuts = []
+    changes = {channel: [] for channel in range(4)}
+    for channel, parts in results.items():
+        cycles = stream.cycle_of[channel]
+        for part in parts:
+            base = part["begin"]
+            limit = part["reset_cycle"]
+            part_changes = [(part["start_cycle"], -1, False, False, None)]
+            last_block_cut = None
+            for entry in part["log"]:
+                if base + entry["start"] >= len(cycles):
+                    continue
+                cut = cycles[base + entry["start"]]
+                kind = entry["kind"]
+                flush = entry.get("flushed", entry.get("flush"))
+                flush_cycle, flush_access = points[(channel, base + flush)] if flush is not None else (None, None)
+                record = records.get(id(entry))
+                end_access = None
+                if kind == "search":
+                    search_end = record["end"] if record else None
+                    end, estimated = search_end, search_end is not None
+                    if flush_cycle is not None and (search_end is None or flush_cycle < search_end):
+                        end, estimated, end_access = flush_cycle, False, flush_access
+                    if last_block_cut is not None:
+                        part_changes.append((cut, -1, False, False, last_block_cut))
+                    if not entry["failed"] and search_end is not None and end_access is None:
+                        part_changes.append((search_end, -1, True, True, None))
+                    if flush_cycle is not None:
+                        part_changes.append((flush_cycle, flush_access, False, False, None))
+                    last_block_cut = None
+                elif kind == "flushed":
+                    end, estimated, end_access = flush_cycle, False, flush_access
+                    part_changes.append((flush_cycle, flush_access, False, False, None))
+                    last_block_cut = None
+                elif kind == "block":
+                    end = record.get("filter_end") if record else None
+                    estimated = end is not None
+                    last_block_cut = cut
+                else:
+                    end, estimated = None, False
+                if limit is not None and (end is None or end > limit):
+                    end, estimated, end_access = limit, False, None
+                cuts.append({"channel": channel, "cycle": cut, "end": end, "estimated": estimated,
+                             "end_access": end_access, "kind": kind, "start": base + entry["start"]})
+
+            # A search block that the part ends inside has no log entry, and holds its bank to the end
+            logged = {entry["start"] for entry in part["log"] if entry["kind"] == "search"}
+            open_cuts = [start for kind, start in part["summary"]["cuts"] if kind == "search" and start not in logged]
+            for start in open_cuts:
+                cuts.append({"channel": channel, "cycle": cycles[base + start], "end": limit, "estimated": False,
+                             "end_access": None, "kind": "search", "start": base + start})
+                if last_block_cut is not None:
+                    part_changes.append((cycles[base + start], -1, False, False, last_block_cut))
+            changes[channel] += [change for change in part_changes if limit is None or change[0] < limit]
+    for channel in changes:
+        changes[channel].sort(key=lambda change: (change[0], change[1]))
+    return cuts, changes
+
+
+def holds(cut, cycle, number):
+    """Whether a cut holds its bank when access number is performed at cycle."""
+    if cut["cycle"] > cycle:
+        return False
+    if cut["end"] is None:
+        return True
+    if cut["end_access"] is not None:
+        return (cut["end"], cut["end_access"]) > (cycle, number)
+    return cut["end"] > cycle
+
+
+def channel_states(changes, cycle, number):
+    """Return (tracking bits, searching bits, reasons why a bit could read either way) at an access."""
+    tracking = 0
+    reasons = []
+    for channel in range(4):
+        state = False
+        for at, access, is_tracking, estimated, uncertain_from in changes[channel]:
+            if (at, access) < (cycle, number):
+                state = is_tracking
+            if estimated and abs(at - cycle) < ESTIMATE_MARGIN:
+                reasons.append(f"ch{channel} changes state at an estimated cycle {at}")
+            if access < 0 and not estimated and cycle < at < cycle + ACCESS_WINDOW:
+                reasons.append(f"ch{channel} changes state at cycle {at}, just after the access")
+            if uncertain_from is not None and uncertain_from <= cycle < at + ACCESS_WINDOW:
+                reasons.append(f"ch{channel} returns to the search between cycles {uncertain_from} and {at}")
+        if state:
+            tracking |= 1 << channel
+    return tracking, 0xF & ~tracking, reasons
+
+
+def resolve_accesses(case, results, timing):
+    """Decide every write's outcome and every read's value from the register model, in the order of issue.
+
+    Returns ({write position: outcome}, {read position: value}, problems, report lines).
+    """
+    stream = case.stream
+    cuts, changes = channel_activity(case, results, timing)
+    port = case.port_registers or case.revision == "port"
+    registers = RegisterFile(case.revision, port)
+    accesses = case.accesses()
+    events = [(cut["cycle"], 1, number) for number, cut in enumerate(cuts)]
+    events += [(stream.cycle_at(index), 0, -1) for kind, index in case.events if kind == 1]
+    events += [(stream.cycle_at(access[0]), 2, number) for number, access in enumerate(accesses)]
+    events.sort()
+    banks = {}
+    outcomes = {}
+    values = {}
+    problems = []
+    lines = []
+    case.reads_compared = 0
+    for cycle, rank, number in events:
+        if rank == 0:
+            registers.core_reset()
+            banks = {}
+            continue
+        if rank == 1:
+            banks[number] = registers.current
+            continue
+        index, kind, position, address, value = accesses[number]
+        held = {banks[cut] for cut in banks if holds(cuts[cut], cycle, number)}
+        needed = registers.needed_bank()
+        name = REGISTER_NAMES.get(address, f"0x{address:02x}")
+        where = f"{kind} {number} of {name} at sample {index} (cycle {cycle})"
+
+        # The outcome of a settings write and the busy bit depend on the holders of the needed bank. They
+        # are in doubt only when every holder of that bank ends close to the access.
+        reasons = []
+        if address in SETTING_NAMES and kind == "write" or address == ADDR_STATUS and kind == "read":
+            near = [cut for cut in banks if banks[cut] == needed and cuts[cut]["estimated"]
+                    and cuts[cut]["cycle"] <= cycle and abs(cuts[cut]["end"] - cycle) < ESTIMATE_MARGIN]
+            sure = [cut for cut in banks if banks[cut] == needed and cut not in near and holds(cuts[cut], cycle, number)]
+            if not sure:
+                reasons += [f"a {cuts[cut]['kind']} of ch{cuts[cut]['channel']} that holds bank {needed} ends at"
+                            f" an estimated cycle {cuts[cut]['end']}" for cut in near]
+        if kind == "write":
+            outcome = registers.write(address, value, held)
+            outcomes[position] = outcome
+            if outcome == "held":
+                problems.append(f"{where} needs bank {needed}, which blocks in flight hold")
+            lines.append(f"{where}: {outcome}, bank {needed} needed, banks held {sorted(held)}")
+        else:
+            tracking, searching, state_reasons = channel_states(changes, cycle, number)
+            if address == ADDR_STATUS:
+                reasons += state_reasons
+            computed = registers.read(address, tracking, searching, held)
+            if value is None:
+                if computed is None:
+                    problems.append(f"{where}: the model keeps no value for this register")
+                values[position] = computed
+            elif computed is not None and not reasons:
+                mask = STATUS_CHECKED[case.revision] if address == ADDR_STATUS else 0xFFFFFFFF
+                if port:
+                    mask |= 1 << STATUS_BUSY
+                if (computed ^ value) & mask:
+                    problems.append(f"{where} is expected to return 0x{value:08x}, the model gives 0x{computed:08x}")
+                case.reads_compared += 1
+            lines.append(f"{where}: 0x{(value if value is not None else computed or 0):08x}, banks held"
+                         f" {sorted(held)}")
+        if reasons and (value is None or kind == "write"):
+            problems += [f"{where} could go either way: {reason}" for reason in reasons]
+
+        # A flush must fall between two known samples of the channel
+        if kind == "write" and address == ADDR_FLUSH:
+            for channel in range(4):
+                if not (value >> channel) & 1 or channel not in stream.cycle_of:
+                    continue
+                near = [c for c in stream.cycle_of[channel] if abs(c - cycle) < FLUSH_QUIET]
+                if near:
+                    problems.append(f"{where}: ch{channel} has a sample at cycle {near[0]}, near the flush")
+    return outcomes, values, problems, lines
+
+
+def resolve_case(case, options):
+    """Run the model and the register model until the writes' outcomes agree with the outputs they give."""
+    case.outcomes = {}
+    for _ in range(RESOLVE_PASSES):
+        results, segments, cut_cycles = run_case(case, options)
+        timing = estimate_timing(case.stream, segments)
+        outcomes, values, problems, lines = resolve_accesses(case, results, timing)
+        if all(outcomes.get(p, "performed") == case.outcomes.get(p, "performed") for p in range(len(case.writes))):
+            case.outcomes = outcomes
+            case.read_values = values
+            return results, segments, cut_cycles, timing, problems, lines
+        case.outcomes = outcomes
+    raise RuntimeError(f"{case.name}: the outcomes of the writes do not settle")
 
 
 def hex_word(value, digits):
@@ -876,9 +1420,13 @@ def write_memh(path, title, words, digits):
 
 def generate(case, options):
     print(f"case {case.name}: running the model", flush=True)
-    results, segments, cut_cycles = run_case(case, options)
+    results, segments, cut_cycles, timing, problems, access_lines = resolve_case(case, options)
     stream = case.stream
-    problems = check_writes(case, cut_cycles)
+    problems += check_writes(case, cut_cycles)
+    if case.port_registers and case.revision != "port":
+        rejected = sum(1 for outcome in case.outcomes.values() if outcome == "rejected")
+        print(f"case {case.name}: with the port revision's registers, {len(case.writes) - rejected} writes performed,"
+              f" {rejected} rejected", flush=True)
 
     # Check the stimulus timing
     previous = 0
@@ -891,7 +1439,6 @@ def generate(case, options):
     for kind, index in case.events:
         if kind == 1 and gaps[index] < RESET_PAUSE // 2:
             problems.append(f"only {gaps[index]} cycles between the reset and the next sample")
-    timing = estimate_timing(stream, segments)
     problems += check_bound_writes(case, timing)
     bound_rows, bound_problems = check_bound_effects(case, results, options)
     problems += bound_problems
@@ -928,8 +1475,9 @@ def generate(case, options):
         words.append((gap << 18) | (channel << 16) | ((sample_i & 0xFF) << 8) | (sample_q & 0xFF))
     write_memh(os.path.join(folder, "stim.memh"), f"{case.name} stimulus, [31:18] gap, [17:16] channel,"
                " [15:8] I, [7:0] Q", words, 8)
-    accesses = sorted([(index, 1, address, value) for index, address, value in case.writes]
-                      + [(index, 0, address, value) for index, address, value in case.reads], key=lambda a: a[0])
+    accesses = [(index, 1 if kind == "write" else 0, address,
+                 value if value is not None else case.read_values[position])
+                for index, kind, position, address, value in case.accesses()]
     title = f"{case.name} register writes, [79:56] sample index, [48] write, [47:40] address, [31:0] data"
     if case.reads:
         title = (f"{case.name} register accesses, [79:56] sample index, [48] write (0 for a read), [47:40] address,"
@@ -1002,10 +1550,18 @@ def generate(case, options):
     lines.append(f"estimated_cycles {cycles}")
     lines.append(f"compare {1 if case.compare else 0}")
     lines.append(f"register_writes {len(case.writes)}")
-    for index, address, value in case.writes:
-        lines.append(f"write {index} {SETTING_NAMES.get(address, hex(address))} 0x{value:08x}")
-    for index, address, value in case.reads:
-        lines.append(f"read {index} 0x{address:02x} expect 0x{value:08x}")
+    if case.revision == "port":
+        for index, kind, position, address, value in case.accesses():
+            if kind == "write":
+                lines.append(f"write {index} {REGISTER_NAMES.get(address, hex(address))} 0x{value:08x}"
+                             f" {case.outcomes[position]}")
+            else:
+                lines.append(f"read {index} 0x{address:02x} expect 0x{case.read_values.get(position, value):08x}")
+    else:
+        for index, address, value in case.writes:
+            lines.append(f"write {index} {SETTING_NAMES.get(address, hex(address))} 0x{value:08x}")
+        for index, address, value in case.reads:
+            lines.append(f"read {index} 0x{address:02x} expect 0x{value:08x}")
     for kind, index in case.events:
         lines.append(f"event {index} {'rst_n' if kind == 1 else 'reg_rst_n'}")
     for channel, parts in sorted(results.items()):
@@ -1086,7 +1642,100 @@ def signed(value, bits):
     return value - (1 << bits) if value & (1 << (bits - 1)) else value
 
 
-def check_case(folder, num_taps):
+class ReplayStream(Stream):
+    """The merged stream of a case's stimulus file, with the cycles that its gaps give."""
+
+    def __init__(self, stimulus):
+        self.signals = {}
+        self.order = []
+        self.cycle_of = {}
+        self.channel_samples = {}
+        cycle = 0
+        for number, word in enumerate(stimulus):
+            cycle = (word >> 18) if number == 0 else cycle + (word >> 18) + 1
+            channel = (word >> 16) & 3
+            self.cycle_of.setdefault(channel, []).append(cycle)
+            self.channel_samples.setdefault(channel, []).append((signed((word >> 8) & 0xFF, 8), signed(word & 0xFF, 8)))
+            self.order.append((cycle, channel, len(self.cycle_of[channel]) - 1))
+        self.count = {channel: len(cycles) for channel, cycles in self.cycle_of.items()}
+        self.prefix = {channel: [0] for channel in self.cycle_of}
+        for _, channel, _ in self.order:
+            for other in self.prefix:
+                self.prefix[other].append(self.prefix[other][-1] + (1 if other == channel else 0))
+
+    def samples(self, channel):
+        return self.channel_samples[channel]
+
+
+def check_registered_case(folder, num_taps, port_registers):
+    """Replay a case from its files through the register model, and compare its outputs, the writes' outcomes
+    that info.txt lists and the values that its reads expect."""
+    name = os.path.basename(folder)
+    case = Case(name, "replay")
+    case.stream = ReplayStream(read_memh(os.path.join(folder, "stim.memh"), 8))
+    listed = []
+    with open(os.path.join(folder, "info.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "revision":
+                case.revision = fields[1]
+            if fields and fields[0] == "write" and len(fields) == 5:
+                listed.append(fields[4])
+    case.port_registers = port_registers or case.revision == "port"
+    for word in read_memh(os.path.join(folder, "regs.memh"), 20):
+        index, address, value = (word >> 56) & 0xFFFFFF, (word >> 40) & 0xFF, word & 0xFFFFFFFF
+        if (word >> 48) & 1:
+            case.write(index, address, value)
+        else:
+            case.read(index, address, value)
+    events_path = os.path.join(folder, "events.memh")
+    if os.path.exists(events_path):
+        case.events = [(word >> 28, word & 0xFFFFFF) for word in read_memh(events_path, 8)]
+    options = argparse.Namespace(num_taps=num_taps)
+    results, _, _, _, problems, _ = resolve_case(case, options)
+
+    # Compare the outcomes and the reads
+    failures = 0
+    outcomes = [case.outcomes[position] for index, kind, position, address, value in case.accesses()
+                if kind == "write"]
+    if case.revision == "port" and outcomes != listed:
+        failures += 1
+        print(f"check {name}: FAIL the writes give {' '.join(outcomes)}, info.txt lists {' '.join(listed)}")
+    if case.revision != "port" and any(outcome != "performed" for outcome in outcomes):
+        failures += 1
+        print(f"check {name}: FAIL writes not performed: {' '.join(outcomes)}")
+    for problem in problems:
+        failures += 1
+        print(f"check {name}: FAIL {problem}")
+    rejected = outcomes.count("rejected")
+    print(f"check {name}: {len(outcomes) - rejected} writes performed, {rejected} rejected, {case.reads_compared} of"
+          f" {len(case.reads)} reads held to the register model"
+          + (" (port revision's registers)" if case.revision != "port" else ""))
+
+    # Compare the outputs
+    expect = read_memh(os.path.join(folder, "expect.memh"), 8)
+    for channel in range(4):
+        parts = results.get(channel, [])
+        suffixes = [""] + (["_after"] if any(kind == 1 for kind, _ in case.events) else [])
+        for number, suffix in enumerate(suffixes):
+            outputs = parts[number]["outputs"] if number < len(parts) else []
+            expected = read_memh(os.path.join(folder, f"exp{channel}{suffix}.memh"), 7)
+            if expect[0] == UNCHECKED:
+                outputs = []
+            got = [(start << 24) | ((z_i & 0xFFF) << 12) | (z_q & 0xFFF) for start, z_i, z_q in outputs]
+            if got != expected:
+                first = next((i for i, (a, b) in enumerate(zip(got, expected)) if a != b), min(len(got),
+                                                                                             len(expected)))
+                failures += 1
+                print(f"check {name} ch{channel}{suffix}: FAIL at output {first} ({len(got)} replayed,"
+                      f" {len(expected)} expected)")
+            else:
+                print(f"check {name} ch{channel}{suffix}: {len(expected)} outputs match ({case.revision} revision"
+                      + (", port revision's registers)" if case.revision != "port" else ")"))
+    return failures
+
+
+def check_case(folder, num_taps, port_registers=False):
     """Replay a case from its files alone and compare with its expected outputs."""
     name = os.path.basename(folder)
     stimulus = read_memh(os.path.join(folder, "stim.memh"), 8)
@@ -1101,6 +1750,8 @@ def check_case(folder, num_taps):
         for line in handle:
             if line.startswith("revision "):
                 revision = line.split()[1]
+    if revision == "port" or port_registers:
+        return check_registered_case(folder, num_taps, port_registers)
 
     # Split the stream per channel and around the reset
     parts = {}
@@ -1170,6 +1821,8 @@ def main():
                         help="solve time that centres the r4_slot sweep")
     parser.add_argument("--r4-windows", default="", help="cycles for samples 0..158 of each swept block")
     parser.add_argument("--check", action="store_true", help="replay the written cases from their files")
+    parser.add_argument("--port-registers", action="store_true",
+                        help="model every case's register accesses as the port revision performs them")
     options = parser.parse_args()
     options.blocks = parse_blocks(options.blocks)
     options.out = os.path.normpath(options.out)
@@ -1191,6 +1844,11 @@ def main():
         ("eco_handover", lambda o: build_eco_handover(o, HANDOVER_BOUND)),
         ("eco_handover_off", lambda o: build_eco_handover(o, 0)),
         ("eco_bound_limits", build_eco_bound_limits),
+        ("port_r14", build_port_r14),
+        ("port_flush_held", build_port_flush_held),
+        ("port_core_reset", build_port_core_reset),
+        ("port_reg_reset", build_port_reg_reset),
+        ("port_first_access", build_port_first_access),
     ]
 
     # Replay the cases that this generator writes
@@ -1205,7 +1863,8 @@ def main():
         if not names:
             print("check FAIL: no cases found")
             sys.exit(1)
-        failures = len(missing) + sum(check_case(os.path.join(options.out, n), options.num_taps) for n in names)
+        failures = len(missing) + sum(check_case(os.path.join(options.out, n), options.num_taps, options.port_registers)
+                                      for n in names)
         print(f"check {'PASS' if failures == 0 else 'FAIL'} ({len(names) + len(missing)} cases, {failures} failures)")
         sys.exit(1 if failures else 0)
 
@@ -1223,6 +1882,7 @@ def main():
             case = builder(options)
             if name == "r2_order_a":
                 r2_binding = case.binding
+        case.port_registers = case.port_registers or options.port_registers
         cycles, problems, results, timing = generate(case, options)
         outputs_by_case[name] = {c: [p["outputs"] for p in parts] for c, parts in results.items()}
         total += cycles

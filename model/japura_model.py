@@ -20,7 +20,7 @@ TAP_LOOP_BITS = 5
 UNIT_TAP = 2048
 BOUND_STEP = 512
 BOUND_MASK = 0x3F
-REVISIONS = ("base", "eco")
+REVISIONS = ("base", "eco", "port")
 
 PILOT_I = 0xdf820c92d3b0b881a36a0cc9fdf4d8ad
 PILOT_Q = 0xa8ff88d4361a13ffb8da30cf86428b42
@@ -249,10 +249,10 @@ SETTING_NAMES = {0x01: "CORR", 0x02: "SOLVE_REG", 0x03: "SOLVE_CFG", 0x04: "CMA"
 # Constant-modulus bound of the ECO revision
 
 def decode_bound(value, revision="base"):
-    """Return the bound that a CMA write sets; the base revision ignores bits 13:8."""
+    """Return the bound that a CMA write sets; the base and port revisions ignore bits 13:8."""
     if revision not in REVISIONS:
         raise ValueError(f"unknown revision {revision}")
-    if revision == "base":
+    if revision != "eco":
         return 0
     return (value >> 8) & BOUND_MASK
 
@@ -263,6 +263,93 @@ def bound_error(e, bound):
         return e
     limit = BOUND_STEP * bound
     return max(-limit, min(limit, e))
+
+
+# Register file
+
+ADDR_ID = 0x00
+ADDR_CMA = 0x04
+ADDR_FLUSH = 0x08
+ADDR_STATUS = 0x10
+STATUS_REJECTED = 8
+STATUS_BUSY = 9
+IDENTITY = {"base": 0x4A510001, "eco": 0x4A510002, "port": 0x4A510003}
+
+
+class RegisterFile:
+    """The two settings banks, the rejected flag and the reads of ID, STATUS and the settings.
+
+    port selects the register behaviour of the port revision, and is on for
+    that revision alone unless it is given. A settings write whose bank is
+    held by blocks in flight is then rejected at once, and STATUS bit 9 shows
+    whether the next settings write would be. In the released revisions such
+    a write is held, which write() returns as "held" without changing
+    anything, because its outcome depends on when the bank frees.
+    """
+
+    def __init__(self, revision="base", port=None):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.port = revision == "port" if port is None else port
+        self.core_reset()
+
+    def core_reset(self):
+        self.banks = [DEFAULT_SETTINGS, DEFAULT_SETTINGS]
+        self.current = 0
+        self.rejected = False
+        self.bound = 0
+
+    @property
+    def settings(self):
+        return self.banks[self.current]
+
+    def needed_bank(self):
+        """Return the bank that the next settings write fills."""
+        return 1 - self.current
+
+    def busy(self, held_banks):
+        return self.port and self.needed_bank() in held_banks
+
+    def write(self, address, value, held_banks=()):
+        """Apply one write; returns "performed", "rejected" or "held"."""
+        if address in SETTING_NAMES:
+            if self.needed_bank() in held_banks:
+                if not self.port:
+                    return "held"
+                self.rejected = True
+                return "rejected"
+            self.banks[self.needed_bank()] = self.settings.with_register(address, value)
+            self.current = self.needed_bank()
+            if address == ADDR_CMA:
+                self.bound = decode_bound(value, self.revision)
+            return "performed"
+        if address == ADDR_STATUS and (value >> STATUS_REJECTED) & 1:
+            self.rejected = False
+        return "performed"
+
+    def identity(self):
+        return IDENTITY["port"] if self.port else IDENTITY[self.revision]
+
+    def status(self, tracking, searching, held_banks=()):
+        """Return STATUS from the channels' state bits and the banks that blocks in flight hold."""
+        value = (tracking & 0xF) | ((searching & 0xF) << 4) | (int(self.rejected) << STATUS_REJECTED)
+        return value | (int(self.busy(held_banks)) << STATUS_BUSY)
+
+    def read(self, address, tracking=0, searching=0xF, held_banks=()):
+        """Return the value that a read returns, or None for a counter, which the model does not keep."""
+        if address == ADDR_ID:
+            return self.identity()
+        if address in SETTING_NAMES:
+            value = self.settings.registers()[address]
+            if address == ADDR_CMA:
+                value |= self.bound << 8
+            return value
+        if address == ADDR_STATUS:
+            return self.status(tracking, searching, held_banks)
+        if address == ADDR_FLUSH or address < ADDR_STATUS or address > 0x16:
+            return 0
+        return None
 
 
 # Equalizer and carrier loop
@@ -687,9 +774,29 @@ def selftest():
         trace = []
         equalize_block(x_block, fours, unit_taps(), False, True, settings, trace=trace, bound=bound)
         check(f"y of bits 0 to 6 with bound {bound}", [t["y"][0] for t in trace[:7]], expected)
-    check("bound decoded by revision", [decode_bound(0x3F14, "base"), decode_bound(0x3F14, "eco")], [0, 63])
+    check("bound decoded by revision", [decode_bound(0x3F14, r) for r in REVISIONS], [0, 63, 0])
     bounded = Channel([], bounds=[(0, 5), (3000, 9)])
     check("bound of a block by its last sample", [bounded.bound_for(952), bounded.bound_for(953)], [5, 9])
+
+    # Check the register file: a write that needs a held bank waits in the released revisions and is
+    # rejected at once in the port revision
+    for revision, outcome in (("base", "held"), ("port", "rejected")):
+        registers = RegisterFile(revision)
+        first = registers.write(0x04, 0x15, held_banks={0})
+        second = registers.write(0x06, 0x110A, held_banks={0})
+        check(f"{revision}: blocked write", (first, second, registers.current), ("performed", outcome, 1))
+        check(f"{revision}: settings after the blocked write", (registers.read(0x04), registers.read(0x06)),
+              (0x15, 0x1009))
+    check("port: STATUS with rejected and busy", registers.read(ADDR_STATUS, 0xF, 0x0, held_banks={0}), 0x30F)
+    registers.write(ADDR_STATUS, 1 << STATUS_REJECTED)
+    check("port: STATUS once cleared and the bank free", registers.read(ADDR_STATUS, 0xB, 0x4), 0x04B)
+    check("port: repeated write", (registers.write(0x06, 0x110A), registers.read(0x06), registers.current),
+          ("performed", 0x110A, 0))
+    check("released revisions show no busy bit", RegisterFile("base").read(ADDR_STATUS, 0, 0xF, {1}), 0x0F0)
+    check("ID by revision", [RegisterFile(r).read(ADDR_ID) for r in REVISIONS] + [RegisterFile("eco", True).identity()],
+          [0x4A510001, 0x4A510002, 0x4A510003, 0x4A510003])
+    registers.core_reset()
+    check("core reset", (registers.current, registers.rejected, registers.read(0x06)), (0, False, 0x1009))
 
     # Check the carrier loop delay: z = 64 gives err = -64 and v = rnd(-16384, 10) = -16
     settings = Settings(mu=63, modulus=0, kp=10, ki=18)
