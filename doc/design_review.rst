@@ -186,10 +186,13 @@ runs' results are in the runs table and in the README.
        effect and sets ``rejected`` in ``STATUS``. A ``FLUSH`` bit per
        channel, outside the banks, discards the channel's open block or
        search and frees its bank and pages (specification, Channel flush).
+       The port revision rejects such a write at once, and ``STATUS`` bit 9
+       shows the busy bank (specification, Per-block settings).
      - Run ``regs``: channel 2 stopped mid-block, the blocked write rejected
        and the port still answering, then the flush, the write repeated and
        the channel locking again. A flush during a search returns the pool to
-       40 free pages
+       40 free pages. In the port revision's bench, cases ``port_r14`` to
+       ``port_first_access`` and the latency check on every access
    * - R15
      - A failed search restarted at the first sample after the search ended,
        which depends on how long other channels' correlations delayed it, so

@@ -17,6 +17,11 @@ PORT_CONFIG = signoff/japura_eq_port.toml
 # Registers of the patched module, compared by proof as well as by words
 PORT_PROVE = u_regs.
 
+# Route only the nets that the patch took up (flow/route_session.tcl). The
+# bound revision keeps the route of its release, which routes every net
+# along its guide again.
+PORT_GUIDED_ONLY = 1
+
 # Base database that both patches start from
 ECO_BASE ?= build/flow/results/asap7/japura_eq/closed
 
@@ -64,7 +69,7 @@ $(1)-route: $(1)-synth gds
 		$$($(2)_STAGE) $(1)-route $$($(2)_ORFS) NUM_CORES=$$(ROUTE_CORES) \
 		run RUN_SCRIPT=eco/bound_eco.tcl RUN_LOG_NAME_STEM=$$($(2)_STEM)
 	test ! -e $$($(2)_RESULTS)/$$($(2)_STEM)_placed.odb || \
-	ROUTE_STEM=$$($(2)_STEM)_placed ROUTE_WHOLE=0 $$($(2)_STAGE) $(1)-route-changed \
+	ROUTE_STEM=$$($(2)_STEM)_placed ROUTE_WHOLE=0 ROUTE_GUIDED_ONLY=$$($(2)_GUIDED_ONLY) $$($(2)_STAGE) $(1)-route-changed \
 		$$($(2)_ORFS) $$(ROUTE_SESSION) RUN_LOG_NAME_STEM=$$($(2)_STEM)_route || { \
 		echo "$(1)-route: the route of the changed nets failed (log $$($(2)_STEM)_route), routing the whole block"; \
 		ROUTE_STEM=$$($(2)_STEM)_placed ROUTE_WHOLE=1 $$($(2)_STAGE) $(1)-route-whole \

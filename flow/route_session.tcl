@@ -51,6 +51,28 @@ if {$whole} {
   puts "route: every signal wire taken up ($nets nets had wires, all with guides), the whole block is routed"
 }
 
+# Route only the nets that lost their wires
+# The router routes every net that has a guide, so a route of the changed
+# nets alone would take up and route the whole block again. With
+# ROUTE_GUIDED_ONLY = 1, every net that keeps its wire drops its guides
+# first, and its wire stays as an obstacle.
+if {!$whole && [info exists ::env(ROUTE_GUIDED_ONLY)] && $::env(ROUTE_GUIDED_ONLY)} {
+  set kept 0
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    } elseif {[llength [$net getGuides]] > 0} {
+      incr open
+    }
+  }
+  puts "route: guides dropped from $kept nets that keep their wires, $open nets to route"
+}
+
 # Route, and fail on a stop or on any violation left
 # The router writes its report empty when no violation is left.
 proc route_once {drc_file} {

@@ -24,33 +24,35 @@ revisions, review finding R10's 320 ps after the tree included (308.3
 ps). The release section gives the verdicts.
 
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
-is the patch `eco/bound.patch` on it, and each row names the run or check
-that made its figure.
+is the patch `eco/bound.patch` on it and the port revision the patch
+`eco/port.patch` on it, and each row names the run or check that made its
+figure. The port revision is not yet routed: its figures come from run
+`p22a` (record "Port revision") of the commit that added it.
 
-| Target | Limit | Base revision | ECO revision | Run and check |
-|---|---|---|---|---|
-| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps | `p19`, `signoff run` |
-| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF | `p19`, `signoff run` |
-| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | met | `p19`, `signoff run` |
-| Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | `p19`, flow log |
-| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | `p19`, `scripts/report_loops.tcl` |
-| Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | `p19`, `scripts/report_loops.tcl` |
-| Cycles per bit within a block | 4 | 4 | 4 | bench, every run |
-| Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | bench, `workload` |
-| Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | bench, `workload` |
-| Cells | about 50,000, ceiling 100,000 | 97,034 at synthesis (89,693 logic cells in the frozen netlist; 93,951 by unit in doc/physical.rst) | 96,922 at synthesis | `p15`, `signoff run`; `scripts/unit_cells.sh` |
-| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved | `p19`, the patch's log |
-| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | `scripts/check_floorplan.py`, `p19` |
-| Utilization, routed | 54% at the start | 55.8% | 55.9% | `p19`, `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 7.0% (6,922 of 99,398 cells) | 7.0% (6,934 of 99,560) | `p19`, `scripts/check_floorplan.py` |
-| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,345, all shifting | `p19`, `scripts/sim_scan_shift.sh` |
-| Hold buffers after the tree | as few as possible | 1,450 (7,041 in `p14`) | the base revision's | `p19`, flow log |
-| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 308.3 ps and 63.8 ps (release 1.0: 320.4 ps, 0.37 ps over) | the base revision's tree | `p19`, `scripts/report_clock.tcl` |
-| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | `p19`, `scripts/report_clock.tcl` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | `p19`, `signoff run` mutants |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | `p19`, `signoff run` coverage |
-| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | `p19`, `signoff run` |
-| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | `p19`, `signoff run` |
+| Target | Limit | Base revision | ECO revision | Port revision | Run and check |
+|---|---|---|---|---|---|
+| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps | not routed yet | `p19`, `signoff run` |
+| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF | not routed yet | `p19`, `signoff run` |
+| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | met | not routed yet | `p19`, `signoff run` |
+| Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | not routed globally on its own | `p19`, flow log |
+| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | 761.9 ps after the patch, before routing (`p22a`) | `p19`, `scripts/report_loops.tcl` |
+| Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | tap loop 52.2 ps after the patch, before routing (`p22a`) | `p19`, `scripts/report_loops.tcl` |
+| Cycles per bit within a block | 4 | 4 | 4 | 4 (`p22a`, bench) | bench, every run |
+| Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | 1,291 worst (`p22a`, bench) | bench, `workload` |
+| Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | 0 (`p22a`, bench) | bench, `workload` |
+| Cells | about 50,000, ceiling 100,000 | 97,034 at synthesis (89,693 logic cells in the frozen netlist; 93,951 by unit in doc/physical.rst) | 96,922 at synthesis | 96,261 in the synthesis report, against 97,046 for the base revision by the same count (`p22a`) | `p15`, `signoff run`; `scripts/unit_cells.sh` |
+| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved | 71 added, 34 removed, 0 moved (`p22a`, the patch's log) | `p19`, the patch's log |
+| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | as fixed, not routed yet | `scripts/check_floorplan.py`, `p19` |
+| Utilization, routed | 54% at the start | 55.8% | 55.9% | not routed yet | `p19`, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 7.0% (6,922 of 99,398 cells) | 7.0% (6,934 of 99,560) | not routed yet | `p19`, `scripts/check_floorplan.py` |
+| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,345, all shifting | not routed yet | `p19`, `scripts/sim_scan_shift.sh` |
+| Hold buffers after the tree | as few as possible | 1,450 (7,041 in `p14`) | the base revision's | the base revision's | `p19`, flow log |
+| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 308.3 ps and 63.8 ps (release 1.0: 320.4 ps, 0.37 ps over) | the base revision's tree | the base revision's tree | `p19`, `scripts/report_clock.tcl` |
+| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | not routed yet | `p19`, `scripts/report_clock.tcl` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, faults 10 of 10 (`p22a`, `signoff run --only`) | `p19`, `signoff run` mutants |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | 99.7% and 99.2% (`p22a`, `signoff run --only`) | `p19`, `signoff run` coverage |
+| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | not routed yet | `p19`, `signoff run` |
+| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | not routed yet | `p19`, `signoff run` |
 
 ## Using the repository
 
@@ -190,8 +192,27 @@ Open:
   tuning in place adds no hold buffer;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
-- a settings write held by a stopped channel still stalls the register port
-  for 124 us before it is rejected (specification, Channel flush).
+- in the base and ECO revisions a settings write held by a stopped channel
+  still stalls the register port for 124 us before it is rejected
+  (specification, Channel flush). The port revision rejects it at once;
+  it is synthesized, patched into the base revision's routed database and
+  passes its bench, coverage, mutants and ten faults, but its route, GDS
+  and sign-off, the three-revision `make signoff` and release 1.4 are
+  still to come (record "Port revision"). The route of its changed nets
+  alone (`ROUTE_GUIDED_ONLY`) is not yet measured.
+
+## Revisions
+
+Three revisions are delivered, each a patch on the frozen RTL: the base
+revision, the ECO revision (`eco/bound.patch`, a bound on the
+constant-modulus error) and the port revision (`eco/port.patch`, no
+register access waits on a stopped channel). Software tells them apart by
+the `ID` register: `0x4A510001`, `0x4A510002` and `0x4A510003`. The ECO
+revision stays as released until its customer requalifies it, and it
+gains the port revision's change then. `make port` builds the port
+revision into `build/port` (after the ECO revision, so that the two
+detailed routes never overlap; `make -o eco-gds port` builds it alone),
+and `make port-bench` runs its bench.
 
 ## Release
 
