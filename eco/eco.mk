@@ -17,10 +17,10 @@ PORT_CONFIG = signoff/japura_eq_port.toml
 # Registers of the patched module, compared by proof as well as by words
 PORT_PROVE = u_regs.
 
-# Route only the nets that the patch took up (flow/route_session.tcl). The
-# bound revision keeps the route of its release, which routes every net
-# along its guide again.
-PORT_GUIDED_ONLY = 1
+# Route only the nets that the patch took up (flow/route_session.tcl) when
+# set to 1. Off for both revisions: in run p22a the router still visited
+# the whole die at the speed and memory of a full route.
+PORT_GUIDED_ONLY =
 
 # Base database that both patches start from
 ECO_BASE ?= build/flow/results/asap7/japura_eq/closed

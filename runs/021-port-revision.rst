@@ -104,15 +104,31 @@ The router routes every net that has a global-route guide, and the
 database keeps a guide for every net, so the route of 533 changed nets
 took up and routed the whole block again along its guides: the track
 assignment covers every net, and iterations 0 and 1 alone took 18 min 47 s
-of the 23 min 12 s. ``flow/route_session.tcl`` now takes
-``ROUTE_GUIDED_ONLY = 1``, with which every net that keeps its wire drops
-its guides before the route, so that only the nets that the patch took up
-are routed and the other wires stay as obstacles. The port revision's
-targets set it, and the bound revision's keep the route of its release.
-On ``p22a``'s port database the session dropped the guides of 97,780
-wired nets and left 1,782 to route, and the router accepted the
-database through pin access; the run was then stopped, so the time and the
-result of the guided route are not yet measured.
+of the 23 min 12 s. ``flow/route_session.tcl`` now takes ``ROUTE_GUIDED_ONLY = 1``, with
+which every net that keeps its wire drops its guides before the route, so
+that the router is given only the nets that the patch took up. It was tried
+on ``p22a``'s port database, at 6 threads, beside the sign-off runs of
+``p22``::
+
+   route: guides dropped from 97780 nets that keep their wires, 1782 nets to route
+   [INFO DRT-0184] Done with 11577 vertical wires in 9 frboxes and 8381 horizontal wires in 6 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:01:12, memory = 11291.32 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:03:11, memory = 23672.29 (MB).
+
+Track assignment shrank from 700,322 wires to 19,958, but iteration 0
+still visited the whole die at the pace of a full route (20% in 3 min 11 s
+at 6 threads, against 1 min 27 s at 12 in ``p22a``'s own route) and with
+its memory, so the worker windows, not the nets to route, set the time.
+The run was stopped by a memory guard at 40 GB, which the sign-off runs
+beside it shared, so it gave no final time or violation count. The setting
+is therefore off for both revisions. The way that the router allows, and
+that the closing notes of the sign-off command describe, is to route the
+changed nets in a scratch session in which every other net is special,
+with its shapes as special wires, and to splice the new wires back; that is
+not yet written.
 
 Not done
 --------
@@ -120,6 +136,10 @@ Not done
 - The port revision's route, GDS, own checks and sign-off run, and its
   views. The three-revision ``make signoff`` has not run, so release 1.4
   is not named.
-- The time of the guided route and whether it leaves violations, against
-  the 1,620 s of the full-block route.
+- A route of the changed nets alone: the guided route did not cut the
+  time as far as it ran, and the scratch session with special nets is
+  not written. The bound revision's ECO route stays at 1,620 s on this
+  machine, and the three revisions are expected to fit six hours there
+  (``p21`` built two in 2 h 31 min), which the three-revision run has
+  still to show.
 - The bench's run time in CI with the port revision's bench.

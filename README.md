@@ -199,7 +199,8 @@ Open:
   passes its bench, coverage, mutants and ten faults, but its route, GDS
   and sign-off, the three-revision `make signoff` and release 1.4 are
   still to come (record "Port revision"). The route of its changed nets
-  alone (`ROUTE_GUIDED_ONLY`) is not yet measured.
+  alone is not yet written: the guided route tried in `p22a` did not cut
+  the router's time, and the ECO route still routes the whole block.
 
 ## Revisions
 
