@@ -11,10 +11,10 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.3 is the commit that adds the
-record "Shift-mode crossing through the lockup latch", built and judged by
-`make signoff` on a clean checkout of `b41b583` (run `p22`), whose build
-inputs it shares. Its shift mode now times the scan chain's crossing
+The block is not signed off. Release 1.3 is commit `85e36c0`, built and
+judged by `make signoff` on a clean checkout of `b41b583` (run `p22`,
+record "Shift-mode crossing through the lockup latch"), whose build inputs
+it shares. Its shift mode now times the scan chain's crossing
 through the lockup latch. The databases and figures are those of run `p19`
 of release 1.1 (record "Tuning in place before the repair"). Both
 revisions meet timing, hold, the electrical limits, DRC, LVS, power and IR
@@ -29,7 +29,7 @@ RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it and the port revision the patch
 `eco/port.patch` on it, and each row names the run or check that made its
 figure. The port revision is not yet routed: its figures come from run
-`p22a` (record "Port revision") of the commit that added it.
+`p22a` (record "Port revision") of commit `561e63b`, which added it.
 
 | Target | Limit | Base revision | ECO revision | Port revision | Run and check |
 |---|---|---|---|---|---|
@@ -67,7 +67,7 @@ side on four threads: the flow through placement (without the
 timing-driven passes) with the floorplan check and its negative tests, the
 model's replay of every case, the reset check with its negative test, the
 directed case `search_together`, `signoff run signoff/japura_eq.toml --only
-lock,design,bench,coverage,mutants` followed by the ECO revision's bench,
+lock,design,bench,coverage,mutants` followed by the ECO and port revisions' benches,
 and `signoff run --early` on the placed database. It ends with
 `ci: 6 passed, 0 failed`. A clean clone of commit `99867fc` took 18.9
 minutes with an empty `HOME` (the verification document gives the steps).
@@ -92,22 +92,29 @@ functional change of the ECO revision (`eco/`) to a copy of the RTL,
 resynthesizes it and patches the base revision's routed database into
 `build/eco/flow`, routing the changed nets in a session of their own (and
 the whole block in another, should that route fail), and then extracts and
-tunes it as the base revision. `make signoff` rebuilds both revisions from a clean
-checkout to GDS (two make jobs, so that the ECO revision's synthesis runs
-beside the base revision's flow), writes the pin table, and runs `signoff run --release` on
-each revision beside the project's own checks: the floorplan, scan and SLVT
+tunes it as the base revision. `make port` does the same for the port
+revision into `build/port`, after the ECO revision's route. `make signoff`
+rebuilds the three revisions from a clean checkout to GDS (two make jobs,
+so that the ECO revisions' synthesis runs beside the base revision's flow,
+and one detailed route at a time), writes the pin table, and runs `signoff
+run --release` on each revision (the port revision's after the ECO
+revision's, so that two run at once at most) beside the project's own
+checks: the floorplan, scan and SLVT
 check, clock insertion and skew at SS, TT and FF and at SS after the tree,
 the loop and reserved-stage slack, the scan shift simulation, the
 four-state run and the register proof that stands in for part of the
-`rtl` check (`make rtl-standin`, and `make rtl-standin-eco` for the ECO
-revision). `make rtl-check-synth` runs the `rtl` check on the synthesized
+`rtl` check (`make rtl-standin`, and `make rtl-standin-eco` and `make
+rtl-standin-port` for the ECO revisions). The three-revision `make
+signoff` has not run yet; releases 1.0 to 1.3 were built by its
+two-revision form. `make rtl-check-synth` runs the `rtl` check on the synthesized
 netlist alone. `make record` writes `runs/signoff.csv`,
 the main figures that every release run compares with, from the built
 design in a run of its own; run it and commit the file after a change that
 moves them. Every stage pins its threads (10, and 12
 for detailed routing) and writes its wall time to `stage_times.csv` in the
-build folder. `make views` writes the hand-off views of both revisions
-into `build/flow/views` and `build/eco/views`, and `make pictures` draws
+build folder. `make views` writes the hand-off views of the three
+revisions into `build/flow/views`, `build/eco/views` and
+`build/port/views`, one corner to a session, and `make pictures` draws
 the unit and congestion pictures from the final database.
 
 The project needs these tools on the machine: the `signoff` command, which
@@ -220,10 +227,10 @@ and `make port-bench` runs its bench.
 ## Release
 
 Each release is named by its commit, which any clone of the repository
-can check out (`git checkout 9f86b46`). Release 1.3 is the commit that
-adds the record "Shift-mode crossing through the lockup latch" and the
-renewed `runs/signoff.csv` (the commit after `b41b583`, whose build inputs
-it shares). Releases 1.2 (`9f86b46`), 1.1 (`71abe82`) and 1.0 (`195b967`)
+can check out (`git checkout 85e36c0`). Release 1.3 is commit `85e36c0`,
+which adds the record "Shift-mode crossing through the lockup latch" and
+the renewed `runs/signoff.csv` to `b41b583`, whose build inputs it shares.
+Releases 1.2 (`9f86b46`), 1.1 (`71abe82`) and 1.0 (`195b967`)
 came before it. The block is not signed off in any of them.
 
 Release 1.3 differs from release 1.2 in the shift mode's constraints, which
