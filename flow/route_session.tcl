@@ -56,7 +56,7 @@ if {$whole} {
 # nets alone would take up and route the whole block again. With
 # ROUTE_GUIDED_ONLY = 1, every net that keeps its wire drops its guides
 # first, and its wire stays as an obstacle.
-if {!$whole && [info exists ::env(ROUTE_GUIDED_ONLY)] && $::env(ROUTE_GUIDED_ONLY)} {
+if {!$whole && [info exists ::env(ROUTE_GUIDED_ONLY)] && $::env(ROUTE_GUIDED_ONLY) eq "1"} {
   set kept 0
   set open 0
   foreach net [$block getNets] {

@@ -130,6 +130,16 @@ changed nets in a scratch session in which every other net is special,
 with its shapes as special wires, and to splice the new wires back; that is
 not yet written.
 
+A first ``make port-route`` at 22:40 (11 routing threads, beside CI) found
+a fault of the new setting: the route session read ``ROUTE_GUIDED_ONLY``
+as a boolean, and the empty value that both revisions' targets pass
+stopped it (``expected boolean value but got ""``), so the target fell
+back to routing the whole block. That run was stopped. The session now
+takes the guided route only when the setting is exactly 1, and the empty
+value and 0 were seen to select the ordinary route in ``tclsh``. Without
+the fix the bound revision's ECO would also have routed its whole block
+in the next ``make signoff``.
+
 Not done
 --------
 
