@@ -70,7 +70,10 @@ directed case `search_together`, `signoff run signoff/japura_eq.toml --only
 lock,design,bench,coverage,mutants` followed by the ECO and port revisions' benches,
 and `signoff run --early` on the placed database. It ends with
 `ci: 6 passed, 0 failed`. A clean clone of commit `99867fc` took 18.9
-minutes with an empty `HOME` (the verification document gives the steps).
+minutes with an empty `HOME` (the verification document gives the steps),
+and one of `e95e810`, with the port revision's bench, 14.6 minutes (873 s)
+on the faster machine of run `p22`, with a route trial beside it for part
+of the time.
 
 `make place`, `make cts`, `make route` and `make gds` run the flow into
 `build/flow`. After routing, `make route-eco` extracts the routed database
