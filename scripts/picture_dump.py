@@ -191,6 +191,8 @@ def main():
     parser.add_argument("--congestion", action="store_true", help="add the global router's usage per GCell")
     parser.add_argument("--route", action="store_true", help="global-route the database here, even when the flow has")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--names", action="store_true",
+                        help="add each placed logic cell's name, master and box (for the ECO picture)")
     options = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
@@ -214,6 +216,11 @@ def main():
     data["cells"], data["macros"] = read_cells(block, units)
     data["pins"] = read_pins(block, units)
     progress(f"{len(data['cells'])} placed cells, {len(data['macros'])} macros, {len(data['pins'])} pin shapes")
+    if options.names:
+        data["names"] = {inst.getName(): [inst.getMaster().getName()] + box_um(inst.getBBox(), units)
+                         for inst in block.getInsts()
+                         if inst.isPlaced() and not inst.getMaster().isBlock() and not is_physical(inst.getMaster())}
+        progress(f"{len(data['names'])} logic cells named")
 
     # Take the flow's own global route where it was run, else route here
     if options.congestion:
