@@ -192,7 +192,9 @@ runs' results are in the runs table and in the README.
        and the port still answering, then the flush, the write repeated and
        the channel locking again. A flush during a search returns the pool to
        40 free pages. In the port revision's bench, cases ``port_r14`` to
-       ``port_first_access`` and the latency check on every access
+       ``port_first_access`` and the latency check on every access; the
+       port revision's layout, own checks and sign-off run in run ``p23``
+       (record "Release run of three revisions")
    * - R15
      - A failed search restarted at the first sample after the search ended,
        which depends on how long other channels' correlations delayed it, so

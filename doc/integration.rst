@@ -465,6 +465,10 @@ place before the repair"), written at 2 threads beside its ECO route and
 its sign-off runs, give setup 5.37 ps and hold 2.25 ps at SS and hold
 7.35 ps at FF in the base revision (963 s), and setup 5.29 ps and hold
 3.71 ps at SS and hold 7.95 ps at FF in the ECO revision (1,192 s).
+Those of the port revision, written by release 1.4's run ``p23`` (record
+"Release run of three revisions") at 10 threads beside its sign-off run,
+give setup 5.30 ps and hold 2.94 ps at SS and hold 7.47 ps at FF, as its
+sign-off run read; the corners took 159, 148 and 145 s.
 
 The script fails if any view is missing or empty. For an unrouted database,
 run ``scripts/write_views.sh --odb FILE --gds none --parasitics

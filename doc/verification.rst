@@ -1001,8 +1001,15 @@ lock,design,bench,coverage,mutants,faults -j 2`` on the patched sources of
 checks: bench 16 of 16 items, 99.7% of lines and 99.2% of branches, 28 of 30
 mutants and 18 of 20 control mutants caught (four survivors, in the tap
 store, the solver and the block control, none in the register file), and
-all ten faults caught.
-The run time of the port bench inside CI has not been measured yet.
+all ten faults caught. The release run ``p23`` (record "Release run of three
+revisions") repeated these figures in the port revision's ``signoff run
+--release``, where ``gatesim`` and ``equiv`` passed on its final netlist,
+and the scan shift simulation, the four-state run and the register proof
+passed on its routed database.
+In CI on a clean clone of ``e95e810``, whose sign-off step runs the base
+revision's checks and then the ECO and port revisions' benches, that step
+took 707 s of the 873 s; the port bench's own share of it was not measured
+apart.
 
 Some outcomes of the port revision rest on assumptions:
 

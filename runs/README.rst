@@ -352,3 +352,32 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Shift-mode crossing through the lockup latch"
+   * - ``p23a``
+     - ``643a992`` in the project's own ``build/``, ``make -o gds -o
+       eco-gds port`` on ``p22a``'s base revision; own checks and
+       ``signoff run --record --only`` of the port revision
+     - the port revision's GDS; own checks pass; its 17 main figures
+       recorded; ``equiv``, ``structure`` and ``crossings`` pass, ``rtl``
+       reports the base revision's 98 registers
+     - +5.305 (sign-off timing, SS)
+     - 0
+     - +2.936 (sign-off timing, SS)
+     - 0
+     - 0
+     -
+     - "Release run of three revisions"
+   * - ``p23``
+     - ``643a992``, clean checkout with the locked limits, ``make
+       signoff`` of three revisions, fast-forwarded to ``19b4e95``'s files (rows
+       of ``runs/signoff.csv`` and ``signoff/pending`` only) before its
+       sign-off runs (release 1.4)
+     - GDS, own checks and views of the port revision; all three
+       revisions SIGNOFF FAIL on ``rtl`` alone (its 'tool:' rows), 29, 29
+       and 30 passed, ``record`` passed in each; 4 h 5 min
+     - +5.367 (sign-off, SS; ECO +5.292, port +5.305)
+     - 0
+     - +2.247 (sign-off, SS; ECO +3.709, port +2.936)
+     - 0
+     - 0
+     -
+     - "Release run of three revisions"

@@ -11,50 +11,51 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.3 is commit `85e36c0`, built and
-judged by `make signoff` on a clean checkout of `b41b583` (run `p22`,
-record "Shift-mode crossing through the lockup latch"), whose build inputs
-it shares. Its shift mode now times the scan chain's crossing
-through the lockup latch. The databases and figures are those of run `p19`
-of release 1.1 (record "Tuning in place before the repair"). Both
-revisions meet timing, hold, the electrical limits, DRC, LVS, power and IR
-at sign-off, and one check is open in each, the `rtl` check's 98
-registers, whose rows in `signoff/pending` start with `tool:`: smaller
-cases show both parts of that finding to be faults of the command, and the
-project's register proof stands in. Every one of the project's own checks
-passes in both revisions, review finding R10's 320 ps after the tree
-included (308.3 ps). The release section gives the verdicts.
+The block is not signed off. Release 1.4 adds the port revision, in which
+no register access waits on a stopped channel (review finding R14), as a
+functional ECO of the base revision's routed database. `make signoff` on
+a clean checkout built and judged all three revisions in 4 h 5 min (run
+`p23`, record "Release run of three revisions"). All three meet timing,
+hold, the electrical limits, DRC, LVS, power and IR at sign-off, and one
+check is open in each, the `rtl` check's 98 registers, whose rows in
+`signoff/pending` start with `tool:`: smaller cases show both parts of
+that finding to be faults of the command, and the project's register
+proof stands in. Every one of the project's own checks passes in all
+three revisions, review finding R10's 320 ps after the tree included
+(308.3 ps). The release section gives the verdicts.
 
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it and the port revision the patch
 `eco/port.patch` on it, and each row names the run or check that made its
-figure. The port revision is not yet routed: its figures come from run
-`p22a` (record "Port revision") of commit `561e63b`, which added it.
+figure. The port revision's figures come from run `p23a` (record "Release
+run of three revisions"), its first routed build, whose final database
+run `p23` rebuilt byte for byte, and from `p23`'s sign-off run; its
+bench figures from run `p22a` (record "Port revision").
 
 | Target | Limit | Base revision | ECO revision | Port revision | Run and check |
 |---|---|---|---|---|---|
-| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps | not routed yet | `p19`, `signoff run` |
-| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF | not routed yet | `p19`, `signoff run` |
-| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | met | not routed yet | `p19`, `signoff run` |
+| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps | +5.3 ps (`p23`) | `p19`, `signoff run` |
+| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF | +2.9 ps at SS, +9.3 at TT, +7.5 at FF (`p23`) | `p19`, `signoff run` |
+| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | met | met, worst slew 268.6 ps against 320 ps (`p23`) | `p19`, `signoff run` |
 | Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | not routed globally on its own | `p19`, flow log |
-| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | 761.9 ps after the patch, before routing (`p22a`) | `p19`, `scripts/report_loops.tcl` |
-| Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | tap loop 52.2 ps after the patch, before routing (`p22a`) | `p19`, `scripts/report_loops.tcl` |
-| Cycles per bit within a block | 4 | 4 | 4 | 4 (`p22a`, bench) | bench, every run |
-| Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | 1,291 worst (`p22a`, bench) | bench, `workload` |
-| Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | 0 (`p22a`, bench) | bench, `workload` |
-| Cells | about 50,000, ceiling 100,000 | 97,034 at synthesis (89,693 logic cells in the frozen netlist; 93,951 by unit in doc/physical.rst) | 96,922 at synthesis | 96,261 in the synthesis report, against 97,046 for the base revision by the same count (`p22a`) | `p15`, `signoff run`; `scripts/unit_cells.sh` |
-| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved | 71 added, 34 removed, 0 moved (`p22a`, the patch's log) | `p19`, the patch's log |
-| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | as fixed, not routed yet | `scripts/check_floorplan.py`, `p19` |
-| Utilization, routed | 54% at the start | 55.8% | 55.9% | not routed yet | `p19`, `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 7.0% (6,922 of 99,398 cells) | 7.0% (6,934 of 99,560) | not routed yet | `p19`, `scripts/check_floorplan.py` |
-| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,345, all shifting | not routed yet | `p19`, `scripts/sim_scan_shift.sh` |
+| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | 722.7 ps (`p23a`) | `p19`, `scripts/report_loops.tcl` |
+| Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | 5.3 and 19.4 ps (`p23a`) | `p19`, `scripts/report_loops.tcl` |
+| Cycles per bit within a block | 4 | 4 | 4 | 4 (`p23`, bench) | bench, every run |
+| Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | 1,291 worst (`p23`, bench) | bench, `workload` |
+| Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | 0 (`p23`, bench) | bench, `workload` |
+| Cells | about 50,000, ceiling 100,000 | 97,034 at synthesis (89,693 logic cells in the frozen netlist; 93,951 by unit in doc/physical.rst) | 96,922 at synthesis | 96,249 at synthesis (`p23`) | `p15`, `signoff run`; `scripts/unit_cells.sh` |
+| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved; 2,872 nets with other wires at sign-off (`p23`) | 71 added, 34 removed, 0 moved; 197 nets taken up by the patch, 1,710 with other wires at sign-off (`p23`) | `p19`, the patch's log |
+| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | as fixed (`p23a`) | `scripts/check_floorplan.py`, `p19` |
+| Utilization, routed | 54% at the start | 55.8% | 55.9% | 55.8% (`p23a`) | `p19`, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 7.0% (6,922 of 99,398 cells) | 7.0% (6,934 of 99,560) | 7.0% (6,924 of 99,435) (`p23a`) | `p19`, `scripts/check_floorplan.py` |
+| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,345, all shifting | 1,341 and 1,342, all shifting (`p23a`) | `p19`, `scripts/sim_scan_shift.sh` |
 | Hold buffers after the tree | as few as possible | 1,450 (7,041 in `p14`) | the base revision's | the base revision's | `p19`, flow log |
 | Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 308.3 ps and 63.8 ps (release 1.0: 320.4 ps, 0.37 ps over) | the base revision's tree | the base revision's tree | `p19`, `scripts/report_clock.tcl` |
-| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | not routed yet | `p19`, `scripts/report_clock.tcl` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, faults 10 of 10 (`p22a`, `signoff run --only`) | `p19`, `signoff run` mutants |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | 99.7% and 99.2% (`p22a`, `signoff run --only`) | `p19`, `signoff run` coverage |
-| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | not routed yet | `p19`, `signoff run` |
-| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | not routed yet | `p19`, `signoff run` |
+| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps (`p23a`) | `p19`, `scripts/report_clock.tcl` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, faults 10 of 10 (`p23`) | `p19`, `signoff run` mutants |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | 99.7% and 99.2% (`p23`) | `p19`, `signoff run` coverage |
+| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | 2.31% worst rail (`p23`) | `p19`, `signoff run` |
+| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | 107.9 mW (`p23`) | `p19`, `signoff run` |
 
 ## Using the repository
 
@@ -107,8 +108,8 @@ check, clock insertion and skew at SS, TT and FF and at SS after the tree,
 the loop and reserved-stage slack, the scan shift simulation, the
 four-state run and the register proof that stands in for part of the
 `rtl` check (`make rtl-standin`, and `make rtl-standin-eco` and `make
-rtl-standin-port` for the ECO revisions). The three-revision `make
-signoff` has not run yet; releases 1.0 to 1.3 were built by its
+rtl-standin-port` for the ECO revisions). Run `p23` was the first
+three-revision `make signoff`; releases 1.0 to 1.3 were built by its
 two-revision form. `make rtl-check-synth` runs the `rtl` check on the synthesized
 netlist alone. `make record` writes `runs/signoff.csv`,
 the main figures that every release run compares with, from the built
@@ -181,7 +182,11 @@ Closed:
   verdicts), release 1.1 (run `p19` of `71abe82`, the ECO revision's
   sign-off run repeated alone on the same build after the memory limit
   killed it) and release 1.2 (run `p20` of `9f86b46`, 5 h 20 min for
-  both revisions' GDS, sign-off and own checks);
+  both revisions' GDS, sign-off and own checks); with three revisions,
+  release 1.4 (run `p23`, 4 h 5 min);
+- the port revision (review finding R14's stall removed): 71 cells added,
+  34 removed and none moved, no new flop, the frozen table and the
+  400-cell goal passing, its bench, mutants and ten faults, and its views;
 - review finding R10's clock insertion after the tree: 308.3 ps against
   320 ps in `p19` (320.4 ps in release 1.0);
 - CI within its 20-minute aim.
@@ -194,8 +199,9 @@ Open:
   reports only while the clock gates' test enable is held at 0 as sign-off
   holds `scan_en` (`tests/cases/rtl_check_held_filter` fails held and proves
   every register free; the block with `scan_en` free shows the multiplier
-  bits alone). `make rtl-standin` and `make rtl-standin-eco` prove all 98
-  equal to the RTL on each revision's final netlist. The rows in
+  bits alone). `make rtl-standin`, `make rtl-standin-eco` and `make
+  rtl-standin-port` prove all 98 equal to the RTL on each revision's final
+  netlist. The rows in
   `signoff/pending` start with `tool:`;
 - hold at sign-off is thin in `p19`: +2.2 ps at SS in the base revision,
   from `scan_in[2]` at its 0 ps minimum input delay; between registers the
@@ -206,13 +212,19 @@ Open:
   first synthesis"; the physical design guide gives the size by unit);
 - in the base and ECO revisions a settings write held by a stopped channel
   still stalls the register port for 124 us before it is rejected
-  (specification, Channel flush). The port revision rejects it at once;
-  it is synthesized, patched into the base revision's routed database and
-  passes its bench, coverage, mutants and ten faults, but its route, GDS
-  and sign-off, the three-revision `make signoff` and release 1.4 are
-  still to come (record "Port revision"). The route of its changed nets
-  alone is not yet written: the guided route tried in `p22a` did not cut
-  the router's time, and the ECO route still routes the whole block.
+  (specification, Channel flush). The port revision, built and judged in
+  run `p23` (record "Release run of three revisions"), rejects it at once.
+  Its patch is proved on the four changed register inputs, but the ECO
+  script compares the other registers by random words only, and
+  sign-off's `equiv` check is the judge of the whole netlist. The route of
+  the changed nets alone is not written: each ECO route takes up every
+  net along its guide and walks the whole die (1,675 s for the ECO
+  revision and 1,473 s for the port revision in `p23`), which the
+  three-revision `make signoff` still fits in 4 h 5 min;
+- the 17 `u_regs.hold_count` flops, which the port revision no longer
+  reads, stay in place without loads in its database, so that the clock
+  tree and the scan chains keep their flops; sign-off lists them as
+  registers of the final netlist without a partner.
 
 ## Revisions
 
@@ -225,16 +237,46 @@ revision stays as released until its customer requalifies it, and it
 gains the port revision's change then. `make port` builds the port
 revision into `build/port` (after the ECO revision, so that the two
 detailed routes never overlap; `make -o eco-gds port` builds it alone),
-and `make port-bench` runs its bench.
+and `make port-bench` runs its bench. `make eco-pictures` draws the cells
+that each ECO revision adds and removes:
+
+![Cells that the port revision adds and removes](doc/images/japura_eq_port_cells.png)
 
 ## Release
 
 Each release is named by its commit, which any clone of the repository
-can check out (`git checkout 85e36c0`). Release 1.3 is commit `85e36c0`,
+can check out (`git checkout 85e36c0`).
+Release 1.3 is commit `85e36c0`,
 which adds the record "Shift-mode crossing through the lockup latch" and
 the renewed `runs/signoff.csv` to `b41b583`, whose build inputs it shares.
 Releases 1.2 (`9f86b46`), 1.1 (`71abe82`) and 1.0 (`195b967`)
 came before it. The block is not signed off in any of them.
+
+Release 1.4 adds the port revision
+(`eco/port.patch`, review finding R14's stall removed) as a functional ECO
+of the base revision's routed database. The base and ECO revisions'
+databases are those of release 1.3. Its build inputs are those of
+`643a992` and `19b4e95`, which run `p23` built and judged; release 1.4
+adds to `19b4e95` the ECO picture script and its pictures, records,
+the README and documentation, none an input of a build stage.
+
+Run `p23`: `make signoff` of the three revisions on a fresh clone of
+`643a992` with the locked limits beside it, from 23:21 on 2026-12-22 to
+03:27 on 2026-12-23 (4 h 5 min), fast-forwarded at 01:09 to the files of `19b4e95`, which adds
+only the port revision's rows to `runs/signoff.csv` and `signoff/pending`,
+before any sign-off run began (record "Release run of three revisions"):
+
+| Revision | Command | Verdict |
+|---|---|---|
+| Base | `signoff run signoff/japura_eq.toml --release` (2,215 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); `lock` and `record` passed |
+| ECO | `signoff run signoff/japura_eq_eco.toml --release` (2,302 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); frozen table, the 400-cell goal and `record` passed |
+| Port | `signoff run signoff/japura_eq_port.toml --release` (2,643 s) | SIGNOFF FAIL, 30 passed; failed: `rtl` (open row, the base revision's 98 registers line for line); frozen table, the 400-cell goal (71 added, 0 moved), `faults` 10 of 10 and `record` 19 of 19 passed |
+| Base, ECO and port, own checks | `make own-checks-run` and its ECO and port forms (710, 640 and 609 s) | all pass, 308.3 ps after the tree |
+
+`make -o port-gds views-port` then wrote the port revision's views in the
+same clone, one corner to a session (159, 148 and 145 s); their SS figures equal its
+sign-off run's (setup 5.30 ps, hold 2.94 ps). The three final databases are
+byte-identical to those of `p22` (base and ECO) and `p23a` (port).
 
 Release 1.3 differs from release 1.2 in the shift mode's constraints, which
 now time chain 7's crossing through its lockup latch for setup and hold and
