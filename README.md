@@ -11,7 +11,7 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.4 adds the port revision, in which
+The block is not signed off. Release 1.4 is commit `489e78a`. It adds the port revision, in which
 no register access waits on a stopped channel (review finding R14), as a
 functional ECO of the base revision's routed database. `make signoff` on
 a clean checkout built and judged all three revisions in 4 h 5 min (run
@@ -245,18 +245,18 @@ that each ECO revision adds and removes:
 ## Release
 
 Each release is named by its commit, which any clone of the repository
-can check out (`git checkout 85e36c0`).
+can check out (`git checkout 489e78a`).
 Release 1.3 is commit `85e36c0`,
 which adds the record "Shift-mode crossing through the lockup latch" and
 the renewed `runs/signoff.csv` to `b41b583`, whose build inputs it shares.
 Releases 1.2 (`9f86b46`), 1.1 (`71abe82`) and 1.0 (`195b967`)
 came before it. The block is not signed off in any of them.
 
-Release 1.4 adds the port revision
+Release 1.4 is commit `489e78a`. It adds the port revision
 (`eco/port.patch`, review finding R14's stall removed) as a functional ECO
 of the base revision's routed database. The base and ECO revisions'
 databases are those of release 1.3. Its build inputs are those of
-`643a992` and `19b4e95`, which run `p23` built and judged; release 1.4
+`643a992` and `19b4e95`, which run `p23` built and judged; `489e78a`
 adds to `19b4e95` the ECO picture script and its pictures, records,
 the README and documentation, none an input of a build stage.
 
