@@ -76,10 +76,10 @@ are +1 or -1:
 where ``PI[k]`` and ``PQ[k]`` are bit ``k`` (bit 0 is the least significant) of
 the 128-bit constants
 
-=====  ==========================================
+======  ==========================================
 ``PI``  ``0xdf820c92d3b0b881a36a0cc9fdf4d8ad``
 ``PQ``  ``0xa8ff88d4361a13ffb8da30cf86428b42``
-=====  ==========================================
+======  ==========================================
 
 The aperiodic autocorrelation of ``p`` has a peak of 256 and side lobes of at
 most 21.7 within 31 lags, so a single path reads as a single lag.
