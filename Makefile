@@ -31,7 +31,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
 
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	ci ci-signoff ci-flow ci-early model-check reset-check directed cts route route-eco route-eco-repair route-tune gds views \
+	ci ci-signoff ci-flow ci-early shift-proof shift-proof-selftest model-check reset-check directed cts route route-eco route-eco-repair route-tune gds views \
 	signoff signoff-run record \
 	own-checks own-checks-eco own-checks-port own-checks-run own-checks-eco-run own-checks-port-run clean
 
@@ -128,6 +128,33 @@ ci-flow:
 ci-early:
 	signoff run signoff/japura_eq.toml --early $(CI_WORK)/results/asap7/japura_eq/base/3_place.odb \
 		-j $(CI_EARLY_JOBS) --out $(CI_WORK)/signoff_early
+	$(MAKE) --no-print-directory shift-proof-selftest \
+		SHIFT_PROOF_ODB=$(CI_WORK)/results/asap7/japura_eq/base/3_place.odb SHIFT_PROOF_WORK=$(CI_WORK)/shift_proof
+
+# Proof that the shift mode's hold exceptions end only on scan flop D pins
+# that ignore D while scan_en is 1, on a database with scan flops; the
+# self-test also sees the proof fail on an exception at the scan inputs and
+# on a flop whose SE is not driven from scan_en
+SHIFT_SDC = constraints/japura_eq_shift.sdc
+SHIFT_PROOF_ODB ?= $(FINAL)/6_final.odb
+SHIFT_PROOF_WORK ?= $(WORK_HOME)/shift_proof
+SHIFT_PROOF = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_shift_exceptions.tcl
+
+shift-proof:
+	mkdir -p $(SHIFT_PROOF_WORK)
+	SHIFT_PROOF_WORK=$(SHIFT_PROOF_WORK) SHIFT_PROOF_ODB=$(SHIFT_PROOF_ODB) SHIFT_PROOF_SDC=$(SHIFT_SDC) \
+		$(SHIFT_PROOF) > $(SHIFT_PROOF_WORK)/proof.log 2>&1 || { cat $(SHIFT_PROOF_WORK)/proof.log; exit 1; }
+	grep "^SHIFTPROOF" $(SHIFT_PROOF_WORK)/proof.log
+
+shift-proof-selftest: shift-proof
+	! SHIFT_PROOF_WORK=$(SHIFT_PROOF_WORK) SHIFT_PROOF_ODB=$(SHIFT_PROOF_ODB) \
+		SHIFT_PROOF_SDC="$(SHIFT_SDC) tests/bad/shift_si_exception.sdc" \
+		$(SHIFT_PROOF) > $(SHIFT_PROOF_WORK)/bad_si.log 2>&1
+	grep -m 3 "^SHIFTPROOF FAIL: .*/SI, which is not a D pin" $(SHIFT_PROOF_WORK)/bad_si.log
+	! SHIFT_PROOF_WORK=$(SHIFT_PROOF_WORK) SHIFT_PROOF_ODB=$(SHIFT_PROOF_ODB) SHIFT_PROOF_SDC=$(SHIFT_SDC) \
+		SHIFT_PROOF_BREAK_SE=1 $(SHIFT_PROOF) > $(SHIFT_PROOF_WORK)/bad_se.log 2>&1
+	grep -m 3 "^SHIFTPROOF FAIL: .*whose SE is not scan_en: driven by" $(SHIFT_PROOF_WORK)/bad_se.log
+	@echo "check_shift_exceptions failed on the SI exception and on the moved SE, as it must"
 
 # Later stages
 cts: place
@@ -320,6 +347,8 @@ own-checks-run:
 	SCAN_OUT=$(CHECK_LOGS)/scan_shift scripts/sim_scan_shift.sh $(CHECK_RESULTS)/6_final.odb || status=1; \
 	SIM_SOURCE=$(CHECK_SOURCE) SIM_OUT=$(CHECK_LOGS)/four_state scripts/sim_four_state.sh || status=1; \
 	$(MAKE) --no-print-directory $(CHECK_STANDIN) || status=1; \
+	$(MAKE) --no-print-directory shift-proof SHIFT_PROOF_ODB=$(CHECK_RESULTS)/6_final.odb \
+		SHIFT_PROOF_WORK=$(CHECK_LOGS)/shift_proof || status=1; \
 	echo "own-checks: $(CHECK_RESULTS), exit $$status"; \
 	exit $$status
 
