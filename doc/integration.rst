@@ -141,6 +141,11 @@ through its lockup latch included. Hold is not checked into the first
 stages of the two synchronizers, nor from the other clock into the D pins
 of the register file's and the register port's flops, because all of these
 take nothing that the chains use while ``scan_en`` is high.
+``scripts/check_shift_exceptions.tcl`` proves the D-pin exceptions on a
+database: each excepted D pin belongs to a scan flop whose Liberty next
+state ignores D with SE at 1, and whose SE is driven from ``scan_en``
+through buffers only (verification document, "Proof of the shift mode's
+hold exceptions").
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a 10 fF load. The setup uncertainty is 28 ps and the hold uncertainty

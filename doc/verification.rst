@@ -474,6 +474,60 @@ The simulation has no delays, so it says nothing of shift timing, which the
 shift mode's setup and hold checks cover. It does not simulate a capture
 cycle, and Verilator has no unknown values.
 
+Proof of the shift mode's hold exceptions
+-----------------------------------------
+
+The shift-mode constraints drop the hold check on the D pins of the
+register file's flops (``u_regs.*``, from ``reg_clk``) and of the register
+port's flops (``u_reg_port.*``, from ``clk``), because with ``scan_en`` at
+1 every scan flop loads SI. ``scripts/check_shift_exceptions.tcl`` (``make
+shift-proof``, one thread, about 15 s) proves that on a database. It reads
+the database and the shift-mode constraints, writes the constraints back
+from the timer (``write_sdc``) and judges every exception as the timer
+holds it:
+
+- the constraints must hold ``scan_en`` at 1 (``set_case_analysis``);
+- every D pin that an exception ends on must belong to a scan flop whose
+  Liberty ``next_state``, evaluated for every value of D and SI, does not
+  depend on D with SE at 1 (and does with SE at 0, so that a misread
+  expression fails). For the kit's ``SDFHx*`` cells, ``(!D * !SE) + (!D *
+  !SI) + (SE * !SI)`` is ``!SI`` with SE at 1;
+- that flop's SE pin must be driven from the port ``scan_en`` through
+  buffers and an even number of inverters only, walked back through the
+  database's nets.
+
+D pins and cells of the synchronizers' first stages (plain flops named
+``meta``, outside the chains), the reset ports' exception and exceptions
+between the two clocks are listed as outside the proof, since each lies
+between the clocks or starts at an asynchronous pin and the constraint file
+gives its reason. Any other exception, an exception that ends on another
+pin, or a command that the script cannot read back fails it. The output
+lines start with ``SHIFTPROOF``, and a failure exits with status 1.
+
+``make shift-proof-selftest`` also runs the proof twice on bad inputs and
+passes only if both fail for the expected reason: with
+``tests/bad/shift_si_exception.sdc``, which adds a hold exception on the
+register file's SI pins, it fails on every SI pin ("which is not a D pin");
+with ``SHIFT_PROOF_BREAK_SE=1``, which moves the SE pin of the first
+register file flop to another flop's output net before the proof, it fails
+on that flop ("whose SE is not scan_en: driven by SDFHx1..."). An earlier
+form of the script, which did not yet tell the synchronizer's first stage
+from the scan flops, also failed on ``u_regs.u_req_sync.meta``, whose
+``DFFHQN`` next state ``!D`` depends on D.
+
+On the floorplan database of run ``p24`` the proof passed: of the 79 D pins
+excepted from ``clk``, 77 are scan flop D pins, proven, and 2 belong to
+synchronizer first stages; of the 412 excepted from ``reg_clk``, 411 are
+proven and 1 is a first stage; 488 in all, no failure. The own checks
+(``make own-checks-run`` and its ECO and port forms) run the proof on each
+revision's final database, and CI's early step runs the self-test on its
+placed database.
+
+The proof covers the exceptions' logic, not timing: a D pin with its hold
+excepted is ignored by the flop while ``scan_en`` is 1, so no shift
+capture depends on it. It says nothing of the functional mode, whose
+constraints hold ``scan_en`` at 0 and keep every D pin's hold check.
+
 Directed cases
 --------------
 

@@ -106,9 +106,12 @@ revision's, so that two run at once at most) beside the project's own
 checks: the floorplan, scan and SLVT
 check, clock insertion and skew at SS, TT and FF and at SS after the tree,
 the loop and reserved-stage slack, the scan shift simulation, the
-four-state run and the register proof that stands in for part of the
+four-state run, the register proof that stands in for part of the
 `rtl` check (`make rtl-standin`, and `make rtl-standin-eco` and `make
-rtl-standin-port` for the ECO revisions). Run `p23` was the first
+rtl-standin-port` for the ECO revisions) and, from commit `9cfdd65` on,
+the proof of the shift mode's hold exceptions (`make shift-proof`: every
+excepted D pin belongs to a scan flop that ignores D while `scan_en` is 1;
+`make shift-proof-selftest` sees it fail on two bad inputs). Run `p23` was the first
 three-revision `make signoff`; releases 1.0 to 1.3 were built by its
 two-revision form. `make rtl-check-synth` runs the `rtl` check on the synthesized
 netlist alone. `make record` writes `runs/signoff.csv`,
@@ -165,6 +168,12 @@ Closed:
 - the scan stage: every chain ends on a `clk` flop, every scan port has a
   buffer, the scan enable is a planned tree, chains keep each clock gate's
   flops together, and all eight chains shift in both revisions;
+- the shift mode's hold exceptions on the D pins behind the register port,
+  proved on the database rather than resting on the scan shift simulation:
+  each excepted D pin belongs to a scan flop whose Liberty next state
+  ignores D with SE at 1 and whose SE comes from `scan_en` through buffers
+  only (`make shift-proof`, verification document, "Proof of the shift
+  mode's hold exceptions");
 - routed clock insertion and skew within 350 and 80 ps at SS, TT and FF;
 - the repair of the routed database: the routed block is tuned in place by
   threshold voltage first, and in `p19` 3 swaps closed it (-3.8 to +5.4 ps)
