@@ -74,7 +74,9 @@ and `signoff run --early` on the placed database. It ends with
 minutes with an empty `HOME` (the verification document gives the steps),
 and one of `e95e810`, with the port revision's bench, 14.6 minutes (873 s)
 on the faster machine of run `p22`, with a route trial beside it for part
-of the time.
+of the time. On the machine of run `p24`, whose flow stages take about
+twice `p23`'s times, a clean clone of `af90576` (release 1.4's README)
+took 1,548 s with `p24`'s synthesis and placement beside it (6 passed).
 
 `make place`, `make cts`, `make route` and `make gds` run the flow into
 `build/flow`. After routing, `make route-eco` extracts the routed database
