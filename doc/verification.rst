@@ -510,7 +510,11 @@ passes only if both fail for the expected reason: with
 register file's SI pins, it fails on every SI pin ("which is not a D pin");
 with ``SHIFT_PROOF_BREAK_SE=1``, which moves the SE pin of the first
 register file flop to another flop's output net before the proof, it fails
-on that flop ("whose SE is not scan_en: driven by SDFHx1..."). An earlier
+on that flop ("whose SE is not scan_en: driven by SDFHx1..."). The move
+clears the dont-touch mark that placement sets on the scan enable tree's
+nets; without that, in CI on a clean clone of ``b055a2c``, the bad-input
+run stopped on ODB-0372 before any proof, the self-test found no expected
+failure line and failed, and the ``early`` step failed with it. An earlier
 form of the script, which did not yet tell the synchronizer's first stage
 from the scan flops, also failed on ``u_regs.u_req_sync.meta``, whose
 ``DFFHQN`` next state ``!D`` depends on D.
@@ -518,7 +522,9 @@ from the scan flops, also failed on ``u_regs.u_req_sync.meta``, whose
 On the floorplan database of run ``p24`` the proof passed: of the 79 D pins
 excepted from ``clk``, 77 are scan flop D pins, proven, and 2 belong to
 synchronizer first stages; of the 412 excepted from ``reg_clk``, 411 are
-proven and 1 is a first stage; 488 in all, no failure. The own checks
+proven and 1 is a first stage; 488 in all, no failure. On CI's placed
+database, where ``scan_en`` reaches the flops through the scan enable
+tree's buffers, the same 488 were proven. The own checks
 (``make own-checks-run`` and its ECO and port forms) run the proof on each
 revision's final database, and CI's early step runs the self-test on its
 placed database.

@@ -66,9 +66,13 @@ if {[info exists ::env(SHIFT_PROOF_BREAK_SE)] && $::env(SHIFT_PROOF_BREAK_SE) eq
       set donor $inst
     }
   }
+  # The scan enable tree's nets are marked dont-touch after placement
   set se [$victim findITerm SE]
+  set donor_net [[$donor findITerm QN] getNet]
+  [$se getNet] setDoNotTouch 0
+  $donor_net setDoNotTouch 0
   $se disconnect
-  $se connect [[$donor findITerm QN] getNet]
+  $se connect $donor_net
   puts "SHIFTPROOF test: SE of [$victim getName] moved to the output net of [$donor getName]"
 }
 
