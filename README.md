@@ -77,6 +77,10 @@ on the faster machine of run `p22`, with a route trial beside it for part
 of the time. On the machine of run `p24`, whose flow stages take about
 twice `p23`'s times, a clean clone of `af90576` (release 1.4's README)
 took 1,548 s with `p24`'s synthesis and placement beside it (6 passed).
+A clean clone of `b055a2c` failed the `early` step (5 passed, 1 failed,
+1,678 s): the new shift proof's self-test stopped on a dont-touch net
+before its bad input could fail, which `8a185e6` fixed; a clean clone of
+`8a185e6` then passed, 6 passed in 1,750 s beside `p24`'s detailed route.
 
 `make place`, `make cts`, `make route` and `make gds` run the flow into
 `build/flow`. After routing, `make route-eco` extracts the routed database
@@ -200,7 +204,9 @@ Closed:
   400-cell goal passing, its bench, mutants and ten faults, and its views;
 - review finding R10's clock insertion after the tree: 308.3 ps against
   320 ps in `p19` (320.4 ps in release 1.0);
-- CI within its 20-minute aim.
+- CI within its 20-minute aim on the machine of run `p23` (671 s idle);
+  on the slower machine of run `p24` it was run only beside `p24`'s
+  stages, in 1,548 to 1,750 s, over the aim, and not idle.
 
 Open:
 - the block is not signed off. In each revision the `rtl` check reports 98
