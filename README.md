@@ -204,9 +204,7 @@ Closed:
   400-cell goal passing, its bench, mutants and ten faults, and its views;
 - review finding R10's clock insertion after the tree: 308.3 ps against
   320 ps in `p19` (320.4 ps in release 1.0);
-- CI within its 20-minute aim on the machine of run `p23` (671 s idle);
-  on the slower machine of run `p24` it was run only beside `p24`'s
-  stages, in 1,548 to 1,750 s, over the aim, and not idle.
+- CI within its 20-minute aim on the machine of run `p23` (671 s idle).
 
 Open:
 - the block is not signed off. In each revision the `rtl` check reports 98
@@ -238,6 +236,8 @@ Open:
   net along its guide and walks the whole die (1,675 s for the ECO
   revision and 1,473 s for the port revision in `p23`), which the
   three-revision `make signoff` still fits in 4 h 5 min;
+- on the slower machine of run `p24`, CI ran only beside `p24`'s stages,
+  in 1,548 to 1,750 s, over its 20-minute aim; it was not run there idle;
 - the 17 `u_regs.hold_count` flops, which the port revision no longer
   reads, stay in place without loads in its database, so that the clock
   tree and the scan chains keep their flops; sign-off lists them as
