@@ -381,3 +381,21 @@ written by ``signoff run --record``, against which later runs are compared.
      - 0
      -
      - "Release run of three revisions"
+   * - ``p24``
+     - ``af90576``, clean checkout with the locked limits, ``make
+       signoff`` stopped in the global route at twice ``p23``'s stage
+       times, then ``make gds`` on ``54df90f``/``8a185e6`` (no flow input
+       changed), sign-off and own checks of the base revision on
+       ``8a185e6``
+     - base revision GDS, own checks (the shift-mode proof among them) and
+       sign-off: SIGNOFF FAIL on ``rtl`` (its 'tool:' row) and ``rebuilt``
+       (no pin table, which ``make gds`` does not write; passed after
+       ``make pin-table``); ECO and port revisions not rebuilt
+     - +5.367 (sign-off, SS)
+     - 0
+     - +2.247 (sign-off, SS)
+     - 0
+     - 0
+     -
+     - "Release 1.4's base revision on a slower machine, and the shift-mode
+       proof"

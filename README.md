@@ -22,7 +22,12 @@ check is open in each, the `rtl` check's 98 registers, whose rows in
 that finding to be faults of the command, and the project's register
 proof stands in. Every one of the project's own checks passes in all
 three revisions, review finding R10's 320 ps after the tree included
-(308.3 ps). The release section gives the verdicts.
+(308.3 ps). Run `p24` rebuilt the base revision from a clean checkout of
+the release on a machine that takes twice as long per stage, with the
+same figures and the same open row, and added the proof of the shift
+mode's hold exceptions (record "Release 1.4's base revision on a slower
+machine, and the shift-mode proof"). The release section gives the
+verdicts.
 
 RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
 is the patch `eco/bound.patch` on it and the port revision the patch
@@ -236,6 +241,9 @@ Open:
   net along its guide and walks the whole die (1,675 s for the ECO
   revision and 1,473 s for the port revision in `p23`), which the
   three-revision `make signoff` still fits in 4 h 5 min;
+- every make of a target after `gds` (`make pin-table`, for one) runs the
+  tuning-to-GDS stages again, which have no up-to-date test: 25 minutes in
+  `p24`, with a byte-identical final database;
 - on the slower machine of run `p24`, CI ran only beside `p24`'s stages,
   in 1,548 to 1,750 s, over its 20-minute aim; it was not run there idle;
 - the 17 `u_regs.hold_count` flops, which the port revision no longer
@@ -276,6 +284,21 @@ databases are those of release 1.3. Its build inputs are those of
 `643a992` and `19b4e95`, which run `p23` built and judged; `489e78a`
 adds to `19b4e95` the ECO picture script and its pictures, records,
 the README and documentation, none an input of a build stage.
+
+Run `p24`: `make signoff` on a fresh clone of `af90576` (the commit that
+names release 1.4) with the locked limits beside it, on a machine where
+each stage took about twice `p23`'s time, was stopped in the base
+revision's global route, and `make gds` continued it on `8a185e6`, which
+changes no flow input, from 04:55 to 07:25 on 2026-12-23. The base
+revision's sign-off (`signoff run signoff/japura_eq.toml --release`,
+2,915 s) gave SIGNOFF FAIL, 28 passed, failed `rtl` (its open row) and
+`rebuilt`, which found no pin table because `make gds`, unlike `make
+signoff`, writes none; after `make pin-table`, `--only rebuilt` passed.
+Setup +5.367 ps and hold +2.247 ps at SS, 107.9 mW and 2.31% IR equal
+`p23`'s; the own checks pass, and the new shift-mode proof proves 488
+excepted D pins (record "Release 1.4's base revision on a slower machine,
+and the shift-mode proof"). The ECO and port revisions were not rebuilt
+on that machine.
 
 Run `p23`: `make signoff` of the three revisions on a fresh clone of
 `643a992` with the locked limits beside it, from 23:21 on 2026-12-22 to
