@@ -526,9 +526,10 @@ proven and 1 is a first stage; 488 in all, no failure. On CI's placed
 database, where ``scan_en`` reaches the flops through the scan enable
 tree's buffers, and on the base revision's final database of run ``p24``
 (its own checks, record "Release 1.4's base revision on a slower machine,
-and the shift-mode proof"), the same 488 were proven. It has not run on
-the ECO and port revisions' final databases, which were not rebuilt on
-that machine. The own checks
+and the shift-mode proof"), the same 488 were proven. On the ECO and port revisions' patched and
+placed databases of ``p24`` (their patches alone, before the route of the
+changed nets) it proved 494 and 488; it has not run on their routed final
+databases, which were not rebuilt on that machine. The own checks
 (``make own-checks-run`` and its ECO and port forms) run the proof on each
 revision's final database, and CI's early step runs the self-test on its
 placed database.

@@ -163,6 +163,18 @@ shift mode's hold exceptions"). It passed on ``p24``'s floorplan
 database, on CI's placed database and on ``p24``'s final database, with
 488 D pins proven each time.
 
+From 08:45 the two revisions' patches alone (the ``eco/bound_eco.tcl``
+session of ``make eco-route`` and ``make port-route``, without the route
+of the changed nets that follows) ran side by side on ``p24``'s routed
+base database, in 257 and 369 s. They gave the counts of ``p23``: the ECO
+revision 276 cells added, 114 removed, 0 resized, 0 moved and 533 nets
+to reroute; the port revision 71 added, 34 removed, 0 moved, 197 nets,
+reserved stage 761.9 ps and tap loop 52.2 ps after the patch. On the two
+patched and placed databases the proof passed: 494 D pins in the ECO
+revision (417 of 418 excepted from ``reg_clk``, which include its six new
+register file flops, and 77 of 79 from ``clk``) and 488 in the port
+revision, no failure.
+
 It was seen to fail on bad inputs: an added hold exception on the register
 file's SI pins (``tests/bad/shift_si_exception.sdc``), and the SE pin of
 one register file flop moved to another flop's output net
@@ -201,7 +213,8 @@ Not done
 
 - The ECO and port revisions were not rebuilt on this machine: their final
   databases, sign-off verdicts, own checks and views are ``p23``'s, and the
-  shift-mode proof has not run on their final databases. The three-revision
+  shift-mode proof ran on their patched and placed databases only, not on
+  their routed final databases. The three-revision
   ``make signoff`` was not run to its end here.
 - The base revision's views were not written again.
 - The ``rtl`` check, retried, reports the same 98 registers with signoff

@@ -296,7 +296,8 @@ revision's sign-off (`signoff run signoff/japura_eq.toml --release`,
 signoff`, writes none; after `make pin-table`, `--only rebuilt` passed.
 Setup +5.367 ps and hold +2.247 ps at SS, 107.9 mW and 2.31% IR equal
 `p23`'s; the own checks pass, and the new shift-mode proof proves 488
-excepted D pins (record "Release 1.4's base revision on a slower machine,
+excepted D pins (494 and 488 on the ECO and port revisions' patched and
+placed databases) (record "Release 1.4's base revision on a slower machine,
 and the shift-mode proof"). The ECO and port revisions were not rebuilt
 on that machine.
 
