@@ -38,7 +38,7 @@ its first 26 minutes. This machine (15 cores, 47 GB) takes about twice
      - 359 s
 
 At that rate the three-revision ``make signoff`` would take about 8 hours,
-more than the time left to the session, so at 04:54, during the global
+more than the time left for the run, so at 04:54, during the global
 route, the run was stopped, and the same clone continued with ``make gds``
 from the clock tree database, on commit ``54df90f`` (04:55), fast-forwarded
 at 05:29 to ``8a185e6``. From ``af90576`` those commits add the shift-mode
