@@ -203,10 +203,12 @@ CI
    * - ``8a185e6``
      - ``p24``'s detailed route
      - 6 passed, 1,750 s
+   * - ``8d4f02b``
+     - nothing
+     - 6 passed, 1,618 s (flow step 1,208 s)
 
-Each ran with an empty ``HOME`` (``env -i HOME= PATH=... .ci/run``). None
-ran on an idle machine of this kind, and each took longer than CI's
-20-minute aim.
+Each ran with an empty ``HOME`` (``env -i HOME= PATH=... .ci/run``). Each
+took longer than CI's 20-minute aim, the idle run too.
 
 Not done
 --------

@@ -85,7 +85,9 @@ took 1,548 s with `p24`'s synthesis and placement beside it (6 passed).
 A clean clone of `b055a2c` failed the `early` step (5 passed, 1 failed,
 1,678 s): the new shift proof's self-test stopped on a dont-touch net
 before its bad input could fail, which `8a185e6` fixed; a clean clone of
-`8a185e6` then passed, 6 passed in 1,750 s beside `p24`'s detailed route.
+`8a185e6` then passed, 6 passed in 1,750 s beside `p24`'s detailed route,
+and one of `8d4f02b` (the last record of run `p24`) 6 passed in 1,618 s
+with nothing beside it.
 
 `make place`, `make cts`, `make route` and `make gds` run the flow into
 `build/flow`. After routing, `make route-eco` extracts the routed database
@@ -244,8 +246,9 @@ Open:
 - every make of a target after `gds` (`make pin-table`, for one) runs the
   tuning-to-GDS stages again, which have no up-to-date test: 25 minutes in
   `p24`, with a byte-identical final database;
-- on the slower machine of run `p24`, CI ran only beside `p24`'s stages,
-  in 1,548 to 1,750 s, over its 20-minute aim; it was not run there idle;
+- on the slower machine of run `p24`, CI is over its 20-minute aim: 1,548
+  to 1,750 s beside `p24`'s stages, and 1,618 s on the idle machine (a
+  clean clone of `8d4f02b`, 6 passed), of which its flow step took 1,208 s;
 - the 17 `u_regs.hold_count` flops, which the port revision no longer
   reads, stay in place without loads in its database, so that the clock
   tree and the scan chains keep their flops; sign-off lists them as
