@@ -36,7 +36,7 @@ Constant-modulus bound of the ECO revision
        end
        ADDR_MODULUS: begin
          value[23:0] = settings.modulus;
-@@ -239,6 +241,16 @@
+@@ -240,6 +242,16 @@
      end
    end
  
@@ -53,7 +53,7 @@ Constant-modulus bound of the ECO revision
    // Flag a rejected settings write until software clears it
    assign clear_rejected = perform_write && (req_addr == ADDR_STATUS) && req_wdata[8];
  
-@@ -351,7 +363,7 @@
+@@ -357,7 +369,7 @@
          read_value = event_count[2];
        end
        default: begin

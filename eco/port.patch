@@ -25,7 +25,7 @@ Immediate rejection of blocked settings writes in the port revision
    logic        perform;
    logic        perform_write;
    logic        settings_write_now;
-@@ -174,24 +169,15 @@
+@@ -175,24 +170,15 @@
      .q  (req_sync)
    );
  
@@ -57,7 +57,7 @@ Immediate rejection of blocked settings writes in the port revision
  
    // Acknowledge flag, held through a core reset until the request falls
    always_ff @(posedge clk) begin
-@@ -330,7 +316,7 @@
+@@ -336,7 +322,7 @@
          read_value = ID_VALUE;
        end
        ADDR_STATUS: begin

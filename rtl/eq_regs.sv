@@ -160,6 +160,7 @@ module eq_regs
   logic        clear_solver;
   logic [5:0]  low_mark;
   logic [5:0]  low_base;
+  logic [5:0]  pool_low;
   logic        set_low_mark;
   logic [2:0]  count_event;
   logic [2:0]  count_clear;
@@ -308,6 +309,11 @@ module eq_regs
     end
   end
 
+  // The low mark follows the free count one cycle later, so a read returns
+  // the smaller of the two: in the cycle after a page take the free count is
+  // already the lower
+  assign pool_low = (free_pages < low_mark) ? free_pages : low_mark;
+
   // Count blocks, missed pilots and abandoned blocks, wrapping
   assign count_event = {block_abandoned, pilot_missed, block_done};
 
@@ -339,7 +345,7 @@ module eq_regs
         read_value = {16'd0, solver_max};
       end
       ADDR_POOL: begin
-        read_value = {18'd0, low_mark, 2'd0, free_pages};
+        read_value = {18'd0, pool_low, 2'd0, free_pages};
       end
       ADDR_BLOCKS: begin
         read_value = event_count[0];
