@@ -37,7 +37,8 @@ runs' results are in the runs table and in the README.
      - Serious
      - Every per-block setting binds at the block cut, with two setting banks
        and a bank bit in each descriptor. A write applies from each channel's
-       first cut after its acknowledge (specification, Per-block settings).
+       first cut from the core cycle in which it is performed (specification,
+       Per-block settings).
      - Runs ``r2_order_a`` and ``r2_order_b``: the same per-channel streams in
        two interleavings with a mid-traffic write, identical outputs equal to
        the model

@@ -181,7 +181,8 @@ gives every output's value in the cycles in which ``out_valid`` is low.
      - 0 until the next bit
    * - ``out_i``, ``out_q``
      - Values of the last bit
-     - Unchanged, because the reset does not reach them
+     - Unchanged, except that a bit due on the first edge in reset loads its
+       values while ``out_valid`` stays low
 
 ``out_i`` and ``out_q`` are undefined from power-up until the first bit.
 
@@ -205,8 +206,8 @@ writes.
 An access that the core performs without waiting, and that does not meet a
 reset of either domain, has a fixed latency. Count the rising edges of
 ``reg_clk`` from the edge ``n`` that samples the change of ``reg_req``. The
-figures hold while the ``reg_clk`` period is at least six ``clk`` periods
-(5.66 ns at 943 ps), which the specified 8 ns meets.
+figures hold while the ``reg_clk`` period is at least seven ``clk`` periods
+(6.6 ns at 943 ps), which the specified 8 ns meets.
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +227,9 @@ synchronizer within one ``clk`` period. Its first stage takes it on the next
 ``clk`` edge, or one edge later if that stage goes metastable. The second
 stage passes it on at the following edge, and the edge after that performs
 the access and raises the acknowledge level. The acknowledge level reaches the
-port's two-flop synchronizer within one more ``clk`` period, so at most five
-``clk`` periods (4.7 ns) after edge ``n``, and the sixth period covers setup,
+port's two-flop synchronizer within one more ``clk`` period, so at most six
+``clk`` periods (5.66 ns) after edge ``n``, counting the wait for the first
+``clk`` edge after the level arrives, and the seventh period covers setup,
 uncertainty and the difference between the two clock trees. Edge ``n + 1``
 therefore takes it into the first stage, edge ``n + 2`` passes it on, and edge
 ``n + 3`` drives ``reg_ack``. The level rises only after edge ``n``, so edge
@@ -237,10 +239,12 @@ rather than a range. The fall takes the same path.
 In the base and ECO revisions a write to a per-block setting is held without
 acknowledge while blocks in flight still use the bank that it needs (see
 Per-block settings in the Japura-EQ specification), which takes up to about
-two blocks (60 us at 40 Mb/s). A write that is still held after 131,072 core
-cycles (124 us) is acknowledged without effect and sets ``rejected`` in
-``STATUS``, so the port is never held longer. This happens only when a channel
-stops in the middle of a block, or when a channel runs below about 16 Mb/s.
+two blocks (60 us at 40 Mb/s). A write that is still held in its 131,072nd
+core cycle of waiting (124 us), counted from the cycle in which it would have
+been performed without waiting, is acknowledged without effect at the end of
+that cycle and sets ``rejected`` in ``STATUS``, so the port is never held
+longer. This happens only when a channel stops in the middle of a block, or
+when a channel runs below about 16 Mb/s.
 You then flush the stopped channel with ``FLUSH``, clear ``rejected`` and
 repeat the write. Every other access has the latency above.
 
@@ -306,7 +310,8 @@ core reset.
 
 Three revisions of the block are delivered, and ``ID`` tells them apart. The
 ECO revision can also be told by writing a non-zero bound and reading ``CMA``
-back, which returns the bound in the ECO revision and 0 in the others.
+back, which returns the bound in the ECO revision and 0 in the others. Bits
+outside the named fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +403,16 @@ back, which returns the bound in the ECO revision and 0 in the others.
      - RO, bit 8 write 1 to clear
      - 3:0 tracking, 7:4 searching, 8 ``rejected``, 9 ``busy``
      - 0x000000F0
-     - Per-channel state, bit ``c`` for channel ``c``. ``rejected`` is set when
-       a settings write is acknowledged without effect, after a hold of
-       131,072 core cycles in the base and ECO revisions and at once in the
-       port revision. It stays set until you write 1 to it. ``busy`` is 1
-       while a settings write would be rejected. It exists in the port
-       revision only, ignores writes, and reads 0 in the other revisions
+     - Per-channel state, bit ``c`` for channel ``c``. A channel reads as
+       tracking from the end of its successful search, also while it waits
+       for its first tracked block, and as searching from the judgement of the
+       pilot that reaches its miss limit, from a flush and from a core reset.
+       ``rejected`` is set when a settings write is acknowledged without
+       effect, after a hold of 131,072 core cycles in the base and ECO
+       revisions and at once in the port revision. It stays set until you
+       write 1 to it. ``busy`` is 1 while a settings write would be rejected.
+       It exists in the port revision only, ignores writes, and reads 0 in
+       the other revisions
    * - 0x11
      - ``LOST``
      - RO, clear on write
@@ -454,15 +463,17 @@ Where requests meet
        register reads 1 (or the new low mark or solve time)
    * - A read and a counted event in the same core cycle
      - The read returns the value before the event
-   * - A settings write and a block cut in the same core cycle
-     - The block binds the bank that was current before the write
+   * - A settings write and a block cut (or search block start) in the same
+       core cycle
+     - The block binds the bank that the write makes current
    * - A settings write while blocks in flight use the other bank
      - In the base and ECO revisions the write is held without acknowledge
        until those blocks end. Cuts go on meanwhile with the current bank. If
-       the blocks have not ended after 131,072 core cycles, the write is
-       acknowledged without effect and sets ``rejected``. In the port
-       revision the write is acknowledged at once without effect and sets
-       ``rejected``
+       the blocks have not ended by its 131,072nd core cycle of waiting,
+       counted from the cycle in which it would have been performed without
+       waiting, the write is acknowledged without effect at the end of that
+       cycle and sets ``rejected``. In the port revision the write is
+       acknowledged at once without effect and sets ``rejected``
    * - A held settings write whose bank becomes free in the cycle in which
        its wait runs out (base and ECO revisions)
      - The write is performed, and ``rejected`` is not set
@@ -502,7 +513,9 @@ synchronizer without asynchronous clear, and only the synchronizer's output
 resets the domain. Both edges of a reset therefore take effect on a clock
 edge, two edges after the first edge that samples the new level of the pin.
 The clock must run for a reset to act. Hold each pin low for at least two
-cycles of its clock. The table counts the rising edges of the domain's clock.
+cycles of its clock. After power-up both clocks must run and both domains
+must be reset, because an unreset register port can present a request of
+its own to the core. The table counts the rising edges of the domain's clock.
 
 .. list-table::
    :header-rows: 1

@@ -261,7 +261,8 @@ The generator decides the outcome of every write and the value of every read
 with ``RegisterFile``, taking the accesses in the order in which the bench
 issues them, each at the cycle at which its sample index is reached. Every
 block cut and search block start binds the bank that is current at its cycle,
-so a cut in the same cycle as a write binds the bank from before the write.
+so a cut in the same cycle as a write binds the bank that the write makes
+current.
 A cut holds its bank until the estimated end of its equalization, or of its
 search for a search block, until the flush that discards it, or until a core
 reset. A search block that the case ends inside holds its bank to the end.

@@ -123,7 +123,9 @@ The strongest offset ``omax`` is the smallest ``o`` with the largest ``P``. If
 that ``P`` is below the detection threshold, the search has failed, and a new
 search block starts at sample ``S + 3072`` of the channel. The pages of a
 search block are released once its search has ended and all 2,304 samples of
-its nine pages have arrived.
+its nine pages have arrived. A search ends no earlier than the arrival of
+sample ``S + 2175``, or of sample ``S + 2183`` when ``omax`` is above 2042,
+because its passes read the stored words up to there.
 
 Otherwise, one more pass covers the offsets ``omax - 23 .. omax - 1`` (those
 at or above 0). The first path ``f`` is the smallest of these offsets whose
@@ -158,11 +160,11 @@ Tracking and loss of lock
 
 Each tracked block's pilot is seen or missed by the correlation rules above.
 A missed pilot increments the channel's miss count, and a seen pilot clears it.
-When the miss count reaches the block's miss limit (a 4-bit setting, 0 taken
-as 1), the channel returns to the search after that block. The miss count is
-cleared by a successful search and by the return to the search. The block is still
-equalized, and the next search block starts at the sample where the next
-tracked block would have started.
+When the miss count reaches or passes the block's miss limit (a 4-bit
+setting, 0 taken as 1), the channel returns to the search after that block.
+The miss count is cleared by a successful search and by the return to the
+search. The block is still equalized, and the next search block starts at
+the sample where the next tracked block would have started.
 
 Channel flush
 -------------
@@ -180,7 +182,9 @@ reference model takes a flush as a channel sample index ``k``: the channel's
 first ``k`` samples arrived before it.
 
 A discarded block produces no output and is not counted in ``BLOCKS`` or
-``ABANDONED``. It frees its settings bank at once, and its pages once the
+``ABANDONED``. A block that was abandoned before the flush stays counted in
+``ABANDONED``, and its dropped samples up to the flush in ``LOST``. The
+discarded block frees its settings bank at once, and its pages once the
 blocks that became ready before it have been equalized. In the port revision
 ``busy`` therefore falls in the core cycle after the flush, unless other
 blocks in flight still use the same bank. The channel's blocks that were
@@ -349,7 +353,9 @@ a block's start, and the block saves ``theta_1024``, ``theta_1025`` and
 1. with newly solved taps, ``theta_0 = theta_1 = 0`` and ``integ_0`` is the
    saved integrator, because the solved taps already remove the channel's
    phase at the pilot;
-2. with refined taps after a missed pilot, the whole saved state is restored;
+2. with refined taps after a missed pilot, or with solved taps that a
+   discarded or abandoned block left in the slot, the whole saved state is
+   restored;
 3. with no saved state since the core reset, all three are 0.
 
 The output sample of bit ``n`` is ``z_n``, with the channel tag and a block
@@ -363,21 +369,25 @@ The settings that shape a block are bound to it when its first sample arrives
 fraction and threshold, the regularization, solver shift and window offset,
 the step size ``mu``, the modulus, the loop gains ``kp`` and ``ki``, and the
 miss limit. A register write to any of them applies to each channel from its
-first block cut (or search block start) after the write is acknowledged, and
-a write that is rejected applies to none.
+first block cut (or search block start) in or after the core cycle in which
+the write is performed, and a write that is rejected applies to none.
 
 Two banks of settings serve this. Each block descriptor carries the bank bit
 that was current at its cut. A write to a setting is performed on a copy of
 the current bank in the other bank, and that bank becomes current, which is
 possible only while no block in flight uses the other bank. A block is in
 flight from its cut until its equalization ends (or, for a search block,
-until its search ends), or until a flush discards it.
+until its search ends), or until a flush discards it. Its equalization ends,
+and ``BLOCKS`` counts it, after its last bit has left and at most 64 core
+cycles later.
 
 In the base and ECO revisions a write to a setting is held, without
 acknowledge, while any block in flight uses the bank that is not current, and
-performed once that bank is free. A write that is still held after 131,072
-core cycles is acknowledged without effect and sets the ``rejected`` flag of
-the ``STATUS`` register, so a stopped channel cannot hold the register port.
+performed once that bank is free. A write that is still held in its
+131,072nd core cycle of waiting, counted from the cycle in which it would
+have been performed without waiting, is acknowledged without effect at the
+end of that cycle and sets the ``rejected`` flag of the ``STATUS`` register,
+so a stopped channel cannot hold the register port.
 
 In the port revision such a write is rejected at once. It is acknowledged
 without effect and sets ``rejected``, and no write is ever held pending. The
@@ -414,17 +424,19 @@ next block starts, its stored pages are released when it reaches the filter,
 and it produces no output. It changes no saved state, with one exception: if
 its solve has already written the channel's slot, the slot keeps those solved
 taps, and a following block with a missed pilot loads them. A search block
-that is abandoned fails like a search that found nothing. Blocks are
-abandoned only above the rated input, so the reference model does not cover
-this case.
+that is abandoned fails like a search that found nothing. From the page that
+it could not take, its samples count as lost until the channel's next search
+block starts. Blocks are abandoned only above the rated input, so the
+reference model does not cover this case.
 
 Throughput
 ----------
 
 The filter takes 4 core cycles per bit within a block. With four channels at
-40 Mb/s (80 Msample/s each), the input stage writes one word every 3.3 cycles
-on average and the pool never runs out. The worst case is four channels whose
-blocks end in the same cycle: 32 pages then hold complete blocks, four more
-start the new blocks, and the count falls afterwards because the filter frees
-a page every 512 cycles while the channels take one every 848. Every block
-of a channel is equalized before the channel's next block is complete.
+40 Mb/s (80 Msample/s each), a sample arrives every 3.3 cycles on average
+and the input stage writes a word every 13.25, and the pool never runs out.
+The worst case is four channels whose blocks end in the same cycle: 32 pages
+then hold complete blocks, four more start the new blocks, and the count
+falls afterwards because the filter frees a page every 512 cycles while the
+channels take one every 848. Every block of a channel is equalized before the
+channel's next block is complete.

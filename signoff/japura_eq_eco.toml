@@ -94,4 +94,4 @@ reason = "scan flops, chains and lockup latch are inserted after synthesis"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_latch"]
-reason = "lockup latch where a chain passes from clk to reg_clk"
+reason = "lockup latch where chain 7 passes from reg_clk to clk, transparent while reg_clk is low"

@@ -93,7 +93,7 @@ reason = "scan flops, chains and lockup latch are inserted after synthesis"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_latch"]
-reason = "lockup latch where a chain passes from clk to reg_clk"
+reason = "lockup latch where chain 7 passes from reg_clk to clk, transparent while reg_clk is low"
 
 # Faults in the new logic
 # Each plants one change in the patched register file, and the bench must fail on it.
