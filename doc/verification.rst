@@ -234,7 +234,19 @@ The ``regs`` run takes these steps in order:
    after each write the low mark must equal the free count. A design that let
    the write land after a page taken in the same cycle would leave the low
    mark one above the free count.
-8. It sweeps a 10-cycle ``rst_n`` pulse across a read and then across a write
+8. It sweeps a read of ``POOL`` across page takes. After a core reset,
+   channel 0 receives the pilot stream of step 6 at one sample every 3 cycles
+   until it tracks. It then stops before the first sample of each of 15 pages
+   in turn, and once the filter has finished every complete block, the bench
+   writes ``POOL``, raises a read and sends the page's first sample. The read
+   is performed from 5 ``clk`` edges before to 9 edges after the edge that
+   takes the sample, one edge later at each page. The bench takes the third
+   ``clk`` edge after the ``reg_clk`` edge that samples the request as the
+   edge that performs the read (interface specification, Register port), and
+   places that ``reg_clk`` edge at least 0.1 ns from every ``clk`` edge. The
+   low mark must never be above the free count, and some reads must return
+   the free count from before the take and some from after it.
+9. It sweeps a 10-cycle ``rst_n`` pulse across a read and then across a write
    of ``MODULUS``, from 12 ns before the request to 52 ns after it, in
    100 ps steps. Every access must be acknowledged exactly once, and
    ``reg_ack`` must stay high until ``reg_req`` falls. A read returns the value
@@ -242,11 +254,11 @@ The ``regs`` run takes these steps in order:
    reset if it was acknowledged before the reset began, and the default if the
    reset ended before the request rose. A write reads back as written or as the
    default, with the same two strict cases reversed.
-9. It raises a write and then a read during a 64-cycle core reset. Neither
-   may be acknowledged before the reset ends. The write must take effect, and
-   the read must return the default, because both are performed after the
-   reset.
-10. It raises a read at the falling edge after the register port has left
+10. It raises a write and then a read during a 64-cycle core reset. Neither
+    may be acknowledged before the reset ends. The write must take effect, and
+    the read must return the default, because both are performed after the
+    reset.
+11. It raises a read at the falling edge after the register port has left
     reset, which must complete. It then releases ``reg_rst_n`` between two
     ``reg_clk`` edges and raises a request at the next falling edge, so that
     the first edge that samples ``reg_rst_n`` high also samples ``reg_req``
@@ -255,15 +267,15 @@ The ``regs`` run takes these steps in order:
     request until ``reg_ack`` rises. Each must be acknowledged within 24
     ``reg_clk`` cycles, the writes must read back as written and the read must
     return the value before the reset.
-11. It sweeps a three-cycle ``reg_rst_n`` pulse across a read and across a
-    write in the same way as in step 8. The bench holds every request until
+12. It sweeps a three-cycle ``reg_rst_n`` pulse across a read and across a
+    write in the same way as in step 9. The bench holds every request until
     ``reg_ack`` rises, so every access must be acknowledged exactly once,
     whether before the reset or after the port has left it. A read must return
     the value of ``MODULUS``, and a write must read back as written. The core
     keeps its settings throughout.
-12. It flushes channel 1 during its search, alone and while the first
+13. It flushes channel 1 during its search, alone and while the first
     blocks of all four channels wait for the filter, as described below.
-13. After a last core reset it reads every register at its default again.
+14. After a last core reset it reads every register at its default again.
 
 Stopped channel
 ^^^^^^^^^^^^^^^
@@ -301,7 +313,7 @@ request, resets both domains and goes on with step 7.
 Flushed search
 ^^^^^^^^^^^^^^
 
-Step 12 checks that a flush during a search gives back the search block's
+Step 13 checks that a flush during a search gives back the search block's
 pages, also while the pool is full, and that the channel searches again from
 the flush.
 
@@ -635,7 +647,7 @@ figures come from ``signoff run signoff/japura_eq.toml --only bench``,
      - Both pass
    * - A request raised while the register port's synchronizer still holds
        it in reset is never performed
-     - ``regs``, steps 10 and 11
+     - ``regs``, steps 11 and 12
      - Fails: a write raised in the first ``reg_clk`` cycle after
        ``reg_rst_n`` rises is never acknowledged and ``MODULUS`` keeps its
        old value. In the sweep, a read held across the reset is never
@@ -750,14 +762,20 @@ Run time
 With Verilator 5.046 the twelve runs take 36.6 to 38.8 s together
 (sign-off's ``rtl_simulation_s``), measured twice with
 ``signoff run signoff/japura_eq.toml --only bench -j 2`` on a machine with
-five to twelve of its 15 cores busy with other jobs. The ``regs`` run
-simulates 717 us and takes 9.5 to 9.8 s of it, mostly in the reset sweeps and
-in the 124 us wait of the rejected write. Step 12 takes 65 us of that, most
-of it in the four searches and the first blocks. The ``r11_lock`` run with
-its second case takes 4.5 to 5.0 s. The same runs took 30.6 s before the
-stopped-channel step was added, with less load. The time moves with the RTL
-and with the load, so measure it again after large changes, against the 40 s
-that sign-off aims at.
+five to twelve of its 15 cores busy with other jobs, before step 8 of the
+``regs`` run existed. The ``regs`` run then simulated 717 us and took 9.5 to
+9.8 s of it, mostly in the reset sweeps and in the 124 us wait of the
+rejected write. Step 13 takes 65 us of that, most of it in the four searches
+and the first blocks. With step 8, the ``POOL`` read sweep, the run
+simulates 738 us. In direct Verilator runs of ``regs``, built with the
+options of ``scripts/run_directed.sh`` on a machine with two to four of its
+15 cores busy, it takes 2.98 to 3.08 s with that step and took 2.94 to
+3.25 s without it (six runs each), so the step costs less than the spread
+between runs.
+The ``r11_lock`` run with its second case takes 4.5 to 5.0 s. The same runs
+took 30.6 s before the stopped-channel step was added, with less load. The
+time moves with the RTL and with the load, so measure it again after large
+changes, against the 40 s that sign-off aims at.
 
 What the bench cannot check
 ---------------------------
@@ -765,12 +783,12 @@ What the bench cannot check
 Some rules cannot be checked exactly from the ports:
 
 - A register request crosses two synchronizers, so a clearing write cannot be
-  placed in the same core cycle as a counted event. The ``POOL`` sweep moves
-  the event one cycle per write instead and checks the outcome of each.
+  placed in the same core cycle as a counted event. The ``POOL`` write sweep
+  moves the event one cycle per write instead and checks the outcome of each.
 - A write performed twice leaves the same value as one performed once. The
   reset sweeps check the acknowledge and the value read back.
-- The ``POOL`` sweep starts every search block after a core reset, so that
-  no page of an earlier search block comes back during the sweep.
+- The ``POOL`` write sweep starts every search block after a core reset, so
+  that no page of an earlier search block comes back during the sweep.
 - The bench cannot see when a search ends. ``search_together`` reads
   ``STATUS`` 8 samples before each search's deadline instead, and a late
   search also moves the first block, which the bit-exact comparison finds.
@@ -1046,7 +1064,7 @@ its RTL, built from ``build/port/src`` outside the sign-off command.
    * - The ``port_r14`` chain
      - 107 accesses held to the latency, 2 exempt
    * - ``regs``
-     - 2,876 accesses held to the latency, 2,462 exempt, all in steps that
+     - 2,923 accesses held to the latency, 2,461 exempt, all in steps that
        reset a domain
    * - ``r7_core_reset`` with ``+x_check_only`` under Icarus (four-state)
      - Passes

@@ -2,7 +2,7 @@ Testbench of the ECO revision
 
 --- a/tb/japura_eq_tb.sv
 +++ b/tb/japura_eq_tb.sv
-@@ -274,7 +274,7 @@
+@@ -285,7 +285,7 @@
  
    function automatic logic [31:0] default_value(input logic [7:0] address);
      case (address)
@@ -11,7 +11,7 @@ Testbench of the ECO revision
        ADDR_CORR: return 32'h00400010;
        ADDR_SOLVE_REG: return 32'h00000400;
        ADDR_SOLVE_CFG: return 32'h00000C12;
-@@ -288,7 +288,7 @@
+@@ -299,7 +299,7 @@
      endcase
    endfunction
  
@@ -20,7 +20,7 @@ Testbench of the ECO revision
    function automatic logic [31:0] read_mask(input logic [7:0] address);
      case (address)
        ADDR_ID: return 32'hFFFFFFFF;
-@@ -307,9 +307,6 @@
+@@ -318,9 +318,6 @@
    endfunction
  
    function automatic logic [31:0] write_mask(input logic [7:0] address);
@@ -30,7 +30,7 @@ Testbench of the ECO revision
      return read_mask(address);
    endfunction
  
-@@ -1211,16 +1208,39 @@
+@@ -1222,16 +1219,39 @@
      return "";
    endfunction
  
@@ -74,7 +74,7 @@ Testbench of the ECO revision
      end
      print_figures(test_name == "workload");
    endtask
-@@ -1258,9 +1278,11 @@
+@@ -1269,9 +1289,11 @@
        end
      end
  
@@ -88,7 +88,7 @@ Testbench of the ECO revision
  
      // Check that read-only registers ignore writes
      register_write(ADDR_ID, 32'hFFFFFFFF);
-@@ -1437,8 +1459,8 @@
+@@ -1448,8 +1470,8 @@
      $display("tb: regs: channel %0d gave its first block after %0d samples and stopped after %0d",
               STOPPED_CHANNEL, first_start_samples[STOPPED_CHANNEL], stop_sample);
  
@@ -99,7 +99,7 @@ Testbench of the ECO revision
      if (!acknowledged) begin
        report_error($sformatf("a step-size write with the other bank unused was not acknowledged within %0d reg_clk cycles",
                               ACK_LIMIT));
-@@ -1446,8 +1468,8 @@
+@@ -1457,8 +1479,8 @@
        return;
      end
  
@@ -110,7 +110,7 @@ Testbench of the ECO revision
      shortest_hold = int'($ceil(HELD_WRITE_CYCLES * period_ns / REG_PERIOD_NS));
      traffic_on = 1'b1;
      fork
-@@ -1456,21 +1478,21 @@
+@@ -1467,21 +1489,21 @@
          while (samples_driven < stop_sample + TRAFFIC_LEAD_SAMPLES) begin
            @(posedge reg_clk);
          end
@@ -136,7 +136,7 @@ Testbench of the ECO revision
                               hold_wait, HELD_WRITE_CYCLES));
      end
  
-@@ -1480,7 +1502,7 @@
+@@ -1491,7 +1513,7 @@
        report_error($sformatf("STATUS reads %h after a rejected write, with channel %0d stopped in a tracked block",
                               value, STOPPED_CHANNEL));
      end
@@ -145,7 +145,7 @@ Testbench of the ECO revision
  
      // Clear the flag, flush the stopped channel and repeat the write, which must now be performed at once
      register_write(ADDR_STATUS, 32'h1 << STATUS_REJECTED);
-@@ -1489,14 +1511,14 @@
+@@ -1500,14 +1522,14 @@
      if (value[STATUS_REJECTED] !== 1'b0 || value[STOPPED_CHANNEL] !== 1'b0 || value[4 + STOPPED_CHANNEL] !== 1'b1) begin
        report_error($sformatf("STATUS reads %h after clearing rejected and flushing channel %0d", value, STOPPED_CHANNEL));
      end

@@ -29,7 +29,7 @@ Testbench of the port revision
    localparam int STOPPED_CHANNEL = 2;
    localparam int ACQUIRE_LIMIT = 16384;
    localparam int STOPPED_SETTLE_CYCLES = 6000;
-@@ -182,6 +186,9 @@
+@@ -193,6 +197,9 @@
    int released_index = -1;
    int accesses_completed = 0;
    bit register_busy = 1'b0;
@@ -39,7 +39,7 @@ Testbench of the port revision
  
    // Output checking
    bit compare_outputs = 1'b0;
-@@ -232,6 +239,30 @@
+@@ -243,6 +250,30 @@
    real ack_ns;
    int ack_wait;
  
@@ -70,7 +70,7 @@ Testbench of the port revision
    // Register run traffic
    logic [15:0] data_lfsr [0:3] = '{16'hACE1, 16'h1D2B, 16'h5A3C, 16'hB7E9};
    bit traffic_on = 1'b0;
-@@ -274,7 +305,7 @@
+@@ -285,7 +316,7 @@
  
    function automatic logic [31:0] default_value(input logic [7:0] address);
      case (address)
@@ -79,7 +79,7 @@ Testbench of the port revision
        ADDR_CORR: return 32'h00400010;
        ADDR_SOLVE_REG: return 32'h00000400;
        ADDR_SOLVE_CFG: return 32'h00000C12;
-@@ -299,7 +330,7 @@
+@@ -310,7 +341,7 @@
        ADDR_MODULUS: return 32'h00FFFFFF;
        ADDR_CARRIER: return 32'h00001F1F;
        ADDR_TRACK: return 32'h0000000F;
@@ -88,7 +88,7 @@ Testbench of the port revision
        ADDR_SOLVER_MAX: return 32'h0000FFFF;
        ADDR_POOL: return 32'h00003F3F;
        default: return 32'hFFFFFFFF;
-@@ -334,6 +365,7 @@
+@@ -345,6 +376,7 @@
    endtask
  
    task automatic finish_run();
@@ -96,7 +96,7 @@ Testbench of the port revision
      if (error_count > 0) begin
        finish_fail($sformatf("%0d errors, printed above", error_count));
      end
-@@ -348,6 +380,10 @@
+@@ -359,6 +391,10 @@
      core_in_reset = !core_sync_second;
      core_sync_second = core_sync_first;
      core_sync_first = rst_n === 1'b1;
@@ -107,7 +107,7 @@ Testbench of the port revision
    end
  
    // Watchdog
-@@ -514,6 +550,9 @@
+@@ -525,6 +561,9 @@
      register_in_reset = !register_sync_second;
      register_sync_second = register_sync_first;
      register_sync_first = reg_rst_n === 1'b1;
@@ -117,7 +117,7 @@ Testbench of the port revision
    end
  
    // Register port handshake monitor, sampling between edges
-@@ -553,10 +592,138 @@
+@@ -564,10 +603,138 @@
      previous_ack = reg_ack;
    end
  
@@ -257,7 +257,7 @@ Testbench of the port revision
      register_busy = 1'b1;
      reg_req = 1'b1;
      reg_write = write;
-@@ -899,16 +1066,14 @@
+@@ -910,16 +1077,14 @@
  
      for (entry = 1; entry <= access_total; entry++) begin
        word = access_mem[entry];
@@ -277,7 +277,7 @@ Testbench of the port revision
          end else begin
            $display("tb: write %0d of %h to address %h at sample %0d acknowledged after %0d reg_clk cycles",
                     entry, word[31:0], word[47:40], samples_driven, ack_wait);
-@@ -959,28 +1124,63 @@
+@@ -970,28 +1135,63 @@
      blocks_started[3] = 0;
    endtask
  
@@ -354,7 +354,7 @@ Testbench of the port revision
    endtask
  
    task automatic drive_case_samples();
-@@ -997,7 +1197,13 @@
+@@ -1008,7 +1208,13 @@
        // Apply the events at this sample
        while (event_entry <= event_total && int'(event_mem[event_entry][23:0]) == index) begin
          if (event_mem[event_entry][31:28] == 4'd1) begin
@@ -369,7 +369,7 @@ Testbench of the port revision
            first_after_reset = 1'b1;
          end else begin
            case_register_reset();
-@@ -1033,6 +1239,7 @@
+@@ -1044,6 +1250,7 @@
        end
      end
      drive_idle(1);
@@ -377,7 +377,7 @@ Testbench of the port revision
    endtask
  
    function automatic bit outputs_complete();
-@@ -1211,16 +1418,39 @@
+@@ -1222,16 +1429,39 @@
      return "";
    endfunction
  
@@ -421,7 +421,7 @@ Testbench of the port revision
      end
      print_figures(test_name == "workload");
    endtask
-@@ -1303,18 +1533,19 @@
+@@ -1314,18 +1544,19 @@
      check_defaults("counters after clearing writes");
    endtask
  
@@ -446,7 +446,7 @@ Testbench of the port revision
      fork
        drive_quiet_samples(2'd0, SEARCH_STORED_SAMPLES + 200, 2);
        begin
-@@ -1324,26 +1555,47 @@
+@@ -1335,26 +1566,47 @@
  
          // The first write finds the other bank unused
          register_access(1'b1, ADDR_MODULUS, 32'h000ABCDE, ACK_LIMIT, ignored, acknowledged);
@@ -507,7 +507,7 @@ Testbench of the port revision
    endtask
  
    // Register run: pilot stream with random QPSK data between the pilots
-@@ -1404,17 +1656,16 @@
+@@ -1415,17 +1667,16 @@
      register_busy = 1'b0;
    endtask
  
@@ -528,7 +528,7 @@ Testbench of the port revision
      reset_core_quietly();
      clear_case_state();
  
-@@ -1446,9 +1697,8 @@
+@@ -1457,9 +1708,8 @@
        return;
      end
  
@@ -540,7 +540,7 @@ Testbench of the port revision
      traffic_on = 1'b1;
      fork
        drive_other_channels();
-@@ -1456,39 +1706,30 @@
+@@ -1467,39 +1717,30 @@
          while (samples_driven < stop_sample + TRAFFIC_LEAD_SAMPLES) begin
            @(posedge reg_clk);
          end
@@ -593,7 +593,7 @@ Testbench of the port revision
      register_access(1'b1, ADDR_CARRIER, 32'h0000110A, ACK_LIMIT, value, acknowledged);
      if (!acknowledged) begin
        report_error($sformatf("the loop-gain write repeated after the flush was not acknowledged within %0d reg_clk cycles",
-@@ -1497,10 +1738,13 @@
+@@ -1508,10 +1749,13 @@
        return;
      end
      expect_register(ADDR_CARRIER, 32'h0000110A, "CARRIER repeated after the flush");

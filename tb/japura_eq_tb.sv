@@ -47,6 +47,17 @@ module japura_eq_tb;
   localparam int SEARCH_PAGES = 9;
   localparam int FIRST_BLOCK_DISTANCE = 3072;
 
+  // POOL read sweep in the register run, in clk edges from the edge that samples a page's first sample to
+  // the edge that performs the read. The window reaches well past the take on both sides, so that it still
+  // spans the take if the computed alignment is an edge or two off.
+  localparam int READ_SWEEP_FIRST = -5;
+  localparam int READ_SWEEP_LAST = 9;
+  localparam int FILTER_DRAIN_LIMIT = 20000;
+
+  // Skip a request edge this close to a clk edge, because which clk edge takes the request would then
+  // depend on the order of events in the simulator.
+  localparam real EDGE_MARGIN_NS = 0.1;
+
   // Pilot stream of the register run, with the first path at sample 1032
   localparam int PILOT_FIRST = 1032;
   localparam int PILOT_SAMPLES = 128;
@@ -1727,6 +1738,140 @@ module japura_eq_tb;
     $display("tb: regs: %0d low-mark writes checked", delay);
   endtask
 
+  // Register run: POOL reads swept across page takes. Channel 0 stops before the first sample of a page
+  // of a tracked block, and that sample is presented so that the core performs the read one clk edge
+  // later, relative to the edge that samples it, at each page. No read may show a low mark above the
+  // free count.
+  task automatic check_pool_read_race();
+    int first_block;
+    int offset;
+    int complete;
+    int waited;
+    real rise_ns;
+    real clk_period_ns;
+    int rise_cycle;
+    real request_edge_ns;
+    int edges;
+    real phase_ns;
+    int sample_cycle;
+    int reads_before;
+    int reads_after;
+    int first_taken;
+    string offset_text;
+    logic [31:0] marked;
+    logic [31:0] value;
+    bit acknowledged;
+
+    $display("tb: regs: POOL reads swept across page takes, from %0d clk edges before to %0d after the sample's edge",
+             -READ_SWEEP_FIRST, READ_SWEEP_LAST);
+    reset_core_quietly();
+    clear_case_state();
+
+    // Acquire channel 0 and stop it after the first page of its first tracked block
+    first_block = pilot_block_start(0);
+    while (channel_samples[0] < first_block + PAGE_SAMPLES) begin
+      drive_pilot_sample(2'd0, 3);
+    end
+    drive_idle(1);
+    expect_register(ADDR_STATUS, 32'h000000E1, "STATUS with channel 0 tracking");
+
+    reads_before = 0;
+    reads_after = 0;
+    first_taken = READ_SWEEP_LAST + 1;
+    for (offset = READ_SWEEP_FIRST; offset <= READ_SWEEP_LAST; offset++) begin
+      if (offset < 0) begin
+        offset_text = $sformatf("%0d clk edges before", -offset);
+      end else begin
+        offset_text = $sformatf("%0d clk edges after", offset);
+      end
+
+      // Let the filter finish every complete block, so that no page is freed near the read
+      complete = (channel_samples[0] - first_block) / BLOCK_SAMPLES;
+      waited = 0;
+      while ((blocks_started[0] < complete || (complete > 0 && block_bits < BLOCK_BITS)) && waited < FILTER_DRAIN_LIMIT) begin
+        drive_idle(1);
+        waited = waited + 1;
+      end
+      if (waited >= FILTER_DRAIN_LIMIT) begin
+        report_error($sformatf("channel 0 gave %0d of its %0d complete blocks within %0d cycles after it stopped",
+                               blocks_started[0], complete, FILTER_DRAIN_LIMIT));
+        return;
+      end
+
+      // Set the low mark to the free count
+      register_write(ADDR_POOL, 32'h0);
+      register_read(ADDR_POOL, marked);
+
+      // Measure the clk period and phase
+      @(posedge clk);
+      rise_ns = $realtime;
+      @(posedge clk);
+      clk_period_ns = $realtime - rise_ns;
+      rise_ns = $realtime;
+      @(negedge clk);
+      rise_cycle = cycle;
+
+      // Find a reg_clk edge clear of the clk edges. The read is raised at the falling edge after the next
+      // rising edge, so the port samples it two reg_clk periods from here.
+      edges = 0;
+      phase_ns = 0.0;
+      while (phase_ns < EDGE_MARGIN_NS || phase_ns > clk_period_ns - EDGE_MARGIN_NS) begin
+        @(posedge reg_clk);
+        request_edge_ns = $realtime + 2.0 * REG_PERIOD_NS;
+        edges = $rtoi((request_edge_ns - rise_ns) / clk_period_ns);
+        phase_ns = request_edge_ns - rise_ns - edges * clk_period_ns;
+      end
+
+      // The first clk edge after the request edge takes it into the synchronizer, and the third performs
+      // the read. Present the sample so that the edge that samples it is offset edges before that.
+      sample_cycle = rise_cycle + edges + 3 - offset;
+      fork
+        begin
+          @(posedge reg_clk);
+          register_access(1'b0, ADDR_POOL, 32'h0, ACK_LIMIT, value, acknowledged);
+        end
+        begin
+          while (cycle < sample_cycle - 2) begin
+            @(negedge clk);
+          end
+          drive_pilot_sample(2'd0, 3);
+        end
+      join
+      if (!acknowledged) begin
+        report_error($sformatf("POOL read %s a page's first sample not acknowledged within %0d reg_clk cycles",
+                               offset_text, ACK_LIMIT));
+      end
+
+      // Check the low mark against the free count
+      if (value[13:8] > value[5:0]) begin
+        report_error($sformatf("POOL read performed %s the edge that samples a page's first sample returned %h: low mark %0d above %0d free pages",
+                               offset_text, value, value[13:8], value[5:0]));
+      end
+
+      // Count the reads that see the page taken
+      if (value[5:0] == marked[5:0]) begin
+        reads_before = reads_before + 1;
+      end else if (value[5:0] + 1 == marked[5:0]) begin
+        reads_after = reads_after + 1;
+        if (offset < first_taken) begin
+          first_taken = offset;
+        end
+      end
+
+      // Drive the rest of the page at one sample per cycle
+      while (channel_samples[0] % PAGE_SAMPLES != 0) begin
+        drive_pilot_sample(2'd0, 1);
+      end
+      drive_idle(1);
+    end
+    $display("tb: regs: %0d POOL reads saw the free count before the page take and %0d after it, from %0d clk edges after the sample's edge",
+             reads_before, reads_after, first_taken);
+    if (reads_before == 0 || reads_after == 0) begin
+      report_error($sformatf("the POOL read sweep did not cross a page take: %0d reads before it and %0d after it",
+                             reads_before, reads_after));
+    end
+  endtask
+
   function automatic string access_name(input bit write);
     if (write) begin
       return "write";
@@ -2019,6 +2164,7 @@ module japura_eq_tb;
     check_held_write();
     check_stopped_channel();
     check_pool_write_race();
+    check_pool_read_race();
     reset_core_quietly();
     sweep_core_reset(1'b0);
     sweep_core_reset(1'b1);
