@@ -31,7 +31,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 -python scripts/check_floorplan.py
 
 .PHONY: all synth outline floorplan place early check-floorplan check-floorplan-selftest \
-	ci ci-signoff ci-flow ci-early shift-proof shift-proof-selftest model-check reset-check directed cts route route-eco route-eco-repair route-tune gds views \
+	ci ci-signoff ci-flow ci-early shift-proof shift-proof-selftest model-check reset-check directed cts route route-eco route-eco-skew route-eco-repair route-tune gds views \
 	signoff signoff-run record \
 	own-checks own-checks-eco own-checks-port own-checks-run own-checks-eco-run own-checks-port-run clean
 
@@ -197,10 +197,35 @@ route-eco: route
 		RUN_LOG_NAME_STEM=5_4_route_eco_judge; then \
 		echo "route-eco: the routed database, tuned in place, meets its margins, and no wire is routed again"; \
 	else \
-		echo "route-eco: the tuned database misses its margins (log 5_4_route_eco_judge), repairing the routed database"; \
-		$(MAKE) --no-print-directory route-eco-repair; \
+		echo "route-eco: the tuned database misses its margins (log 5_4_route_eco_judge), delaying the clocks of its failing flops"; \
+		$(MAKE) --no-print-directory route-eco-skew || { \
+			echo "route-eco: the clock delay missed its margins or failed (logs 5_4_route_eco_skew*), repairing the routed database"; \
+			cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/; \
+			$(MAKE) --no-print-directory route-eco-repair; }; \
 	fi
 	test -s $(FINAL)/5_route.odb
+
+# Useful skew on the routed database, then its route, extraction, tuning
+# and judge
+# Where the setup misses sit on flops whose outputs have setup to spare, a
+# buffer ahead of their clock pins, and delay buffers ahead of their scan
+# inputs where hold needs them, close the miss without touching the path
+# (ECO_STEP=skew in flow/route_eco.tcl). In run p25 the routed block read
+# -20.6 ps at u_filter.pair_sum[2][23] through 28 SLVT cells, captured 59 ps
+# earlier than it was launched, and the repair's setup pass left it at -28
+# ps on its global-route estimate. The target fails when any step fails or
+# the judge finds a margin missed, and the repair then starts again from the
+# routed database.
+route-eco-skew:
+	rm -f $(FINAL)/5_4_route_eco_placed.odb
+	ECO_STEP=skew ECO_SETUP_MARGIN=$(ECO_TUNE_MARGIN) $(STAGE) route-eco-skew $(ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_route_eco_skew
+	ROUTE_STEM=5_4_route_eco_placed ROUTE_WHOLE=0 $(STAGE) route-eco-skew-route \
+		$(ORFS) FLOW_VARIANT=closed $(ROUTE_SESSION) RUN_LOG_NAME_STEM=5_4_route_eco_skew_route
+	rm -f $(FINAL)/5_4_route_eco_after.spef
+	ECO_STEP=after $(STAGE) route-eco-skew-after $(ROUTE_ECO) RUN_LOG_NAME_STEM=5_4_route_eco_skew_after
+	$(call tune,$(ORFS) FLOW_VARIANT=closed,$(FINAL),$(STAGE))
+	ECO_STEP=judge ECO_SETUP_MARGIN=$(ECO_TUNE_MARGIN) $(STAGE) route-eco-skew-judge $(ROUTE_ECO) \
+		RUN_LOG_NAME_STEM=5_4_route_eco_skew_judge
 
 # The repair of the routed database and its route, then the extraction and
 # the tune macro

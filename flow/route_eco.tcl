@@ -5,14 +5,16 @@
 # (find the threshold-voltage swaps that the routed result needs, read on
 # the extraction that "after" wrote, for flow/tune_swap.tcl to apply) or
 # "judge" (read that extraction again and fail unless the database meets
-# setup with ECO_SETUP_MARGIN, hold and the electrical limits).
+# setup with ECO_SETUP_MARGIN, hold and the electrical limits) or "skew"
+# (delay the clocks of the flops that miss setup, read on that extraction,
+# and write the database like "repair").
 # Extraction leaves the wires in a form that the detailed router can no
 # longer connect to, so each step runs in a session of its own and the
 # repair reads the SPEF that the first step wrote.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-if {$step in {after tune judge}} {
+if {$step in {after tune judge skew}} {
   load_design 5_route.odb 5_route.sdc
 } else {
   load_design ../$::env(ECO_SOURCE_VARIANT)/5_route.odb ../$::env(ECO_SOURCE_VARIANT)/5_route.sdc
@@ -21,8 +23,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Extract, or read the extraction, for every corner
-set spef $::env(RESULTS_DIR)/5_4_route_eco_[expr {$step in {after tune judge} ? "after" : "before"}].spef
-if {$step ni {repair tune judge}} {
+set spef $::env(RESULTS_DIR)/5_4_route_eco_[expr {$step in {after tune judge skew} ? "after" : "before"}].spef
+if {$step ni {repair tune judge skew}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -169,13 +171,68 @@ if {$step eq "tune"} {
   close $list
   exit
 }
-if {$step ne "repair"} {
+if {$step ni {repair skew}} {
   exit
 }
 if {!$needed} {
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
   exit
+}
+
+# Choose the flops whose clock can come later
+# Where setup misses its margin at a flop's D pin after the tuning, the
+# flop's clock is delayed by a buffer between its leaf net and its clock pin (useful skew). A flop
+# qualifies only if its outputs keep 40 ps of setup beyond the delay. The
+# need is the margin plus 5 ps, less the slack. Hold at its D and SI pins is
+# read after the buffers are placed (below).
+if {$step eq "skew"} {
+  set skew_guard 5.0
+  set skew_spare 40.0
+  set skew_target [expr {$setup_margin + $skew_guard}]
+  set groups [dict create]
+  set needs [dict create]
+  set refused 0
+  # Slack properties read in the constraints' unit (ps)
+  # Path ends are freed once hold is searched, so the ends are read first
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[get_property $pin lib_pin_name] ne "D" || $inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      puts [format "ECO skew: %s (%.1f ps) is not a flop's D pin, left to the repair" [get_full_name $pin] $slack]
+      incr refused
+      continue
+    }
+    set need [expr {$skew_target - $slack}]
+    set output_slack 1e30
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set output_slack [expr {min($output_slack, [get_property $output slack_max])}]
+    }
+    set d_hold [get_property $pin slack_min]
+    set si_hold [get_property [get_pins -of_objects $cell -filter "lib_pin_name == SI"] slack_min]
+    set hold_slack [expr {min($d_hold, $si_hold)}]
+    if {$output_slack < $need + $skew_spare} {
+      puts [format "ECO skew: %s (%.1f ps, need %.1f ps) refused, outputs %.1f ps of setup, D %.1f and SI %.1f ps of hold" \
+        [get_full_name $cell] $slack $need $output_slack $d_hold $si_hold]
+      incr refused
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] [list $inst $pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] \
+      [get_pins -of_objects $cell -filter "lib_pin_name == SI"] $d_hold $si_hold]
+    dict set needs [$inst getName] $need
+    puts [format "ECO skew: %s (%.1f ps) takes its clock %.1f ps later, outputs %.1f ps of setup, inputs %.1f ps of hold" \
+      [get_full_name $cell] $slack $need $output_slack $hold_slack]
+  }
+  if {[dict size $groups] == 0 || $refused > 0} {
+    error "skew: $refused endpoints cannot take a later clock, [dict size $needs] can"
+  }
 }
 
 # Note every cell's master and place, to find what the repair touches
@@ -187,6 +244,133 @@ source $::env(FASTROUTE_TCL)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
+
+# Delay the chosen flops' clocks
+# Each leaf net's chosen flops get one buffer at their centre. The delay
+# is read as the gain in setup slack on placement estimates, before and
+# after, and a slower buffer, then a second one in series, is taken until
+# each flop gains its need. The route's extraction judges the result.
+if {$step eq "skew"} {
+  set skew_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+  proc clock_driver {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    error "skew: no driver on the clock net of [$inst getName]"
+  }
+  estimate_parasitics -placement
+  set start [dict create]
+  set hold_start [dict create]
+  dict for {net_name members} $groups {
+    foreach member $members {
+      dict set start [[lindex $member 0] getName] [get_property [lindex $member 1] slack_max]
+      dict set hold_start [[lindex $member 0] getName] [list [get_property [lindex $member 1] slack_min] \
+        [get_property [lindex $member 3] slack_min]]
+    }
+  }
+  set dbu [$block getDefUnits]
+  set index 0
+  dict for {net_name members} $groups {
+    set x 0
+    set y 0
+    set clock_pins {}
+    foreach member $members {
+      set box [[lindex $member 0] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend clock_pins [lindex $member 2]
+    }
+    set location [list [expr {double($x) / [llength $members] / $dbu}] [expr {double($y) / [llength $members] / $dbu}]]
+    set chain {}
+    set choice 0
+    while {1} {
+      if {$choice == 0} {
+        insert_buffer -buffer_cell [lindex $skew_buffers 0] \
+          -net [get_nets -of_objects [lindex $clock_pins 0]] -load_pins $clock_pins -location $location \
+          -buffer_name skew_buffer_$index -net_name skew_net_$index
+        incr index
+        lappend chain [clock_driver [lindex [lindex $members 0] 0]]
+      }
+      estimate_parasitics -placement
+      set short 0
+      foreach member $members {
+        set name [[lindex $member 0] getName]
+        if {[get_property [lindex $member 1] slack_max] - [dict get $start $name] < [dict get $needs $name]} {
+          set short 1
+        }
+      }
+      if {!$short} {
+        break
+      }
+      incr choice
+      if {$choice < [llength $skew_buffers]} {
+        [lindex $chain end] swapMaster [[ord::get_db] findMaster [lindex $skew_buffers $choice]]
+      } elseif {[llength $chain] < 3} {
+        set choice 0
+      } else {
+        error "skew: three buffers on $net_name do not give its flops their need"
+      }
+    }
+    foreach member $members {
+      set name [[lindex $member 0] getName]
+      puts [format "ECO skew: %s gains %.1f ps of setup on placement estimates, through %s" $name \
+        [expr {[get_property [lindex $member 1] slack_max] - [dict get $start $name]}] \
+        [join [lmap buffer $chain {format "%s (%s)" [$buffer getName] [[$buffer getMaster] getName]}] ", "]]
+    }
+  }
+
+  # Keep hold at the delayed flops' inputs
+  # The hold that each D and SI pin loses is read on placement estimates
+  # and taken from its hold on the routed parasitics. A D pin must keep 5
+  # ps, the tuning's setup margin, since a delay ahead of it would cost the
+  # setup that the skew buys. An SI pin, on a scan path with setup to spare,
+  # gets delay buffers ahead of it until it keeps HOLD_SLACK_MARGIN.
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set d_hold_margin 5.0
+  dict for {net_name members} $groups {
+    foreach member $members {
+      lassign $member inst d_pin clock_pin si_pin d_hold si_hold
+      set name [$inst getName]
+      lassign [dict get $hold_start $name] d_before si_before
+      set d_now [expr {$d_hold + [get_property $d_pin slack_min] - $d_before}]
+      if {$d_now < $d_hold_margin} {
+        error [format "skew: %s keeps %.1f ps of hold at D, under the %.1f ps margin" $name $d_now $d_hold_margin]
+      }
+      set delays {}
+      set choice 0
+      while {1} {
+        set si_now [expr {$si_hold + [get_property $si_pin slack_min] - $si_before}]
+        if {$si_now >= $hold_margin} {
+          break
+        }
+        if {$choice == 0} {
+          if {[llength $delays] == 3} {
+            error [format "skew: three buffers ahead of %s/SI leave %.1f ps of hold" $name $si_now]
+          }
+          set box [$inst getBBox]
+          insert_buffer -buffer_cell [lindex $skew_buffers end] -net [get_nets -of_objects $si_pin] \
+            -load_pins $si_pin -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name skew_hold_$index -net_name skew_hold_net_$index
+          incr index
+          foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              lappend delays [$iterm getInst]
+            }
+          }
+          set choice 1
+        } else {
+          set choice 0
+        }
+        estimate_parasitics -placement
+      }
+      puts [format "ECO skew: %s keeps %.1f ps of hold at D and %.1f ps at SI, with %d buffers ahead of SI" \
+        $name $d_now $si_now [llength $delays]]
+    }
+  }
+  report_stage skewed
+} else {
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance, then setup, then hold
@@ -215,6 +399,7 @@ refresh_routes
 repair_design -slew_margin $slew_margin -verbose
 refresh_routes
 report_stage repaired
+}
 
 # Legalize the new and resized cells only
 # Every cell that the repair left alone is locked, so only new and resized
