@@ -1,0 +1,196 @@
+POOL low-mark fix in three revisions, and useful skew on the routed base
+========================================================================
+
+A ``POOL`` read performed in the core cycle after a page take returned
+the new free count beside the old low mark, so bits 13:8 could read one
+above bits 5:0 (interface specification, Register map). This record
+covers the fix in the RTL, the test that finds the fault, and run ``p25``,
+which laid out and judged all three revisions again with the fix, and in
+which the base revision's routed database missed setup and was closed by
+a new useful-skew step.
+
+Cause and fix
+-------------
+
+In ``eq_regs`` the read multiplexer returned ``{low_mark, free_pages}``.
+``free_pages`` is a register of the buffer that changes on the edge of a
+page take, and ``low_mark`` takes the smaller of it and its own value one
+edge later, so for one core cycle after every take a read paired the two
+sides. The read now returns the smaller of ``low_mark`` and
+``free_pages`` in bits 13:8 (commit ``7630eea``). No other read of the
+register file returns a value beside one derived from it a cycle later:
+``STATUS``, ``LOST``, ``SOLVER_MAX`` and the counters are single
+registers, and the ECO revision's ``CMA`` read-back takes its bound and
+its ``mu`` from registers loaded on the same edge. The ECO and port
+patches and the port revision's fault patches were regenerated against
+the new line numbers with no other change.
+
+Step 8 of the register run (``check_pool_read_race``, commit ``bc3a029``)
+stops channel 0 before the first sample of each of 15 pages of a tracked
+block, sets the low mark, and presents the page's first sample so that the
+core performs a ``POOL`` read from 5 ``clk`` edges before to 9 after the
+edge that samples it, one edge later at each page. Direct Verilator runs
+of ``+test=regs`` at 943 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Base revision
+     - ECO revision
+     - Port revision
+   * - Before the fix (``7630eea^``, with the patches of that commit)
+     - BENCH FAIL at 251,443 ns
+     - BENCH FAIL at 251,579 ns
+     - BENCH FAIL at 128,435 ns
+   * - ``7630eea``
+     - BENCH PASS, 738 us simulated
+     - BENCH PASS, 738 us
+     - BENCH PASS, 615 us
+
+Each failing run printed one error, the same in all three:
+
+.. code-block:: text
+
+   BENCH ERROR at 251443.217 ns: POOL read performed 3 clk edges after the edge that samples a page's first sample returned 00002726: low mark 39 above 38 free pages
+
+With the fix, 8 reads of each sweep returned the free count from before
+the take and 7 the count after it. ``signoff run signoff/japura_eq.toml
+--only lock,design,bench`` then passed, 16 of 16 bench items, 44 s beside
+the base revision's detailed route.
+
+Run ``p25``: a new run of the fixed RTL
+---------------------------------------
+
+The machine had no build of release 1.4, so an ECO on each revision's
+routed database would first have rebuilt those databases. A new run of
+the fixed RTL takes the same stages and leaves no patch of the base
+revision to carry, so the base revision was laid out again and the ECO
+and port revisions were patched onto it as before. The run used a fresh
+clone in ``/var/cache/japura_eq/p25``, with the locked limits beside it
+and an empty ``build/``. This machine (15 cores, 47 GB) ran each stage at
+about ``p23``'s speed.
+
+``make gds`` of ``7630eea`` from 18:24 on 2026-12-23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis, floorplan, placement, clock tree
+     - 231 + 56 + 503 + 352 s
+     - 199 setup and 2,061 hold buffers in the tree stage
+   * - Global and detailed route
+     - 3,322 s (detailed 2,639 s, 34.5 GB peak)
+     - 667,344 um of global wire, overflow 0; 0 violations at the end
+   * - Extraction, tuning in place, judge
+     - 112 + 133 + 86 s
+     - tuning: 27 swaps found and refused, "setup did not improve"
+       (-20.6 ps before and after); judge: setup -20.6 ps against the 5
+       ps margin, hold +6.8 ps, 0 electrical violations
+   * - Repair of the routed database
+     - 406 s, exit 2
+     - the setup pass ended at -28.2 ps on its global-route estimate on
+       the same endpoint; 55 hold buffers; the slew pass after them
+       stopped with ``RSZ-0074`` (no tree from the global routes for net
+       ``_035654_``), so the routed database went on unrepaired
+   * - Extraction, tuning (again), fill, final report, GDS
+     - 116 + 111 + 267 + 12 s
+     - GDS at 19:59 with setup at -20.6 ps
+
+The worst path (sign-off's extraction rules, ``scripts/report_timing.tcl``
+on that final database):
+
+.. code-block:: text
+
+   Startpoint: u_filter.gen_lane[5].u_lane.product_carry[3]$_DFF_P_
+   Endpoint: u_filter.pair_sum[2][23]$_DFF_P_
+                         288.3  288.3   clock network delay (propagated)
+     (28 cells, all SLVT, OR5x1, OR4x1, AO32x1 and AO221x1 among them)
+                               1161.1   data arrival time
+                         229.5 1172.5   clock network delay (propagated)
+                         -28.0 1144.5   clock uncertainty
+                          16.4 1160.9   clock reconvergence pessimism
+                         -20.3 1140.5   library setup time
+                               -20.6   slack (VIOLATED)
+
+Nine endpoints missed, all ``pair_sum`` bits of the filter (-20.6 to
+-1.6 ps), on three leaf nets behind one clock gate, captured up to 59 ps
+earlier than their launching lane flops. Every path from those flops
+had 639 to 706 ps of setup to spare. The cells were already of the
+fastest threshold voltage, so no swap helped, and the repair's sizing
+did not move the slack. The capture clock, not the path, was the cause.
+
+Useful skew on the routed database
+----------------------------------
+
+``route-eco`` now runs a new step where the tuned database misses its
+margin, ahead of the repair (``ECO_STEP=skew`` in
+``flow/route_eco.tcl``, commit ``97bac1c``). For each D pin under the
+margin whose flop's outputs keep 40 ps beyond the need (5 ps margin plus
+5 ps, less the slack), it puts a buffer between the leaf clock net and
+the chosen flops' clock pins, one for each leaf net, and picks BUFx2 in
+SL, R or L, or up to three in series, by the setup gain on placement
+estimates. It then reads each chosen flop's hold on the same estimates: a
+D pin must keep 5 ps, and an SI pin gets delay buffers until it keeps the
+flow's 15 ps. The step was written against this database and ran three
+times on it before it wrote a result: the first version refused every
+flop because it compared the slow-corner need with the worst corner's
+hold at SI, the second crashed in ``insert_buffer`` without a buffer
+name, and the third stopped on ``pair_sum[0][24]``, projected at 5.5 ps
+of hold at D against a 15 ps margin, which became 5 ps. The copy that
+wrote the result differs from ``97bac1c`` in comments and in one unused
+variable.
+
+.. code-block:: text
+
+   ECO skew: u_filter.pair_sum[2][23]$_DFF_P_ (-20.6 ps) takes its clock 30.6 ps later, outputs 699.7 ps of setup, inputs 16.5 ps of hold
+   ECO skew: u_filter.pair_sum\[2\]\[23\]$_DFF_P_ gains 32.5 ps of setup on placement estimates, through skew_buffer_021426 (BUFx2_ASAP7_75t_R)
+   ECO skew: u_filter.pair_sum\[0\]\[24\]$_DFF_P_ keeps 5.5 ps of hold at D and 23.1 ps at SI, with 1 buffers ahead of SI
+   ECO cells: 13 added, 0 removed, 0 resized, 0 moved, 25 nets rerouted
+   ECO: 363 nets to route again with the neighbours' within 1 um
+
+Eleven flops were chosen: the nine that missed and two lane flops under
+the 5 ps margin (``update_sum[8]`` of lanes 2 and 9). Five clock buffers
+and eight SI delay buffers were added. The route session took 1,635 s
+(986 violations after its first pass, 0 at the end), and its extraction
+and the judge read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (flow's extraction, SS)
+     - Before
+     - After
+   * - ``u_filter.pair_sum[2][23]``, setup
+     - -20.6 ps
+     - +10.6 ps
+   * - Worst setup
+     - -20.6 ps (``pair_sum[2][23]``)
+     - +6.2 ps (``gen_lane[0].u_lane.update_sum[9]``)
+   * - Worst hold
+     - +6.8 ps (SRAM ``wd_in[21]``)
+     - +6.8 ps (the same pin); ``pair_sum[0][24]`` at +7.5 ps
+   * - Electrical violations
+     - 0
+     - 0
+
+The skew step, its route, the extraction and the judge ran by hand in the
+clone, with the same commands that ``make route-eco-skew`` now runs.
+``make route-tune`` (not needed, +6.2 ps against 5) and ``make -o
+route-eco gds`` followed, and the GDS was written at 21:33. ``sha1sum`` of
+the final database: ``58fca45d2460e8dbcc55591a212b3bcfba0bf1ea``. A
+``make gds`` from a clean checkout of ``97bac1c`` runs the skew step
+after the failed judge, on the same routed database and extraction, and
+the repair only if the skew path fails. That rebuild was not run.
+
+ECO and port revisions, sign-off and own checks
+-----------------------------------------------
+
+From 21:27, on ``97bac1c``, ``make -j2 -o gds -o eco-synth -o
+port-synth signoff-run`` patches and routes the ECO and port revisions on
+this base and runs the three sign-off runs and own checks. The two
+revisions' syntheses ran from 20:55 to 21:01 beside the skew route. Their
+results are not yet in this record.
