@@ -266,6 +266,15 @@ the registers on port paths. After the tree the constraints are read again
 (``flow/cts_post.tcl``), so that the port budgets count from the mean clock
 arrival at the registers, and setup and hold are repaired.
 
+Where the routed database still misses setup after tuning, ``make
+route-eco`` delays the clocks of the failing flops before it tries a repair
+(``ECO_STEP=skew`` in ``flow/route_eco.tcl``). A buffer goes between the
+leaf net and the chosen flops' clock pins, and a flop is chosen only if its
+outputs keep 40 ps of setup beyond the delay. Each D pin must keep 5 ps of
+hold, and each scan input gets delay buffers until it keeps 15 ps. The
+routed clock checks (insertion within 350 ps and skew within 80 ps) read
+the tree with these buffers in it.
+
 Scan
 ----
 

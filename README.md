@@ -96,7 +96,12 @@ tuning step swaps cells between the kit's threshold voltages of the same
 outline and pins on the routed parasitics, which changes no wire, and
 extracts again (`make route-tune` runs it alone). If the tuned database
 then meets setup with 5 ps, hold and the electrical limits, it is the
-result and no wire is routed again. Otherwise the stage starts again from
+result and no wire is routed again. Otherwise the flops that miss setup,
+where their outputs have setup to spare, get their clocks delayed by a
+buffer ahead of their clock pins, with delay buffers ahead of their scan
+inputs where hold needs them, and the changed nets are routed, extracted,
+tuned and judged again (`make route-eco-skew` runs this path alone). If
+that fails, the stage starts again from
 the routed database: where setup misses a 10 ps margin, hold or an
 electrical limit (with a 25% slew margin) is missed, it repairs it and
 then, in an OpenROAD session of its own, takes up every signal wire and
