@@ -190,7 +190,37 @@ ECO and port revisions, sign-off and own checks
 -----------------------------------------------
 
 From 21:27, on ``97bac1c``, ``make -j2 -o gds -o eco-synth -o
-port-synth signoff-run`` patches and routes the ECO and port revisions on
-this base and runs the three sign-off runs and own checks. The two
-revisions' syntheses ran from 20:55 to 21:01 beside the skew route. Their
-results are not yet in this record.
+port-synth signoff-run`` patched and routed the ECO and port revisions on
+this base and ran the three sign-off runs and own checks. The two
+revisions' syntheses had run from 20:55 to 21:01 beside the skew route
+(``make -j2 eco-synth port-synth``, 324 and 325 s), on the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ECO revision
+     - Port revision
+   * - Patch (``eco/bound_eco.tcl``)
+     - 117 s: 32 register inputs changed (``cm_error_reserved`` and
+       ``rdata_hold[0..1]``), 6 new flops, 190 cells added, 47 removed,
+       0 moved, 313 nets rerouted
+     - 165 s: 4 register inputs changed (``ack_level``,
+       ``rdata_hold[1]``, ``rdata_hold[9]``, ``rejected``), 393 inputs
+       under ``u_regs.`` proved, 52 cells added, 28 removed, 0 moved, 154
+       nets rerouted; the 17 ``hold_count`` flops left in place
+   * - Route of the changed nets
+     - 1,794 s, no violation
+     - 1,579 s, no violation
+   * - Extraction, tuning
+     - 146 + 108 s: setup +6.2 ps, hold +6.8 ps, tuning not needed
+     - 93 + 74 s: setup +6.2 ps, hold +6.8 ps, tuning not needed
+   * - Fill, final report, GDS
+     - 295 + 17 s, at 22:14
+     - 230 + 12 s, at 22:50
+
+The patches are smaller than on release 1.4's base (276 and 71 cells
+added), and the cause was not looked into. Both stay under the 400-cell
+limit.
+
+The sign-off runs began at 22:50.
