@@ -15,6 +15,10 @@ PORT_PATCHES = eco/port.patch eco/port_bench.patch
 PORT_CONFIG = signoff/japura_eq_port.toml
 
 # Registers of the patched module, compared by proof as well as by words
+# The ECO revision's read-back of the bound shares rdata_hold[8..13] with
+# the POOL low mark, and in run p25 the comparison by random words missed
+# those six inputs, which sign-off's equiv check then found.
+ECO_PROVE = u_regs.
 PORT_PROVE = u_regs.
 
 # Route only the nets that the patch took up (flow/route_session.tcl) when
