@@ -223,4 +223,88 @@ The patches are smaller than on release 1.4's base (276 and 71 cells
 added), and the cause was not looked into. Both stay under the 400-cell
 limit.
 
-The sign-off runs began at 22:50.
+The sign-off runs began at 22:50, the base and ECO revisions' side by
+side and the port revision's after the ECO revision's, with the three own
+checks one after the other beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Verdict
+   * - ``signoff run signoff/japura_eq.toml -D work=build/flow --release
+       -j 6``
+     - 2,069 s
+     - SIGNOFF FAIL, 29 passed; failed: ``rtl`` alone (its 'tool:' row,
+       the same 98 registers, signoff 1.6d); ``lock``, ``rebuilt`` and
+       ``record`` (18 of 18) passed
+   * - ``signoff run signoff/japura_eq_eco.toml --release -j 6``
+     - 2,038 s
+     - SIGNOFF FAIL, 26 passed; failed: ``equiv`` (6 of 10,740
+       registers differ from the synthesized netlist,
+       ``u_regs.rdata_hold[8..13]``), ``gatesim`` (the final netlist
+       fails ``regs`` and ``eco_handover``), ``rtl`` (104 registers: the
+       98 of the open row and the same six) and ``record``
+       (``eco_cells_added_or_moved`` 190, recorded as 276)
+   * - ``make own-checks-run``, ``own-checks-eco-run``,
+       ``own-checks-port-run`` (``NUM_CORES=2``)
+     - 814, 689 and 579 s
+     - all pass in each revision
+
+The ECO revision's failure is a fault of its patch. Its bits 13:8 of
+``rdata_hold`` carry the bound's read-back at ``CMA`` and the low mark at
+``POOL``, whose logic the fix changed. The patch compares registers outside
+the proved prefixes by random words, which found only
+``rdata_hold[0..1]`` and ``cm_error_reserved`` changed, so the six other
+inputs kept the base revision's logic, which reads the bound as 0:
+
+.. code-block:: text
+
+   BENCH ERROR at 1995.217 ns: setting read back: address 04 reads 0000003b, expected 00003b3b (bits 00003f3f)
+
+Commit ``142b80a`` sets ``ECO_PROVE = u_regs.`` for the ECO revision, as
+the port revision has had since its first build, so that the patch
+proves every input of the register file. The ECO revision is being
+patched, routed and judged again on the same base from the end of the
+port revision's sign-off run.
+
+Sign-off figures of the base revision (the ``slack``, ``power``, ``ir``
+and ``clocks`` checks):
+
+.. code-block:: text
+
+   setup/func/SS   0.006202 ns  u_filter.delay[8][13]$_DFF_P_/QN to u_filter.gen_lane[0].u_lane.update_sum[9]$_DFF_P_/D
+   setup/func/TT   0.24913 ns   u_correlator.resp_pending$_SDFFE_PN0P_/QN to u_correlator.select_q[1][12]$_DFFE_PP_/D
+   hold/func/SS    0.025833 ns  scan_in[2] to u_filter.fifo_tail[6]$_DFFE_PP_/SI
+   hold/func/TT    0.020598 ns  u_filter.fifo_head[32]$_DFFE_PP_/QN to u_filter.fifo_tail[12]$_DFFE_PP_/SI
+   hold/func/FF    0.006826 ns  u_sample_in.wr_data[21]$_DFF_P_/QN to u_buffer.gen_macro[4].u_sram.u_ram/wd_in[21]
+   setup/shift/SS  4.8749 ns    u_reg_port.req_wdata[23]$_DFFE_PP_/QN to scan_lockup_latch/D
+   power total     108.1 mW on test=workload, func, TT (89.8 mW of it the macros' estimate)
+   drop/VSS        2.3147 % (at most 3), 16.2 mV at u_solver.u_work_mem.u_ram
+   clock slew TT   29.561 ps (at most 60), 0 of 10735 pins over
+   mutants         28 of 30 and 18 of 20 caught; lines 99.7%, branches 99.2%
+   figures: synth_cells=96485 wire_length_um=5.1189e+05 cell_area_um2=13667
+            timed_endpoints=44716 exceptions=22 excepted_endpoints=1350
+
+Own checks of the base revision (``build/flow/own_checks.log``):
+
+.. code-block:: text
+
+   CLOCK SS insertion 228.4 to 302.1 ps, skew 73.7 ps
+   CLOCK TT insertion 178.5 to 238.1 ps, skew 59.6 ps
+   CLOCK FF insertion 153.0 to 205.7 ps, skew 52.7 ps
+   CLOCK SS insertion 247.8 to 306.6 ps, skew 58.8 ps      (after the tree, limit 320 ps)
+   LOOP reserved_stage 710.1 ps, tap_loop 6.2 ps, carrier_loop 22.7 ps, derotator 32.0 ps
+   sim_scan_shift: PASS, all 8 chains shift the pattern after their traced length and parity
+   sim_four_state: PASS, no control output and no valid sample was X or Z after reset
+   check_rtl_registers: total: 98 of 98 registers in 12 of 12 groups proved equal to the RTL
+   SHIFTPROOF summary: 3 exceptions, 488 D pins proven, 3 outside the proof, 0 failures
+
+The ECO revision's own checks passed on the faulty patch (494 D pins in
+the shift-mode proof): none of them reads the register file's read-back.
+The port revision's passed with 488 D pins. Against ``p24``, setup at SS
+moved from +5.4 to +6.2 ps, hold at SS from +2.2 to +25.8 ps (the
+``scan_in[2]`` path) and at FF from +7.4 to +6.8 ps (now an SRAM data
+input), and the routed skew at SS from 65.3 to 73.7 ps, the skew step's
+buffers in the tree.
