@@ -247,6 +247,14 @@ checks one after the other beside them.
        fails ``regs`` and ``eco_handover``), ``rtl`` (104 registers: the
        98 of the open row and the same six) and ``record``
        (``eco_cells_added_or_moved`` 190, recorded as 276)
+   * - ``signoff run signoff/japura_eq_port.toml --release -j 6``, after
+       the ECO revision's
+     - 2,657 s
+     - SIGNOFF FAIL, 29 passed; failed: ``rtl`` (the open row's 98
+       registers) and ``record`` (``eco_cells_added_or_moved`` 52,
+       recorded as 71); frozen table, ``equiv``, ``gatesim``, the 400-cell
+       goal and ``faults`` (10 of 10) passed; setup +6.2 ps, hold +25.2,
+       +20.9 and +6.8 ps at SS, TT and FF
    * - ``make own-checks-run``, ``own-checks-eco-run``,
        ``own-checks-port-run`` (``NUM_CORES=2``)
      - 814, 689 and 579 s
@@ -300,6 +308,11 @@ Own checks of the base revision (``build/flow/own_checks.log``):
    sim_four_state: PASS, no control output and no valid sample was X or Z after reset
    check_rtl_registers: total: 98 of 98 registers in 12 of 12 groups proved equal to the RTL
    SHIFTPROOF summary: 3 exceptions, 488 D pins proven, 3 outside the proof, 0 failures
+
+The ``record`` failures of the ECO and port revisions come from the
+patch sizes on the new base, which ``runs/signoff.csv`` holds from release
+1.4's base. The file is renewed by ``signoff run --record`` on the built
+design, which the release run cannot do.
 
 The ECO revision's own checks passed on the faulty patch (494 D pins in
 the shift-mode proof): none of them reads the register file's read-back.

@@ -399,3 +399,20 @@ written by ``signoff run --record``, against which later runs are compared.
      -
      - "Release 1.4's base revision on a slower machine, and the shift-mode
        proof"
+   * - ``p25``
+     - ``7630eea`` (the ``POOL`` fix), clean checkout with the locked
+       limits, ``make gds``; the useful-skew step by hand, then ``make -o
+       route-eco gds`` and ``signoff-run`` of three revisions on
+       ``97bac1c``
+     - base revision routed at -20.6 ps, repair failed (``RSZ-0074``),
+       skew step +6.2 ps; GDS, own checks and sign-off of three
+       revisions: base SIGNOFF FAIL on ``rtl`` alone; ECO revision's first
+       patch failed ``equiv``, ``gatesim``, ``rtl`` and ``record``
+     - +6.202 (sign-off, SS)
+     - 0
+     - +6.826 (sign-off, FF)
+     - 0
+     - 0
+     - 13,667
+     - "POOL low-mark fix in three revisions, and useful skew on the
+       routed base"

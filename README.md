@@ -11,56 +11,54 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.4 is commit `489e78a`. It adds the port revision, in which
-no register access waits on a stopped channel (review finding R14), as a
-functional ECO of the base revision's routed database. `make signoff` on
-a clean checkout built and judged all three revisions in 4 h 5 min (run
-`p23`, record "Release run of three revisions"). All three meet timing,
-hold, the electrical limits, DRC, LVS, power and IR at sign-off, and one
-check is open in each, the `rtl` check's 98 registers, whose rows in
-`signoff/pending` start with `tool:`: smaller cases show both parts of
-that finding to be faults of the command, and the project's register
-proof stands in. Every one of the project's own checks passes in all
-three revisions, review finding R10's 320 ps after the tree included
-(308.3 ps). Run `p24` rebuilt the base revision from a clean checkout of
-the release on a machine that takes twice as long per stage, with the
-same figures and the same open row, and added the proof of the shift
-mode's hold exceptions (record "Release 1.4's base revision on a slower
-machine, and the shift-mode proof"). The release section gives the
-verdicts.
+The block is not signed off. Release 1.4 (commit `489e78a`) is the last named release. Since release 1.4, a `POOL` read that
+could return a low mark above the free count (interface specification,
+Register map) is fixed in the RTL of all three revisions, and a test in
+the register run finds the fault on the old RTL. Run `p25` laid out the
+base revision again from the fixed RTL and patched the ECO and port
+revisions onto it (record "POOL low-mark fix in three revisions, and
+useful skew on the routed base"). The base revision's route missed setup
+by 20.6 ps on the filter's pair sums, and a new step of `make route-eco`
+closed it to +6.2 ps by delaying those flops' clocks, with 13 cells. The
+base and port revisions meet timing, hold, the electrical limits, DRC,
+LVS, power and IR at sign-off, and one check is open in each, the `rtl`
+check's 98 registers, whose rows in `signoff/pending` start with `tool:`:
+smaller cases show both parts of that finding to be faults of the
+command, and the project's register proof stands in. The port revision's `record` check also fails, on the ECO size that the patch on the new base gives (52 cells added or moved, recorded as 71 from release 1.4's base), until `runs/signoff.csv` is renewed. The ECO revision's first patch on the new base failed `equiv` and `gatesim`: six inputs of `u_regs.rdata_hold`, compared by random words only, kept the base revision's logic. With the register file's inputs proved (commit `142b80a`), it is being patched, routed and judged again, and its column gives the first patch's figures. Every one
+of the project's own checks passes in all three revisions, review finding
+R10's 320 ps after the tree included (306.6 ps). The release section
+gives the verdicts.
 
-RTL figures come from the frozen RTL (commit `fd9e2e2`), the ECO revision
-is the patch `eco/bound.patch` on it and the port revision the patch
-`eco/port.patch` on it, and each row names the run or check that made its
-figure. The port revision's figures come from run `p23a` (record "Release
-run of three revisions"), its first routed build, whose final database
-run `p23` rebuilt byte for byte, and from `p23`'s sign-off run; its
-bench figures from run `p22a` (record "Port revision").
+RTL figures come from the RTL of `7630eea`, the frozen RTL (commit
+`fd9e2e2`) with the `POOL` fix. The ECO revision is the patch
+`eco/bound.patch` on it and the port revision the patch `eco/port.patch`
+on it. Every figure below comes from run `p25` unless its row names
+another run.
 
 | Target | Limit | Base revision | ECO revision | Port revision | Run and check |
 |---|---|---|---|---|---|
-| Core clock at SS, routed | 943 ps, setup met | +5.4 ps | +5.3 ps | +5.3 ps (`p23`) | `p19`, `signoff run` |
-| Hold, every mode and corner, routed | met | +2.2 ps at SS, +8.4 at TT, +7.4 at FF | +3.7 ps at SS, +8.3 at TT, +8.0 at FF | +2.9 ps at SS, +9.3 at TT, +7.5 at FF (`p23`) | `p19`, `signoff run` |
-| Slew, capacitance | Liberty and constraint limits | met, worst slew 268.6 ps against 320 ps | met | met, worst slew 268.6 ps against 320 ps (`p23`) | `p19`, `signoff run` |
-| Core clock at SS, global route | within 5% of 943 ps (-47 ps) | -15.3 ps after the stage's repair | not routed globally on its own | not routed globally on its own | `p19`, flow log |
-| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 722.6 ps | 51.9 ps, the bound in it | 722.7 ps (`p23a`) | `p19`, `scripts/report_loops.tcl` |
-| Tap loop and carrier loop, SS, routed | met | 5.4 and 19.7 ps | 5.3 and 19.8 ps | 5.3 and 19.4 ps (`p23a`) | `p19`, `scripts/report_loops.tcl` |
-| Cycles per bit within a block | 4 | 4 | 4 | 4 (`p23`, bench) | bench, every run |
-| Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | 1,291 worst (`p23`, bench) | bench, `workload` |
-| Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | 0 (`p23`, bench) | bench, `workload` |
-| Cells | about 50,000, ceiling 100,000 | 97,034 at synthesis (89,693 logic cells in the frozen netlist; 93,951 by unit in doc/physical.rst) | 96,922 at synthesis | 96,249 at synthesis (`p23`) | `p15`, `signoff run`; `scripts/unit_cells.sh` |
-| ECO size | at most 400 cells added or moved | | 276 added, 114 removed, 0 moved; 2,872 nets with other wires at sign-off (`p23`) | 71 added, 34 removed, 0 moved; 197 nets taken up by the patch, 1,710 with other wires at sign-off (`p23`) | `p19`, the patch's log |
-| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | as fixed (`p23a`) | `scripts/check_floorplan.py`, `p19` |
-| Utilization, routed | 54% at the start | 55.8% | 55.9% | 55.8% (`p23a`) | `p19`, `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 7.0% (6,922 of 99,398 cells) | 7.0% (6,934 of 99,560) | 7.0% (6,924 of 99,435) (`p23a`) | `p19`, `scripts/check_floorplan.py` |
-| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,345, all shifting | 1,341 and 1,342, all shifting (`p23a`) | `p19`, `scripts/sim_scan_shift.sh` |
-| Hold buffers after the tree | as few as possible | 1,450 (7,041 in `p14`) | the base revision's | the base revision's | `p19`, flow log |
-| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 308.3 ps and 63.8 ps (release 1.0: 320.4 ps, 0.37 ps over) | the base revision's tree | the base revision's tree | `p19`, `scripts/report_clock.tcl` |
-| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 294.5 and 65.3 ps, TT 236.5 and 55.7 ps, FF 209.1 and 53.2 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps | SS 296.4 and 66.9 ps, TT 236.9 and 56.0 ps, FF 209.6 and 53.5 ps (`p23a`) | `p19`, `scripts/report_clock.tcl` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, faults 10 of 10 (`p23`) | `p19`, `signoff run` mutants |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | 99.7% and 99.2% (`p23`) | `p19`, `signoff run` coverage |
-| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | 2.31% worst rail (`p23`) | `p19`, `signoff run` |
-| Power, workload at TT | none set | 107.9 mW (89.8 mW of it the macros' estimate) | 107.9 mW | 107.9 mW (`p23`) | `p19`, `signoff run` |
+| Core clock at SS, routed | 943 ps, setup met | +6.2 ps | +6.2 ps | +6.2 ps | `p25`, `signoff run` |
+| Hold, every mode and corner, routed | met | +25.8 ps at SS, +20.6 at TT, +6.8 at FF | +23.7 ps at SS, +20.9 at TT, +6.8 at FF | +25.2 ps at SS, +20.9 at TT, +6.8 at FF | `p25`, `signoff run` |
+| Slew, capacitance | Liberty and constraint limits | met, worst slew 286.9 ps against 320 ps | met | met, worst slew 287.5 ps against 320 ps | `p25`, `signoff run` |
+| Core clock at SS, global route | within 5% of 943 ps (-47 ps) | not read in `p25`; -15.3 ps after the stage's repair in `p19` | not routed globally on its own | not routed globally on its own | `p19`, flow log |
+| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 710.1 ps | 28.8 ps, the bound in it | 709.9 ps | `p25`, `scripts/report_loops.tcl` |
+| Tap loop and carrier loop, SS, routed | met | 6.2 and 22.7 ps | 6.2 and 22.3 ps | 6.2 and 22.3 ps | `p25`, `scripts/report_loops.tcl` |
+| Cycles per bit within a block | 4 | 4 | 4 | 4 | bench, every run |
+| Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | 1,291 worst | bench, `workload` |
+| Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | 0 | bench, `workload` |
+| Cells | about 50,000, ceiling 100,000 | 96,485 at synthesis (89,148 logic cells; 93,951 by unit in doc/physical.rst, frozen RTL) | 96,951 at synthesis | 96,849 at synthesis | `p25`, `signoff run`; `scripts/unit_cells.sh` |
+| ECO size | at most 400 cells added or moved | | 190 added, 47 removed, 0 moved | 52 added, 28 removed, 0 moved | `p25`, the patch's log |
+| Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | as fixed | `scripts/check_floorplan.py`, `p25` |
+| Utilization, routed | 54% at the start | 55.8% | 55.8% | 55.8% | `p25`, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 7.0% (6,987 of 99,401 cells) | 7.0% (7,001 of 99,544) | 7.0% (6,987 of 99,425) | `p25`, `scripts/check_floorplan.py` |
+| Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,348, all shifting | 1,341 and 1,342, all shifting | `p25`, `scripts/sim_scan_shift.sh` |
+| Hold buffers after the tree | as few as possible | 2,061 (the tree stage's count; 7,041 in `p14`) | the base revision's | the base revision's | `p25`, flow log |
+| Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 306.6 ps and 58.8 ps | the base revision's tree | the base revision's tree | `p25`, `scripts/report_clock.tcl` |
+| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 302.1 and 73.7 ps, TT 238.1 and 59.6 ps, FF 205.7 and 52.7 ps | SS 302.1 and 73.7 ps, TT 238.1 and 59.6 ps, FF 205.6 and 52.7 ps | SS 302.1 and 73.8 ps, TT 238.1 and 59.7 ps, FF 205.6 and 52.7 ps | `p25`, `scripts/report_clock.tcl` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, faults pass | `p25`, `signoff run` mutants |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | 99.7% and 99.2% | `p25`, `signoff run` coverage |
+| Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | 2.31% worst rail | `p25`, `signoff run` |
+| Power, workload at TT | none set | 108.1 mW (89.8 mW of it the macros' estimate) | 108.1 mW | 108.1 mW | `p25`, `signoff run` |
 
 ## Using the repository
 
@@ -178,8 +176,9 @@ Closed:
 - the full RTL at NUM_TAPS = 12, with review findings R14 to R17 fixed and
   tested;
 - the fixed outline, held by the limits and by `scripts/check_floorplan.py`;
-- timing closure of both revisions at sign-off in run `p15` (and of the
-  base revision in `p19`, +5.4 ps): setup +2.9 ps
+- timing closure at sign-off in run `p25` of the base and port revisions,
+  +6.2 ps after the useful-skew step (and of the base and ECO revisions in
+  `p15`, `p19` and `p23`): setup +2.9 ps in `p15`
   at SS, hold met at every corner in both modes, no slew, capacitance or
   DRC violation, parasitics, power and IR read and within their limits
   (record "Closing pass on a clean checkout");
@@ -195,8 +194,9 @@ Closed:
 - routed clock insertion and skew within 350 and 80 ps at SS, TT and FF;
 - the repair of the routed database: the routed block is tuned in place by
   threshold voltage first, and in `p19` 3 swaps closed it (-3.8 to +5.4 ps)
-  with no wire routed again; the repair and its whole-block route stay as
-  the path for a block that tuning cannot close (`p18`);
+  with no wire routed again; where tuning cannot close it, the clocks of
+  the failing flops are delayed first (`p25`: 13 cells, -20.6 to +6.2 ps),
+  and the repair and its whole-block route stay as the last path (`p18`);
 - the bound ECO, routed on the routed base database at its first attempt
   in `p15`, `p16` and `p19`;
 - the functional ECO: 276 cells added and none moved (at most 400), the six
@@ -216,7 +216,11 @@ Closed:
   400-cell goal passing, its bench, mutants and ten faults, and its views;
 - review finding R10's clock insertion after the tree: 308.3 ps against
   320 ps in `p19` (320.4 ps in release 1.0);
-- CI within its 20-minute aim on the machine of run `p23` (671 s idle).
+- CI within its 20-minute aim on the machine of run `p23` (671 s idle) and
+  on that of run `p25` (891 s for `bc3a029`, beside `p25`'s tuning);
+- the `POOL` low mark, which a read in the cycle after a page take could
+  show one above the free count, fixed in all three revisions and tested
+  by step 8 of the register run, which fails on the old RTL (`p25`).
 
 Open:
 - the block is not signed off. In each revision the `rtl` check reports 98
@@ -230,11 +234,22 @@ Open:
   rtl-standin-port` prove all 98 equal to the RTL on each revision's final
   netlist. The rows in
   `signoff/pending` start with `tool:`;
-- hold at sign-off is thin in `p19`: +2.2 ps at SS in the base revision,
-  from `scan_in[2]` at its 0 ps minimum input delay; between registers the
-  worst hold is +34.2 ps at SS and +7.9 ps at FF (`scripts/report_hold.tcl`
-  on `p19`'s final database, the integration notes give the figures). The
-  tuning in place adds no hold buffer;
+- hold at sign-off is thin at FF in `p25`: +6.8 ps in the base revision,
+  at an SRAM data input (`u_buffer.gen_macro[4]`, `wd_in[21]`), and the
+  skew step leaves `u_filter.pair_sum[0][24]` at +7.5 ps by the flow's
+  extraction, since it lets a D pin keep 5 ps. The `scan_in[2]` path that
+  read +2.2 ps at SS in `p19` reads +25.8 ps. The integration notes give
+  `p19`'s hold between registers (`scripts/report_hold.tcl`), which was
+  not run on `p25`. The tuning in place adds no hold buffer;
+- the useful-skew step was written against `p25`'s routed database and has
+  run on no other. It chooses its buffers on placement estimates, and the
+  route's extraction then judges them. In `p25` it ran by hand with the
+  commands that `make route-eco-skew` runs, after the repair had failed, and
+  `make gds` from a clean checkout of `97bac1c` has not repeated it;
+- the testbench holds `out_i` and `out_q` unchanged in every cycle with
+  `out_valid` low, which is stricter than the interface specification,
+  where a bit due on the first edge of a core reset loads its values while
+  `out_valid` stays low. No test meets that edge, so no run has failed on it;
 - the design is about twice the planned 50,000 cells ("Tap count at the
   first synthesis"; the physical design guide gives the size by unit);
 - in the base and ECO revisions a settings write held by a stopped channel
@@ -242,7 +257,8 @@ Open:
   (specification, Channel flush). The port revision, built and judged in
   run `p23` (record "Release run of three revisions"), rejects it at once.
   Its patch is proved on the four changed register inputs, but the ECO
-  script compares the other registers by random words only, and
+  script compares registers outside the register file by random words only
+  (in both functional ECOs since `142b80a`), and
   sign-off's `equiv` check is the judge of the whole netlist. The route of
   the changed nets alone is not written: each ECO route takes up every
   net along its guide and walks the whole die (1,675 s for the ECO
@@ -284,6 +300,21 @@ which adds the record "Shift-mode crossing through the lockup latch" and
 the renewed `runs/signoff.csv` to `b41b583`, whose build inputs it shares.
 Releases 1.2 (`9f86b46`), 1.1 (`71abe82`) and 1.0 (`195b967`)
 came before it. The block is not signed off in any of them.
+
+Run `p25`: on a fresh clone with the locked limits beside it and an empty
+`build/`, `make gds` of `7630eea` (the `POOL` fix) from 18:24 on
+2026-12-23, the useful-skew step by hand after the repair had failed, then
+`make -o route-eco gds` and `make -j2 -o gds -o eco-synth -o port-synth
+signoff-run` on `97bac1c`, which adds the test, the documents and the
+skew step to `7630eea` (record "POOL low-mark fix in three revisions, and
+useful skew on the routed base"):
+
+| Revision | Command | Verdict |
+|---|---|---|
+| Base | `signoff run signoff/japura_eq.toml --release` (2,069 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); `lock`, `rebuilt` and `record` passed |
+| ECO, first patch | `signoff run signoff/japura_eq_eco.toml --release` (2,038 s) | SIGNOFF FAIL, 26 passed; failed: `equiv` and `gatesim` (six `u_regs.rdata_hold` inputs left as in the base revision), `rtl` (104 registers, the open row's 98 and those six) and `record` (190 cells, recorded as 276); rebuilt with `142b80a` |
+| Port | `signoff run signoff/japura_eq_port.toml --release` (2,657 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row, the same 98 registers) and `record` (`eco_cells_added_or_moved` 52, recorded as 71); frozen table, `equiv`, `gatesim`, the 400-cell goal and `faults` 10 of 10 passed |
+| Base, ECO and port, own checks | `make own-checks-run` and its ECO and port forms (814, 689 and 579 s) | all pass, 306.6 ps after the tree |
 
 Release 1.4 is commit `489e78a`. It adds the port revision
 (`eco/port.patch`, review finding R14's stall removed) as a functional ECO
