@@ -38,7 +38,7 @@ japura_eq_port,bench_solver_cycles,1291
 japura_eq_port,cell_area_um2,13690.3
 japura_eq_port,core_area_um2,37727.9
 japura_eq_port,die_area_um2,39448.6
-japura_eq_port,eco_cells_added_or_moved,71
+japura_eq_port,eco_cells_added_or_moved,52
 japura_eq_port,excepted_endpoints,1347
 japura_eq_port,exceptions,22
 japura_eq_port,hold_slack_ns,0.002936
