@@ -273,9 +273,25 @@ inputs kept the base revision's logic, which reads the bound as 0:
 
 Commit ``142b80a`` sets ``ECO_PROVE = u_regs.`` for the ECO revision, as
 the port revision has had since its first build, so that the patch
-proves every input of the register file. The ECO revision is being
-patched, routed and judged again on the same base from the end of the
-port revision's sign-off run.
+proves every input of the register file. From 00:13, in the same clone on
+``c07788a`` (whose build inputs are those of ``142b80a``), ``make -o gds
+-o eco-synth eco-gds`` patched the ECO revision again on the same base.
+A first start at 00:09 ran the old settings, because the clone's pull had
+stopped on the pictures drawn in it, and was stopped during its route.
+
+.. code-block:: text
+
+   ECO inputs that the proof finds changed: 6
+     u_regs.rdata_hold[8,9,10,11,12,13]/D
+   ECO comparison: 410 inputs under u_regs. proved, 6 of them differ, 17 s
+   ECO proof: 44 patched inputs equal the ECO netlist's, 225 leaves, 4 s
+   ECO cells: 275 added, 110 removed, 0 resized, 0 moved, 523 nets rerouted
+
+The route of the changed nets took 2,339 s with no violation, the
+extraction read setup -14.0 ps, and the tuning swapped one cell, after
+which setup read +6.2 ps and hold +6.8 ps. The GDS was written at 01:08.
+
+The sign-off run and own checks of the second patch began at 01:09.
 
 Sign-off figures of the base revision (the ``slack``, ``power``, ``ir``
 and ``clocks`` checks):
