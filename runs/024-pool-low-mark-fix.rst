@@ -291,7 +291,45 @@ The route of the changed nets took 2,339 s with no violation, the
 extraction read setup -14.0 ps, and the tuning swapped one cell, after
 which setup read +6.2 ps and hold +6.8 ps. The GDS was written at 01:08.
 
-The sign-off run and own checks of the second patch began at 01:09.
+The sign-off run and own checks of the second patch began at 01:09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Verdict
+   * - ``signoff run signoff/japura_eq_eco.toml --release -j 6``
+     - 1,924 s
+     - SIGNOFF FAIL, 29 passed; failed: ``rtl`` alone (the open row's 98
+       registers); ``equiv``, ``gatesim``, frozen table, the 400-cell
+       goal (275 added, 0 moved) and ``record`` (19 of 19) passed; setup
+       +6.2 ps, hold +25.8, +20.9 and +6.8 ps at SS, TT and FF
+   * - ``make own-checks-eco-run NUM_CORES=2``, beside it
+     - not timed
+     - all pass; reserved stage 14.3 ps, tap loop 6.2 ps, carrier loop
+       22.3 ps; 494 D pins in the shift-mode proof
+
+``sha1sum`` of the ECO revision's final database:
+``dd2f997cc8bcecb35daa3ea03e45aef73031fd43``.
+
+All three revisions now fail only ``rtl``'s 'tool:' row at sign-off, and
+every own check passes. ``signoff run signoff/japura_eq_port.toml --record
+--only frozen,goals`` renewed the port revision's ECO size in
+``runs/signoff.csv`` (52); the ECO revision's 275 lies within 2% of the
+recorded 276.
+
+Not run or not met
+------------------
+
+- The block is not signed off: ``rtl``'s 'tool:' rows stand in all three
+  revisions, with the project's register proof passing.
+- ``p25`` is not one ``make signoff`` from a clean checkout: the skew step
+  ran by hand after the repair had failed, the later stages ran on
+  ``97bac1c``, and the ECO revision's second patch on ``c07788a``. A
+  clean rebuild of these commits was not run.
+- ``make views`` was not run on ``p25``'s databases, and
+  ``scripts/report_hold.tcl`` was not run on them.
 
 Sign-off figures of the base revision (the ``slack``, ``power``, ``ir``
 and ``clocks`` checks):

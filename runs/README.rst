@@ -406,8 +406,10 @@ written by ``signoff run --record``, against which later runs are compared.
        ``97bac1c``
      - base revision routed at -20.6 ps, repair failed (``RSZ-0074``),
        skew step +6.2 ps; GDS, own checks and sign-off of three
-       revisions: base SIGNOFF FAIL on ``rtl`` alone; ECO revision's first
-       patch failed ``equiv``, ``gatesim``, ``rtl`` and ``record``
+       revisions: base and port SIGNOFF FAIL on ``rtl`` (and the port
+       revision's ``record``); ECO revision's first patch failed
+       ``equiv``, ``gatesim``, ``rtl`` and ``record``, its second
+       (``142b80a``) ``rtl`` alone
      - +6.202 (sign-off, SS)
      - 0
      - +6.826 (sign-off, FF)

@@ -19,12 +19,12 @@ base revision again from the fixed RTL and patched the ECO and port
 revisions onto it (record "POOL low-mark fix in three revisions, and
 useful skew on the routed base"). The base revision's route missed setup
 by 20.6 ps on the filter's pair sums, and a new step of `make route-eco`
-closed it to +6.2 ps by delaying those flops' clocks, with 13 cells. The
-base and port revisions meet timing, hold, the electrical limits, DRC,
-LVS, power and IR at sign-off, and one check is open in each, the `rtl`
+closed it to +6.2 ps by delaying those flops' clocks, with 13 cells. All
+three revisions meet timing, hold, the electrical limits, DRC, LVS,
+power and IR at sign-off, and one check is open in each, the `rtl`
 check's 98 registers, whose rows in `signoff/pending` start with `tool:`:
 smaller cases show both parts of that finding to be faults of the
-command, and the project's register proof stands in. The port revision's `record` check also fails, on the ECO size that the patch on the new base gives (52 cells added or moved, recorded as 71 from release 1.4's base), until `runs/signoff.csv` is renewed. The ECO revision's first patch on the new base failed `equiv` and `gatesim`: six inputs of `u_regs.rdata_hold`, compared by random words only, kept the base revision's logic. With the register file's inputs proved (commit `142b80a`), it is being patched, routed and judged again, and its column gives the first patch's figures. Every one
+command, and the project's register proof stands in. The port revision's `record` check failed on its ECO size on the new base (52 cells, recorded as 71 from release 1.4's base), and `runs/signoff.csv` now holds 52. The ECO revision's first patch on the new base failed `equiv` and `gatesim`, because six inputs of `u_regs.rdata_hold` that it compared by random words kept the base revision's logic. Its second patch proves the register file's inputs (commit `142b80a`) and fails `rtl` alone, as the others do. Every one
 of the project's own checks passes in all three revisions, review finding
 R10's 320 ps after the tree included (306.6 ps). The release section
 gives the verdicts.
@@ -38,23 +38,23 @@ another run.
 | Target | Limit | Base revision | ECO revision | Port revision | Run and check |
 |---|---|---|---|---|---|
 | Core clock at SS, routed | 943 ps, setup met | +6.2 ps | +6.2 ps | +6.2 ps | `p25`, `signoff run` |
-| Hold, every mode and corner, routed | met | +25.8 ps at SS, +20.6 at TT, +6.8 at FF | +23.7 ps at SS, +20.9 at TT, +6.8 at FF | +25.2 ps at SS, +20.9 at TT, +6.8 at FF | `p25`, `signoff run` |
-| Slew, capacitance | Liberty and constraint limits | met, worst slew 286.9 ps against 320 ps | met | met, worst slew 287.5 ps against 320 ps | `p25`, `signoff run` |
+| Hold, every mode and corner, routed | met | +25.8 ps at SS, +20.6 at TT, +6.8 at FF | +25.8 ps at SS, +20.9 at TT, +6.8 at FF | +25.2 ps at SS, +20.9 at TT, +6.8 at FF | `p25`, `signoff run` |
+| Slew, capacitance | Liberty and constraint limits | met, worst slew 286.9 ps against 320 ps | met, worst slew 287.5 ps against 320 ps | met, worst slew 287.5 ps against 320 ps | `p25`, `signoff run` |
 | Core clock at SS, global route | within 5% of 943 ps (-47 ps) | not read in `p25`; -15.3 ps after the stage's repair in `p19` | not routed globally on its own | not routed globally on its own | `p19`, flow log |
-| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 710.1 ps | 28.8 ps, the bound in it | 709.9 ps | `p25`, `scripts/report_loops.tcl` |
+| Reserved ECO stage, SS, routed | at least 300 ps in the base revision | 710.1 ps | 14.3 ps, the bound in it | 709.9 ps | `p25`, `scripts/report_loops.tcl` |
 | Tap loop and carrier loop, SS, routed | met | 6.2 and 22.7 ps | 6.2 and 22.3 ps | 6.2 and 22.3 ps | `p25`, `scripts/report_loops.tcl` |
 | Cycles per bit within a block | 4 | 4 | 4 | 4 | bench, every run |
 | Solver cycles per block | at most 6,000 | 1,291 worst | 1,291 worst | 1,291 worst | bench, `workload` |
 | Lost samples at 4 x 40 Mb/s | 0 | 0 | 0 | 0 | bench, `workload` |
 | Cells | about 50,000, ceiling 100,000 | 96,485 at synthesis (89,148 logic cells; 93,951 by unit in doc/physical.rst, frozen RTL) | 96,951 at synthesis | 96,849 at synthesis | `p25`, `signoff run`; `scripts/unit_cells.sh` |
-| ECO size | at most 400 cells added or moved | | 190 added, 47 removed, 0 moved | 52 added, 28 removed, 0 moved | `p25`, the patch's log |
+| ECO size | at most 400 cells added or moved | | 275 added, 110 removed, 0 moved | 52 added, 28 removed, 0 moved | `p25`, the patch's log |
 | Outline | 234.144 x 168.48 um die, fixed | as fixed | as fixed | as fixed | `scripts/check_floorplan.py`, `p25` |
 | Utilization, routed | 54% at the start | 55.8% | 55.8% | 55.8% | `p25`, `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 7.0% (6,987 of 99,401 cells) | 7.0% (7,001 of 99,544) | 7.0% (6,987 of 99,425) | `p25`, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 7.0% (6,987 of 99,401 cells) | 7.0% (7,005 of 99,566) | 7.0% (6,987 of 99,425) | `p25`, `scripts/check_floorplan.py` |
 | Scan | eight chains within 10% | 8 chains of 1,341 and 1,342 flops, all shifting | 1,341 to 1,348, all shifting | 1,341 and 1,342, all shifting | `p25`, `scripts/sim_scan_shift.sh` |
 | Hold buffers after the tree | as few as possible | 2,061 (the tree stage's count; 7,041 in `p14`) | the base revision's | the base revision's | `p25`, flow log |
 | Clock insertion, skew at SS after the tree | 320 ps and 80 ps (review finding R10) | 306.6 ps and 58.8 ps | the base revision's tree | the base revision's tree | `p25`, `scripts/report_clock.tcl` |
-| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 302.1 and 73.7 ps, TT 238.1 and 59.6 ps, FF 205.7 and 52.7 ps | SS 302.1 and 73.7 ps, TT 238.1 and 59.6 ps, FF 205.6 and 52.7 ps | SS 302.1 and 73.8 ps, TT 238.1 and 59.7 ps, FF 205.6 and 52.7 ps | `p25`, `scripts/report_clock.tcl` |
+| Clock insertion, skew routed, every corner | 350 ps and 80 ps | SS 302.1 and 73.7 ps, TT 238.1 and 59.6 ps, FF 205.7 and 52.7 ps | SS 302.1 and 73.8 ps, TT 238.1 and 59.7 ps, FF 205.6 and 52.7 ps | SS 302.1 and 73.8 ps, TT 238.1 and 59.7 ps, FF 205.6 and 52.7 ps | `p25`, `scripts/report_clock.tcl` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, faults pass | `p25`, `signoff run` mutants |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | 99.7% and 99.2% | `p25`, `signoff run` coverage |
 | Static IR drop | 3% per rail | 2.31% worst rail | 2.31% worst rail | 2.31% worst rail | `p25`, `signoff run` |
@@ -313,8 +313,9 @@ useful skew on the routed base"):
 |---|---|---|
 | Base | `signoff run signoff/japura_eq.toml --release` (2,069 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row); `lock`, `rebuilt` and `record` passed |
 | ECO, first patch | `signoff run signoff/japura_eq_eco.toml --release` (2,038 s) | SIGNOFF FAIL, 26 passed; failed: `equiv` and `gatesim` (six `u_regs.rdata_hold` inputs left as in the base revision), `rtl` (104 registers, the open row's 98 and those six) and `record` (190 cells, recorded as 276); rebuilt with `142b80a` |
+| ECO, second patch (`c07788a`, the register file proved) | `signoff run signoff/japura_eq_eco.toml --release` (1,924 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row, the same 98 registers); `equiv`, `gatesim`, frozen table, the 400-cell goal (275 added, 0 moved) and `record` passed |
 | Port | `signoff run signoff/japura_eq_port.toml --release` (2,657 s) | SIGNOFF FAIL, 29 passed; failed: `rtl` (open row, the same 98 registers) and `record` (`eco_cells_added_or_moved` 52, recorded as 71); frozen table, `equiv`, `gatesim`, the 400-cell goal and `faults` 10 of 10 passed |
-| Base, ECO and port, own checks | `make own-checks-run` and its ECO and port forms (814, 689 and 579 s) | all pass, 306.6 ps after the tree |
+| Base, ECO and port, own checks | `make own-checks-run` and its ECO and port forms (814, 689 and 579 s; the ECO revision's again on its second patch) | all pass, 306.6 ps after the tree |
 
 Release 1.4 is commit `489e78a`. It adds the port revision
 (`eco/port.patch`, review finding R14's stall removed) as a functional ECO
