@@ -11,7 +11,7 @@ every bit, at four core cycles per bit.
 
 ![Placement of japura_eq by unit](doc/images/japura_eq_units.png)
 
-The block is not signed off. Release 1.4 (commit `489e78a`) is the last named release. Since release 1.4, a `POOL` read that
+The block is not signed off. Release 1.5 is commit `dcef47f`. Since release 1.4, a `POOL` read that
 could return a low mark above the free count (interface specification,
 Register map) is fixed in the RTL of all three revisions, and a test in
 the register run finds the fault on the old RTL. Run `p25` laid out the
@@ -294,7 +294,9 @@ that each ECO revision adds and removes:
 ## Release
 
 Each release is named by its commit, which any clone of the repository
-can check out (`git checkout 489e78a`).
+can check out (`git checkout dcef47f`).
+Release 1.5 is commit `dcef47f`, whose build inputs are those of `142b80a`
+(run `p25` below). Release 1.4 is commit `489e78a`.
 Release 1.3 is commit `85e36c0`,
 which adds the record "Shift-mode crossing through the lockup latch" and
 the renewed `runs/signoff.csv` to `b41b583`, whose build inputs it shares.
